@@ -1,0 +1,293 @@
+Sidelink offset compensator
+===========================
+
+The offset compensator (``sloc``) sits after the FFT of a two-antenna NR-V2X sidelink receiver on a 40 MHz carrier at 30 kHz spacing (1,272 bins).
+One FFT window serves every transmitting vehicle.
+For each peer's subchannels the block removes that peer's timing offset, a linear phase ramp across bins, and the leakage that its frequency error spreads into neighbouring bins.
+It then aligns each symbol's block exponent to the slot's and sends the bins east to the equalizer.
+
+The ports, beat formats, commands, responses and registers are in the Interface document.
+This document gives the arithmetic, the pipeline and the physical plan.
+
+Arithmetic
+----------
+
+Peer entry
+~~~~~~~~~~
+
+A peer entry is 92 bits.
+Each page holds 16 entries, and there are two pages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [13:0]
+     - phase step per bin, unsigned, in units of 2 pi / 16384
+   * - [27:14]
+     - start phase, unsigned, same unit
+   * - [35:28], [43:36]
+     - tap d = -2, real and imaginary, signed
+   * - [51:44], [59:52]
+     - tap d = -1
+   * - [67:60], [75:68]
+     - tap d = +1
+   * - [83:76], [91:84]
+     - tap d = +2
+
+Taps are in units of 1/256.
+With ``NTAPS`` = 1 the taps for d = -2 and +2 are stored but not used.
+
+Subchannel map and slot exponent
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each page has a subchannel map of 106 entries, one for each resource block of 12 bins, and a 4-bit slot exponent.
+Bin k lies in resource block k / 12 (integer division).
+A map entry is either a peer number or unmapped.
+Every bin uses the page of its stream: the live page for live bins, the drain's page for drained bins.
+
+Canceller
+~~~~~~~~~
+
+For bin k of a symbol, with x the 16-bit complex input of one antenna:
+
+    y[k] = 256 x[k] - sum over d in {-NTAPS .. -1, 1 .. NTAPS} of c(owner(k+d), d) x[k+d]
+
+c(p, d) is tap d of peer p's entry.
+A neighbour outside 0 to 1,271, beyond the last good bin of a broken symbol, or in an unmapped resource block contributes zero.
+The products are exact and y is 27 bits, signed, in units of 1/256.
+The canceller works on the raw bins, so the taps depend only on the peer's frequency error and hold across a boundary between two peers.
+
+Rotator
+~~~~~~~
+
+The rotation phase of bin k with peer p is
+
+    phi = (start(p) + k step(p)) mod 16384
+
+The quadrant is phi[13:12] and the sine-table entry is a = phi[11:4].
+An entry holds C in [15:0] and S in [31:16], both signed.
+The loaded table is C[a] = round(16384 cos(2 pi a / 1024)) and S[a] = round(16384 sin(2 pi a / 1024)).
+The factor f, 17 bits signed per component in units of 1/16384, is
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quadrant
+     - Real
+     - Imaginary
+   * - 0
+     - C
+     - S
+   * - 1
+     - -S
+     - C
+   * - 2
+     - -C
+     - -S
+   * - 3
+     - S
+     - -C
+
+A bin of an unmapped resource block has f = 16384 + 0j, that is no rotation.
+The rotator forms z = y f exactly, 44 bits signed, in units of 2^-22.
+
+Normalizer
+~~~~~~~~~~
+
+The shift is s = e_sym - e_slot, where e_sym is the antenna's block exponent of the symbol and e_slot the page's slot exponent.
+s lies in -15 to 15, so the output always needs a right shift, by r = 22 - s, from 7 to 37:
+
+    out = sat16((z + 2^(r-1)) >> r)
+
+The shift is arithmetic, rounding is half up, and sat16 clips I and Q each to -32,768 to 32,767.
+A bin is counted in ``SATURATED_A0`` or ``SATURATED_A1`` when either of its components clips.
+Saturation is judged after rounding and at every shift.
+
+Growth: x is 16 bits; the canceller adds the 8-bit scale of the taps and up to 2 NTAPS products, which gives 27 bits; the rotator adds 16 bits of factor and one bit for the complex sum, which gives 44.
+No intermediate value wraps.
+Full-scale input at s = 0 gives up to 1.41 times full scale after a 45-degree rotation, and canceller gain adds to that, so the output can clip at any shift.
+
+The shifter follows the mask-based data-reversal barrel shifter of the paper on barrel shifter design alternatives (Section 3.3): a right rotator, with an F mask built from the shift amount that turns the rotation into an arithmetic shift, and an overflow flag computed beside the rotation.
+Only the right shift is used, because r is never below 7, so the data-reversal stages are left out.
+The rounded value clips when any bit from position r + 15 up differs from its sign bit; as in the paper, the sign bit is XORed with the other bits and the result is masked by the complement of the F mask's leading bits before the OR.
+
+Pipeline
+--------
+
+Bins of both antennas move together, one index per cycle.
+One peer lookup, one peer-table read and one rotation factor serve both lanes.
+Configuration beats travel down the same pipeline and act at the stage that owns their table, which gives the in-order behaviour that the Interface document states.
+
+.. list-table:: Live latency, NTAPS = 2
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 1
+     - ingress register
+   * - 2
+     - delay stage, so that the drain can see the next beat one cycle early; resource-block number
+   * - 3
+     - merge of live, configuration and drained beats
+   * - 4
+     - subchannel-map lookup, slot-exponent shift, peer-table address
+   * - 5
+     - peer-table read data; bin and owner's taps enter the tap window
+   * - 6
+     - phase multiply-add
+   * - 7
+     - quadrant fold, sine-table address
+   * - 8
+     - tap products (bin k+2 has arrived); sine-table read data
+   * - 9
+     - canceller sum; factor unfold
+   * - 10
+     - rotator products
+   * - 11
+     - rotator sum
+   * - 12
+     - normalizer
+   * - 13
+     - east output register
+
+A live bin sampled at edge 1 is offered at edge 13 and, with ``out_ready`` high, transferred in that cycle, so the live latency is 13 cycles.
+The limit is 16; three cycles remain for timing closure.
+A 1,272-bin live symbol clears in 1,284 cycles from its first bin in to its last bin out.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Macro
+     - Count
+     - Use
+   * - store
+     - fakeram_256x64
+     - 18
+     - two antennas x three buffers x three macros; word w = k / 2 holds bin 2w in [31:0] and bin 2w + 1 in [63:32], macro w / 256 of the buffer at address w mod 256, 636 words a symbol
+   * - peer table
+     - fakeram_32x46
+     - 2
+     - bits [45:0] and [91:46] of an entry, address page x 16 + peer
+   * - sine table
+     - fakeram7_256x32
+     - 1
+     - C and S of the first quadrant; loaded after power-up and kept across reset
+
+Each macro sits behind a wrapper.
+The kit's simulation models OR a write into the old word and give X on a disabled read, so the project has its own behavioural models: a write replaces the word, and a read gives the word at the registered address in the cycle after the edge that sampled it.
+The capture writes one word every second cycle, and the drain reads one word a cycle for each antenna.
+Capture and drain never meet, because the drain runs only while no symbol is open.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Function
+   * - ``u_ingress``
+     - ``sloc_ingress``
+     - west registers, protocol checks, symbol counter, capture or pass-through decision
+   * - ``u_cfg``
+     - ``sloc_cfg``
+     - command decode, registers, counters, response queue, events
+   * - ``u_store``
+     - ``sloc_store``
+     - 18 store macros, capture, drain reader, buffer state
+   * - ``u_peer``
+     - ``sloc_peer``
+     - merge, subchannel maps, slot exponents, peer-table macros
+   * - ``u_datapath``
+     - ``sloc_datapath``
+     - ramp with its sine-table macro, shared tap window, the two lanes
+   * - ``u_egress``
+     - ``sloc_egress``
+     - live queue, drained-bin queue, output register, late and drop counts
+
+Drain, pause and resume
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The canceller's window holds the beats of the last 2 NTAPS + 1 cycles.
+A neighbour counts only if it is a bin of the same stream (live, or the same drain) with exactly the index k + d.
+A live bin is always sent.
+A drained bin is sent only when each neighbour to its right that lies inside 0 to 1,271 was present; otherwise the lane drops it and returns its queue credit.
+
+The drain reader issues one bin a cycle while it may.
+When it stops after bin m, because a beat arrives or the queue is short of room, the last NTAPS bins before the stop can't be complete.
+It resumes at the first incomplete bin, m - NTAPS + 1, after re-reading the NTAPS bins before it as context, which the lane uses as neighbours and does not send.
+Every drained bin is therefore sent exactly once.
+Bins 0 and 1,271 need no context on the left and right side respectively.
+
+Egress
+~~~~~~
+
+Live bins wait in a live queue of 8 entries and have strict priority at the output register.
+Drained bins wait in a queue of 16 entries, enough for every drained bin in flight between the drain reader and the east edge.
+Responses wait in the response queue of 4 entries; pending events and ``DRAIN_DONE`` are flags.
+Among the others the order is responses, then the ``EVENT`` beat, then ``DRAIN_DONE``, then drained bins.
+``out_ready`` goes only to the output register and the queue pops.
+Each live bin carries its arrival time modulo 32, so the output stage can count late bins.
+
+Reset
+~~~~~
+
+Only control registers are reset; pipeline data and tables are not.
+The reset is synchronous, because the kit's scan flip-flop has no asynchronous reset.
+A clock gate whose group holds reset registers is enabled while ``rst_n`` is low.
+The first edge with ``rst_n`` low therefore clears every control register, including the valid bit of every pipeline stage.
+The second cycle of the minimum reset lets the macros' forced-low enables and the cleared output register be seen for a whole cycle before traffic restarts, so the minimum reset is two cycles.
+
+Clocking, scan and clock gating
+-------------------------------
+
+There is one clock, ``clk``, with two modes: ``func`` at 941 ps and ``shift`` at 5 ns (scan shift, 200 MHz).
+There are no asynchronous inputs.
+Every pipeline stage group, the store's write and read registers, the tap window and the configuration registers sit behind an integrated clock gate.
+Its enable is the group's valid or ``~rst_n`` where the group holds reset registers, and its test enable is ``scan_en``.
+The macros' clock pins come off the register tree.
+
+Every flip-flop is a scan flip-flop in one of eight chains, stitched by placement after the first global placement.
+
+Physical plan
+-------------
+
+Floorplan
+~~~~~~~~~
+
+Data flows west to east.
+Antenna 0's nine store macros form the north row and antenna 1's the south row, upright, in back-to-back pairs (R0 and MY), so that every pin edge faces a channel, the row's west end included.
+The south row is mirrored about its horizontal axis so that the read-data pins face the central band in both rows.
+The central band holds ingress at the west edge, the peer tables, the sine table and the ramp at the west end, the two lanes as horizontal stripes with the tap window between them, and egress at the east edge.
+
+A store macro is 16.72 um by 42.0 um, a peer-table macro 6.08 um by 11.2 um and the sine-table macro 8.36 um by 42.0 um.
+A row is 9 x 16.72 = 150.5 um of macro and five pin channels, so the core is about 165 um wide.
+The macros take 13,127 um2.
+
+Utilization is standard-cell area, fill, decap and tap cells aside, over core area less macro area, on the routed database.
+The outline is sized at RTL freeze so that the routed base lands at 51% and the final revision near 55%.
+
+Power and routing
+~~~~~~~~~~~~~~~~~
+
+Signals use M1 to M7.
+M8 and M9 carry the power mesh, and the block's supply pins are on M9.
+Every third M7 track across the outline is kept free for the top's sample buses, so via stacks and M7 shapes stay off those tracks.
+The gap between reserved tracks fits only minimum-width M7, so the M7 landing pads of the power via stacks are minimum width with single-column V6 and V7 cuts.
+
+Static IR drop is judged at SS with every macro active (6 mW each 256x64, 2 mW each smaller macro), within 2% per rail.
+LVT is the first Vt; SLVT stays at or under 25% of the cells.
+
+Budgets
+-------
+
+At SS with 5% OCV and 28 ps setup uncertainty, 941 ps leaves about 870 ps for logic and wire.
+A macro read costs 218 ps plus the 10% derate of its typical-only timing view before its first gate; macro timing figures are therefore estimates.
+``in_*`` ports have 330 ps of input delay and ``out_*`` ports 470 ps; ``out_ready`` leaves about 400 ps for the output register's enable and the queue pops.

@@ -1,0 +1,97 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working concrete cases through it.
+Each row gives the failing case, its severity (S serious, M minor), the fix now in the specification, and the test or run that covers it.
+Rows R1 to R11 come from the first round on the plan, rows R12 to R16 from a second round on the plan and the interface.
+A testbench run is named by its ``+test`` value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 4 34 30 26
+
+   * - Id
+     - Sev
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - S
+     - Rotating before cancelling: at a boundary between peers A and B, the leakage from B's bin into A's last bin carries B's phase, so a fixed tap needs a per-symbol correction; with 0.05 subcarrier of frequency error the mismatch reaches pi within five symbols and leaves about -20 dB of leakage.
+     - The canceller works on the raw bins with the owner's taps, and each corrected bin is then rotated by its own factor.
+     - ``boundary``: two and three peers with different steps, start phases and taps over several symbols, live and drained, compared exactly with the model at every boundary bin.
+   * - R2
+     - S
+     - One shared output queue: drained bins queued at ``in_sos``, or a short ``out_ready`` dip, delay every later live bin of the symbol past 16 cycles, because live bins arrive and leave at one a cycle.
+     - Live bins on their own queue with strict priority; drained bins and responses in separate queues; the drain issues only with room for every bin in flight; late and drop counters.
+     - ``backpressure``: a drain backlog at ``in_sos``, a 4-cycle dip (late count equals the measured late bins), a 20-cycle dip (drop count); ``workload`` prints ``live_latency_cycles``.
+   * - R3
+     - S
+     - Saturation only on left shifts: at s = 0, I = Q = -32,768 rotated by 45 degrees gives Q = -46,340, which wraps to +19,196 uncounted; rounding after a right shift can carry past full scale.
+     - Saturate and count after rounding at the final cut to 16 bits, for every shift; the growth bits are derived in the specification.
+     - ``saturation``: full-scale bins at s = 0, right shifts with a rounding carry, the extreme shifts, counters read back; the model's unit test holds the -46,340 case.
+   * - R4
+     - S
+     - A synchronous reset behind a clock gate: a register in a gated group keeps its old value (or X from power-up) through reset, so the first symbol after reset takes the wrong path.
+     - Every clock gate whose group holds reset registers is enabled while ``rst_n`` is low; the minimum reset length is derived in the specification.
+     - ``reset``: 2-cycle resets in mid-traffic and a beat in the first cycle after each; the four-state simulation with no control output unknown after reset; gate-level runs from random start states.
+   * - R5
+     - S
+     - The north macro row with the sine table does not fit the core width, and the pins of the west-end macro and of the sine table face a wall.
+     - The sine table moves into the central band with the peer tables; every row has a pin channel at its west end; the south row is mirrored.
+     - First placement: macro legality, pin edges facing channels, global-route overflow; the floorplan check in CI (keep-outs, orientation, pin sides).
+   * - R6
+     - S
+     - 51% utilization tied to no flow stage: hold buffers at macro inputs, scan hold buffers and growth to the routed netlist would put the routed base at 55% to 63% if the outline were sized on the synthesized netlist.
+     - Utilization is defined on the routed database as standard-cell area over core less macro area; the outline is sized at RTL freeze from the routed first full pass.
+     - The floorplan check computes it and is seen to fail on a bad input; routed figures go into runs/.
+   * - R7
+     - M
+     - A configuration write to a single-port table in a gap of a running drain, which reads the same table every cycle: the outcome is undefined.
+     - Every configuration beat takes a pipeline slot and pauses the drain, which resumes with re-read context; tables are written in stream order.
+     - ``tables``: writes to the other page and NOP beats interleaved with a running drain, output equal to the model.
+   * - R8
+     - M
+     - Drain preemption at a live ``in_sos``: the last drained bins would take live bins as neighbours, or be lost.
+     - Bins carry their stream; the canceller never mixes streams; incomplete drained bins are dropped and re-read with NTAPS bins of context.
+     - ``store`` and ``workload``: preemption at several points of a drain, every drained bin sent once and equal to the model.
+   * - R9
+     - M
+     - A slot without estimates leaves three full buffers, and the next slot's symbols are all dropped.
+     - ``SLOT_START`` discards every full buffer that is not being drained, counted and reported; ``DISCARD`` does it on demand.
+     - ``store``: a slot without estimates followed by a normal slot.
+   * - R10
+     - M
+     - Leaving scan: the last shift leaves a macro write enable high, and the first functional edge writes scan data into a table.
+     - Macro chip and write enables are forced low while ``test_mode`` is high or ``rst_n`` is low; the exit order is in the specification.
+     - Gate-level scan shift through every chain, then the exit sequence with the tables' contents checked (not run yet).
+   * - R11
+     - M
+     - Default power via-stack pads on M7 break spacing to the top's buses on the reserved tracks.
+     - Minimum-width M7 pads with single-column V6 and V7 cuts, off the reserved tracks.
+     - The floorplan check's M7 test on the placed and routed DEF; sign-off routing and DRC.
+   * - R12
+     - S
+     - A drain that runs across ``SLOT_START`` looks up the new slot's subchannel map and slot exponent, so its later bins get the wrong taps, ramp, peer and scale, with no error.
+     - Each page has its own subchannel map and slot exponent, and every bin uses its stream's page.
+     - ``tables``: a drain across ``SLOT_START``, ``SET_EXP`` and a new map of the live page.
+   * - R13
+     - S
+     - The equalizer sees only the output stream, so it may hold a drained beat with ``out_ready`` low when a live symbol starts; the first live bin then waits about 10 cycles and every later bin of the symbol is late.
+     - A new east output ``out_live`` marks a pass-through symbol in flight, and the equalizer must raise ``out_ready`` within three cycles of it.
+     - ``backpressure``: a drained beat held at ``in_sos`` with ``out_ready`` raised two cycles after ``out_live``; the bench checks the 16-cycle bound.
+   * - R14
+     - S
+     - Responses share the drained-bin queue, whose credit counts only drained bins, and commands can arrive faster than ``out_ready`` allows, so a read response or ``DRAIN_DONE`` can be lost and a controller waiting for it hangs.
+     - Responses have their own 4-entry queue with a stated limit of unanswered commands; events and ``DRAIN_DONE`` are held as pending flags; a dropped response is counted and reported.
+     - ``responses``: more than four reads with ``out_ready`` low, then the queue drains; ``RESPONSES_DROPPED`` compared with the bench's count.
+   * - R15
+     - M
+     - A command right after a symbol's last bin changes that symbol's last bins, which are still in the pipeline (slot exponent at the normalizer, sine table at the ramp).
+     - Commands act on later beats only: configuration beats travel down the pipeline and act at the stage that owns their table, and the shift is computed at lane entry and carried with the bin.
+     - ``tables``: ``SET_EXP``, ``WR_SINE``, ``WR_MAP`` and ``WR_PEER_LO`` in the cycle after bin 1,271.
+   * - R16
+     - M
+     - A symbol broken during capture leaves its buffer neither empty nor full, so three such errors stop capture until reset.
+     - The buffer is freed at once, the next symbol is captured into it, and the lost symbol is counted and its number reported.
+     - ``protocol``: a capture broken by a gap, the next symbol in the same buffer, ``CAPTURES_ABORTED`` and ``LAST_STORE_SYMBOL`` read back.

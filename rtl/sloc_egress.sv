@@ -241,19 +241,21 @@ module sloc_egress (
     // PASS-THROUGH SYMBOL IN FLIGHT
 
     logic [5:0] live_inflight;
-    logic [5:0] inflight_next;
-    logic       live_sent;
+    logic       live_gone;
+    logic       none_left;
 
-    assign live_sent     = transfer & out_is_live;
-    assign inflight_next = live_inflight + {5'd0, live_take} - {5'd0, live_sent} - {5'd0, live_lost};
+    // A live bin leaves by transfer or by drop, never both in one cycle. The emptiness
+    // test is written out so that out_ready passes few gates on its way to out_live.
+    assign live_gone = (transfer & out_is_live) | live_lost;
+    assign none_left = ~live_take & ((live_inflight == 6'd0) | ((live_inflight == 6'd1) & live_gone));
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             live_inflight <= '0;
             out_live      <= 1'b0;
         end else begin
-            live_inflight <= inflight_next;
-            out_live      <= live_pend_next | (inflight_next != 6'd0);
+            live_inflight <= live_inflight + {5'd0, live_take} - {5'd0, live_gone};
+            out_live      <= live_pend_next | ~none_left;
         end
     end
 

@@ -1,0 +1,178 @@
+"""Known-answer tests of the reference model."""
+
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+
+import sloc_model as sm  # noqa: E402
+from sloc_model import NBINS, NRB, join_bin, make_peer, split_bin  # noqa: E402
+
+SINE = sm.sine_table()
+
+
+def one_bin(x0, x1=0, exp=0, slot_exp=0, peer=None, neighbours=(), ntaps=2, mapped=True):
+    """Correct bin 0 of a symbol whose later bins are given by neighbours."""
+    bins0 = [x0] + list(neighbours) + [0] * (NBINS - 1 - len(neighbours))
+    bins1 = [x1] + [0] * (NBINS - 1)
+    page_map = [(0x10 if mapped else 0)] * NRB
+    peers = [[peer & ((1 << 46) - 1), peer >> 46]] * 16
+    return sm.correct_symbol(bins0, bins1, NBINS, exp, exp, page_map, peers, slot_exp, SINE, ntaps)[0]
+
+
+# ARITHMETIC
+
+def test_sine_table():
+    assert split_bin(SINE[0]) == (16384, 0)
+    assert split_bin(SINE[128]) == (11585, 11585)
+    assert split_bin(SINE[255]) == (101, 16384)
+
+
+def test_quadrant_unfold():
+    assert sm.rotation_factor(2048, SINE) == (11585, 11585)
+    assert sm.rotation_factor(4096, SINE) == (0, 16384)
+    assert sm.rotation_factor(4096 + 2048, SINE) == (-11585, 11585)
+    assert sm.rotation_factor(8192, SINE) == (-16384, 0)
+    assert sm.rotation_factor(12288 + 15, SINE) == (0, -16384)
+
+
+def test_full_scale_45_degrees_saturates_q():
+    _, w0, _, peer, sat0, sat1 = one_bin(join_bin(-32768, -32768), peer=make_peer(0, 2048))
+    assert split_bin(w0) == (0, -32768)
+    assert peer == 0 and sat0 and not sat1
+
+
+def test_rounding_carry_near_full_scale():
+    peer = make_peer(0, 0, {1: (-1, 0)})
+    _, w0, _, _, sat0, _ = one_bin(join_bin(32767, 0), peer=peer, neighbours=[join_bin(128, 0)])
+    assert split_bin(w0) == (32767, 0) and sat0
+    _, w0, _, _, sat0, _ = one_bin(join_bin(32767, 0), peer=peer, neighbours=[join_bin(127, 0)])
+    assert split_bin(w0) == (32767, 0) and not sat0
+
+
+def test_shift_extremes():
+    # r = 7 and r = 37
+    _, w0, _, _, sat0, _ = one_bin(join_bin(1, -1), exp=15, slot_exp=0, peer=make_peer(0, 0))
+    assert split_bin(w0) == (32767, -32768) and sat0
+    _, w0, _, _, _, _ = one_bin(join_bin(32767, -32768), exp=0, slot_exp=15, peer=make_peer(0, 0))
+    assert split_bin(w0) == (1, -1)
+    assert sm.normalize(-(1 << 21), 22) == 0
+    assert sm.normalize(-(1 << 21) - 1, 22) == -1
+    assert sm.normalize((65535 << 21) + (1 << 21), 22) == 32767
+
+
+def test_canceller_edges_and_ntaps():
+    peer = make_peer(0, 0, {-2: (1, 0), -1: (2, 0), 1: (4, 0), 2: (8, 0)})
+    bins = [join_bin(256, 0), join_bin(256, 0), join_bin(256, 0)] + [0] * (NBINS - 3)
+    page_map = [0x10] * NRB
+    peers = [[peer & ((1 << 46) - 1), peer >> 46]] * 16
+    out = sm.correct_symbol(bins, bins, NBINS, 0, 0, page_map, peers, 0, SINE, 2)
+    # Bin 0 has no left neighbours, bin 1 lacks d = -2.
+    assert split_bin(out[0][1])[0] == 256 - 4 - 8
+    assert split_bin(out[1][1])[0] == 256 - 2 - 4
+    out = sm.correct_symbol(bins, bins, NBINS, 0, 0, page_map, peers, 0, SINE, 1)
+    assert split_bin(out[1][1])[0] == 256 - 2 - 4
+    assert split_bin(out[0][1])[0] == 256 - 4
+    # A broken symbol takes the bins beyond its last good one as zero.
+    out = sm.correct_symbol(bins, bins, 2, 0, 0, page_map, peers, 0, SINE, 2)
+    assert len(out) == 2 and split_bin(out[0][1])[0] == 256 - 4
+
+
+def test_unmapped_block():
+    peer = make_peer(0, 4096, {1: (16, 0)})
+    page_map = [0x10, 0] + [0x10] * (NRB - 2)
+    peers = [[peer & ((1 << 46) - 1), peer >> 46]] * 16
+    bins = [join_bin(1000, 0)] * NBINS
+    out = sm.correct_symbol(bins, bins, NBINS, 0, 0, page_map, peers, 0, SINE, 2)
+    # Bin 11 sees an unmapped neighbour, bin 12 is not rotated, bin 23 is
+    # cancelled by its mapped neighbour and rounded half up.
+    assert split_bin(out[11][1]) == (0, 1000)
+    assert split_bin(out[12][1]) == (1000, 0) and out[12][3] == 0x10
+    assert split_bin(out[23][1]) == (938, 0)
+
+
+# TRANSACTIONS
+
+def model_with_tables():
+    m = sm.SlocModel()
+    for _ in range(4):
+        m.step(rst_n=0)
+
+    def command(op, addr=0, data=0):
+        m.step(valid=1, cfg=1, idx=addr, a0=data & 0xFFFFFFFF, a1=(op << 28) | (data >> 32))
+
+    for a, value in enumerate(SINE):
+        command(sm.OP_WR_SINE, a, value)
+    for page in (0, 1):
+        for peer in range(16):
+            command(sm.OP_WR_PEER_LO, (page << 4) | peer, 0)
+            command(sm.OP_WR_PEER_HI, (page << 4) | peer, 0)
+        for rb in range(NRB):
+            command(sm.OP_WR_MAP, (page << 7) | rb, 0x10)
+        command(sm.OP_SET_EXP, page, 0)
+    return m, command
+
+
+def send_symbol(m, count=NBINS):
+    for k in range(count):
+        m.step(valid=1, sos=int(k == 0), idx=k, a0=join_bin(k, 0), a1=0)
+
+
+def test_commands_and_errors():
+    m, command = model_with_tables()
+    command(sm.OP_READ, 0)
+    command(sm.OP_READ, 0xC)
+    command(0xB, 0x21)
+    command(sm.OP_WR_MAP, 106, 0x10)
+    command(sm.OP_DRAIN, 3)
+    words = [(b.a1 >> 28, b.idx, b.a0) for b in m.responses]
+    assert words == [(1, 0, 0x534C0001), (0xE, 0xC, 0x2A), (0xE, 0x21, 0x1B), (0xE, 106, 0x24), (0xE, 3, 0x38)]
+
+
+def test_capture_drop_and_drain():
+    m, command = model_with_tables()
+    command(sm.OP_SLOT_START)
+    for _ in range(4):
+        send_symbol(m)
+    assert m.counters[sm.REG_SYMBOLS_DROPPED] == 1 and m.last_store_symbol == 3
+    command(sm.OP_EST_READY, 0)
+    command(sm.OP_DRAIN, 1)
+    command(sm.OP_DRAIN, 2)
+    for _ in range(1500):
+        m.step()
+    assert m.drain is None
+    assert len(m.drained) == NBINS and all(b.sym == 1 for b in m.drained)
+    assert [(b.a1 >> 28, b.idx, b.sym) for b in m.responses] == [(0xE, 2, 0), (2, 1, 1)]
+    assert split_bin(m.drained[5].a0) == (5, 0)
+
+
+def test_broken_capture_frees_buffer():
+    m, command = model_with_tables()
+    command(sm.OP_SLOT_START)
+    send_symbol(m, 10)
+    m.step()
+    send_symbol(m)
+    assert m.counters[sm.REG_CAPTURES_ABORTED] == 1 and m.counters[sm.REG_PROTOCOL_ERRORS] == 1
+    assert m.buffers[0]["state"] == sm.FULL and m.buffers[0]["number"] == 1
+
+
+def test_counter_stops_at_ffff():
+    m, _ = model_with_tables()
+    m.counters[sm.REG_PROTOCOL_ERRORS] = 0xFFFE
+    for _ in range(3):
+        m.step(valid=1, idx=7)
+        m.step()
+    assert m.counters[sm.REG_PROTOCOL_ERRORS] == 0xFFFF
+
+
+if __name__ == "__main__":
+    failed = 0
+    for name, test in sorted(globals().items()):
+        if name.startswith("test_") and callable(test):
+            try:
+                test()
+                print("PASS", name)
+            except Exception as error:  # noqa: BLE001
+                failed += 1
+                print("FAIL", name, repr(error))
+    sys.exit(1 if failed else 0)

@@ -467,7 +467,8 @@ def case_responses(c):
     for n in range(10):
         c.read((sm.REG_ID, sm.REG_STATUS)[n % 2])
     c.idle(30)
-    for beat in c.model.responses[first:]:
+    # The queue keeps the first four responses; which of the rest are lost depends on the output register.
+    for beat in c.model.responses[first + 4:]:
         beat.optional = True
     c.ready = 1
     c.idle(20)

@@ -1,5 +1,3 @@
-"""Bit-exact transaction-level model of the sidelink offset compensator."""
-
 NBINS = 1272
 NRB = 106
 BIN_MASK = (1 << 11) - 1

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Generate the testbench cases of the offset compensator from the reference model."""
 
 import argparse
 import os
@@ -668,7 +667,7 @@ CASES = {
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Generate the testbench cases from the reference model.")
     parser.add_argument("--ntaps", type=int, default=2, choices=(1, 2))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", default=os.path.join(HERE, "cases"))

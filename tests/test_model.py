@@ -1,5 +1,3 @@
-"""Known-answer tests of the reference model."""
-
 import os
 import sys
 

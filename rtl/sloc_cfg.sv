@@ -81,7 +81,15 @@ module sloc_cfg (
     logic [1:0] buf_sel_state;
 
     assign opcode        = cmd_opcode;
-    assign buf_sel_state = buf_state[2 * cmd_addr[1:0] +: 2];
+
+    always_comb begin
+        case (cmd_addr[1:0])
+            2'd0:    buf_sel_state = buf_state[1:0];
+            2'd1:    buf_sel_state = buf_state[3:2];
+            default: buf_sel_state = buf_state[5:4];
+        endcase
+    end
+
     assign bad_opcode    = opcode >= 4'hB;
     assign bad_map       = (opcode == OP_WR_MAP) & (cmd_addr[6:0] > 7'd105);
     assign bad_read      = (opcode == OP_READ) & (cmd_addr[3:0] > 4'hB);

@@ -148,7 +148,15 @@ module sloc_peer (
             map0[r3_idx[6:0]] <= r3_a0[4:0];
     end
 
-    assign map_entry = r3_page ? map1[r3_rb] : map0[r3_rb];
+    // Only bins look up the map, and their resource block is at most 105.
+    always_comb begin
+        if (r3_rb > 7'd105)
+            map_entry = 5'd0;
+        else if (r3_page)
+            map_entry = map1[r3_rb];
+        else
+            map_entry = map0[r3_rb];
+    end
 
     // SLOT EXPONENTS
 

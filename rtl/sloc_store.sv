@@ -135,9 +135,25 @@ module sloc_store #(
         meta_exp1[new_buf] <= cap_exp1;
     end
 
-    assign drain_sym  = meta_sym[drain_buf];
-    assign drain_exp0 = meta_exp0[drain_buf];
-    assign drain_exp1 = meta_exp1[drain_buf];
+    always_comb begin
+        case (drain_buf)
+            2'd0: begin
+                drain_sym  = meta_sym[0];
+                drain_exp0 = meta_exp0[0];
+                drain_exp1 = meta_exp1[0];
+            end
+            2'd1: begin
+                drain_sym  = meta_sym[1];
+                drain_exp0 = meta_exp0[1];
+                drain_exp1 = meta_exp1[1];
+            end
+            default: begin
+                drain_sym  = meta_sym[2];
+                drain_exp0 = meta_exp0[2];
+                drain_exp1 = meta_exp1[2];
+            end
+        endcase
+    end
 
     // CAPTURE WRITE REGISTERS
 
@@ -324,8 +340,16 @@ module sloc_store #(
     logic [63:0] word0;
     logic [63:0] word1;
 
-    assign word0 = rdata0[d2_buf][d2_idx[10:9]];
-    assign word1 = rdata1[d2_buf][d2_idx[10:9]];
+    always_comb begin
+        word0 = '0;
+        word1 = '0;
+        for (int b = 0; b < 3; b++)
+            for (int m = 0; m < 3; m++)
+                if ((d2_buf == 2'(b)) && (d2_idx[10:9] == 2'(m))) begin
+                    word0 = rdata0[b][m];
+                    word1 = rdata1[b][m];
+                end
+    end
     assign d2_a0 = d2_idx[0] ? word0[63:32] : word0[31:0];
     assign d2_a1 = d2_idx[0] ? word1[63:32] : word1[31:0];
 

@@ -76,7 +76,7 @@ Ports
      - ``out_peer``
      - out
      - 5
-     - peer 0 to 15 in [3:0]; [4] set means the bin's subchannel has no peer
+     - peer 0 to 15 in [3:0]; 0x10 means the bin's resource block has no peer
    * - east
      - ``out_idx``
      - out
@@ -145,6 +145,9 @@ Bins without ``in_sos`` are then ignored until the next ``in_sos``.
 * a bin without ``in_sos`` while no symbol is open (counted once for each run of such bins);
 * ``in_sos`` while a symbol is open (the open symbol is closed as broken; the new symbol starts normally).
 
+A beat that breaks several rules counts once.
+After an error, bins without ``in_sos`` are ignored without further counting until the next ``in_sos``.
+An ``in_sos`` with an index other than 0 starts no symbol.
 A configuration beat inside a symbol is not executed.
 The bins of a broken pass-through symbol that arrived before the error are corrected and sent, with every bin beyond the last good one taken as zero.
 A broken symbol that was being captured frees its buffer at once (see `Symbol store`_).
@@ -244,7 +247,8 @@ Address bits that a command does not use are ignored.
      - refused
 
 A refused command has no effect and gets an ``ERROR`` response.
-``DRAIN`` is refused when a drain is running, when the buffer number is 3, or when the buffer is not full.
+``DRAIN`` is refused, with reason 3, when a drain is running, when the buffer number is 3, or when the buffer is not full.
+``ERROR`` carries the command's whole 11-bit address in ``out_idx``; ``READ_DATA`` carries the register number, address bits [3:0].
 ``READ`` of a register number above 0xB is refused.
 
 A command acts on the beats that follow it in the stream and on none before it.
@@ -375,6 +379,9 @@ A register is read as bits [31:0] of the ``READ_DATA`` data, with unused bits 0.
 A read returns the register as it stands when the ``READ`` beat reaches the command stage, one cycle after it is sampled.
 Counter updates caused by earlier beats that are still in the pipeline may come later.
 
+The symbol counter counts every ``in_sos`` with index 0 since ``SLOT_START`` or reset, modulo 16, whether that symbol is captured, dropped, passed through or later broken.
+STATUS bits [10:9] and [11] keep the buffer and page of the last accepted drain.
+
 Output beats
 ------------
 
@@ -431,7 +438,8 @@ Reset
 It must stay low for at least two cycles.
 While it is low, no beat is taken on the west edge, ``out_valid`` and ``out_live`` are low, and no macro is written.
 
-Reset clears the control state: estimates-ready (live page 0), every buffer to empty, any drain, the symbol counter, the open symbol, every queue and beat in flight, the pending events and every counter.
+Reset clears the control state: estimates-ready (live page 0), every buffer to empty, any drain, the symbol counter, the open symbol, every queue and beat in flight, the pending events, every counter and ``LAST_STORE_SYMBOL``.
+A symbol cut by a reset is not a protocol error.
 It keeps the peer table, the sine table, the subchannel maps and the slot exponents, whose contents are undefined after power-up.
 A beat in the first cycle after the last cycle with ``rst_n`` low is taken normally.
 

@@ -1,0 +1,77 @@
+Integration notes
+=================
+
+The block is delivered as one hardened macro, ``sloc``, in two revisions: the base, and the final revision with SL-RSRP.
+Both have the same outline, pins and macro placement.
+Two instances serve the modem, one for each sidelink carrier.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the current revision into ``build/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - Layout
+     - ``sloc.gds``
+   * - Abstract
+     - ``sloc.lef``
+   * - Timing models
+     - ``sloc_SS.lib``, ``sloc_FF.lib``
+   * - Netlist
+     - ``sloc.v``
+   * - Parasitics
+     - ``sloc_SS.spef``, ``sloc_FF.spef``
+   * - Constraints
+     - ``sloc_func.sdc``, ``sloc_shift.sdc``
+
+Timing views are written in one session for each corner, from an SDC without driving cells, so that the fast view keeps the fast clock-to-output delay.
+Figures that rest on the macros' typical-only timing carry a 10% derate and are estimates.
+
+Ports and budgets
+-----------------
+
+The ports are listed in the Interface document.
+Bin inputs are on the west edge, the output stream on the east edge, and clock, reset, scan and test pins on the north edge.
+All budgets count from the mean clock arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Budget inside the block
+   * - ``in_*``
+     - func
+     - 330 ps input delay
+   * - ``out_*`` outputs
+     - func
+     - 470 ps output delay
+   * - ``out_ready``
+     - func
+     - 470 ps input delay
+   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - func
+     - 470 ps
+   * - every port
+     - shift
+     - 2.0 ns
+
+The equalizer must raise ``out_ready`` by the third cycle after ``out_live`` rises and hold it until ``out_live`` falls; otherwise live bins can be late or dropped.
+
+Reset and scan
+--------------
+
+``rst_n`` is a synchronous input and must be low for at least two cycles.
+To leave scan test, drive ``rst_n`` low before ``test_mode`` falls and hold it low for two cycles after; the peer and sine tables keep their contents.
+The sine table, peer table, subchannel maps and slot exponents must be loaded after power-up.
+
+Routing and power
+-----------------
+
+The block routes signals on M1 to M7.
+One M7 track in three across the whole outline is left free for the top's sample buses, and the abstract leaves those tracks open.
+M8 and M9 carry the block's power mesh, and its VDD and VSS pins are on M9.

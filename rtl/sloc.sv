@@ -64,6 +64,7 @@ module sloc #(
     logic        r2_cfg;
     logic        r2_cap;
     logic [10:0] r2_idx;
+    logic [6:0]  r2_rb;
     logic [3:0]  r2_sym;
     logic [3:0]  r2_exp0;
     logic [3:0]  r2_exp1;
@@ -112,6 +113,7 @@ module sloc #(
         .r2_cfg         (r2_cfg),
         .r2_cap         (r2_cap),
         .r2_idx         (r2_idx),
+        .r2_rb          (r2_rb),
         .r2_sym         (r2_sym),
         .r2_exp0        (r2_exp0),
         .r2_exp1        (r2_exp1),
@@ -216,6 +218,7 @@ module sloc #(
     logic        d2_valid;
     logic        d2_emit;
     logic [10:0] d2_idx;
+    logic [6:0]  d2_rb;
     logic [31:0] d2_a0;
     logic [31:0] d2_a1;
     logic [3:0]  drain_exp0;
@@ -250,6 +253,7 @@ module sloc #(
         .d2_valid       (d2_valid),
         .d2_emit        (d2_emit),
         .d2_idx         (d2_idx),
+        .d2_rb          (d2_rb),
         .d2_a0          (d2_a0),
         .d2_a1          (d2_a1),
         .drain_sym      (drain_sym),
@@ -288,6 +292,7 @@ module sloc #(
         .r2_live      (r2_live),
         .r2_cfg       (r2_cfg),
         .r2_idx       (r2_idx),
+        .r2_rb        (r2_rb),
         .r2_sym       (r2_sym),
         .r2_exp0      (r2_exp0),
         .r2_exp1      (r2_exp1),
@@ -298,6 +303,7 @@ module sloc #(
         .d2_valid     (d2_valid),
         .d2_emit      (d2_emit),
         .d2_idx       (d2_idx),
+        .d2_rb        (d2_rb),
         .d2_a0        (d2_a0),
         .d2_a1        (d2_a1),
         .drain_sym    (drain_sym),

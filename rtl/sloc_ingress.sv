@@ -44,6 +44,7 @@ module sloc_ingress (
     output logic        r2_cfg,
     output logic        r2_cap,
     output logic [10:0] r2_idx,
+    output logic [6:0]  r2_rb,
     output logic [3:0]  r2_sym,
     output logic [3:0]  r2_exp0,
     output logic [3:0]  r2_exp1,
@@ -208,9 +209,13 @@ module sloc_ingress (
 
     // EDGE 2 REGISTERS
 
-    logic bin_live;
-    logic bin_cap;
-    logic r2_clk;
+    logic       bin_live;
+    logic       bin_cap;
+    logic [6:0] r1_rb;
+    logic       r2_clk;
+
+    // idx * 683 / 8192 equals idx / 12 rounded down for every index up to 1271.
+    assign r1_rb = 7'((20'(r1_idx) * 20'd683) >> 13);
 
     assign bin_live  = start ? (start_mode == MODE_LIVE) : (next_ok & (mode == MODE_LIVE));
     assign bin_cap   = start ? (start_mode == MODE_CAP) : (next_ok & (mode == MODE_CAP));
@@ -237,6 +242,7 @@ module sloc_ingress (
 
     always_ff @(posedge r2_clk) begin
         r2_idx  <= r1_idx;
+        r2_rb   <= r1_rb;
         r2_sym  <= start ? sym_count : cur_sym;
         r2_exp0 <= start ? r1_exp0 : cur_exp0;
         r2_exp1 <= start ? r1_exp1 : cur_exp1;

@@ -9,6 +9,7 @@ module sloc_peer (
     input  logic        r2_live,
     input  logic        r2_cfg,
     input  logic [10:0] r2_idx,
+    input  logic [6:0]  r2_rb,
     input  logic [3:0]  r2_sym,
     input  logic [3:0]  r2_exp0,
     input  logic [3:0]  r2_exp1,
@@ -21,6 +22,7 @@ module sloc_peer (
     input  logic        d2_valid,
     input  logic        d2_emit,
     input  logic [10:0] d2_idx,
+    input  logic [6:0]  d2_rb,
     input  logic [31:0] d2_a0,
     input  logic [31:0] d2_a1,
     input  logic [3:0]  drain_sym,
@@ -70,13 +72,7 @@ module sloc_peer (
     logic [4:0]  r3_ts;
     logic [31:0] r3_a0;
     logic [31:0] r3_a1;
-    logic [10:0] merge_idx;
-    logic [6:0]  merge_rb;
     logic        r3_clk;
-
-    // idx * 683 / 8192 equals idx / 12 rounded down for every index up to 1271.
-    assign merge_idx  = d2_valid ? d2_idx : r2_idx;
-    assign merge_rb   = 7'((20'(merge_idx) * 20'd683) >> 13);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -98,8 +94,8 @@ module sloc_peer (
     always_ff @(posedge r3_clk) begin
         r3_live <= ~d2_valid;
         r3_emit <= d2_valid ? d2_emit : 1'b1;
-        r3_idx  <= merge_idx;
-        r3_rb   <= merge_rb;
+        r3_idx  <= d2_valid ? d2_idx : r2_idx;
+        r3_rb   <= d2_valid ? d2_rb : r2_rb;
         r3_sym  <= d2_valid ? drain_sym : r2_sym;
         r3_exp0 <= d2_valid ? drain_exp0 : r2_exp0;
         r3_exp1 <= d2_valid ? drain_exp1 : r2_exp1;

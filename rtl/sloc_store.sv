@@ -38,6 +38,7 @@ module sloc_store #(
     output logic        d2_valid,
     output logic        d2_emit,
     output logic [10:0] d2_idx,
+    output logic [6:0]  d2_rb,
     output logic [31:0] d2_a0,
     output logic [31:0] d2_a1,
     output logic [3:0]  drain_sym,
@@ -295,6 +296,7 @@ module sloc_store #(
     always_ff @(posedge d2_clk) begin
         d2_emit <= issue_emit;
         d2_idx  <= rd_next;
+        d2_rb   <= 7'((20'(rd_next) * 20'd683) >> 13);
         d2_buf  <= drain_buf;
     end
 

@@ -106,6 +106,26 @@ module sloc_egress (
     always_ff @(posedge live_clk)
         live_q[live_wr] <= {lane_ts, lane_beat};
 
+    // LATE MARKS
+
+    // A bin held for 32 cycles or more would wrap its 5-bit age, so each waiting bin is
+    // marked while its age lies between 17 and 31 and keeps the mark until it leaves.
+    logic [7:0] live_over;
+    logic [7:0] live_mark;
+
+    always_comb begin
+        for (int e = 0; e < 8; e++)
+            live_over[e] = 5'(cycle - live_q[e][BEAT+4:BEAT]) > 5'd16;
+    end
+
+    always_ff @(posedge clk) begin
+        for (int e = 0; e < 8; e++)
+            if (live_push & (live_wr == 3'(e)))
+                live_mark[e] <= 1'b0;
+            else
+                live_mark[e] <= live_mark[e] | live_over[e];
+    end
+
     // DRAINED-BIN QUEUE
 
     logic [BEAT-1:0] drain_q [16];
@@ -224,16 +244,24 @@ module sloc_egress (
 
     logic       transfer;
     logic [4:0] age;
+    logic       out_mark;
 
     assign transfer = out_valid & out_ready;
     assign age      = cycle - out_ts;
+
+    always_ff @(posedge clk) begin
+        if (load)
+            out_mark <= pick_live & (live_mark[live_rd] | live_over[live_rd]);
+        else
+            out_mark <= out_mark | (age > 5'd16);
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             live_late    <= 1'b0;
             drained_sent <= 1'b0;
         end else begin
-            live_late    <= transfer & out_is_live & (age > 5'd16);
+            live_late    <= transfer & out_is_live & (out_mark | (age > 5'd16));
             drained_sent <= transfer & out_is_drain;
         end
     end

@@ -51,8 +51,8 @@ module sloc_datapath #(
     logic [2*NTAPS-1:0]    neighbour_hit;
     logic [31:0]           centre_a0;
     logic [31:0]           centre_a1;
-    logic [5:0]            shift0;
-    logic [5:0]            shift1;
+    logic [5:0]            shift0_10;
+    logic [5:0]            shift1_10;
 
     // RAMP
 
@@ -112,8 +112,8 @@ module sloc_datapath #(
         .neighbour_hit     (neighbour_hit),
         .centre_a0   (centre_a0),
         .centre_a1   (centre_a1),
-        .shift0      (shift0),
-        .shift1      (shift1),
+        .shift0_10   (shift0_10),
+        .shift1_10   (shift1_10),
         .lane_valid  (lane_valid),
         .lane_live   (lane_live),
         .lane_idx    (lane_idx),
@@ -142,7 +142,7 @@ module sloc_datapath #(
         .centre_bin (centre_a0),
         .factor_re  (factor_re),
         .factor_im  (factor_im),
-        .shift      (shift0),
+        .shift10    (shift0_10),
         .lane_bin   (lane_a0),
         .lane_sat   (lane_sat0)
     );
@@ -164,7 +164,7 @@ module sloc_datapath #(
         .centre_bin (centre_a1),
         .factor_re  (factor_re),
         .factor_im  (factor_im),
-        .shift      (shift1),
+        .shift10    (shift1_10),
         .lane_bin   (lane_a1),
         .lane_sat   (lane_sat1)
     );

@@ -1,6 +1,6 @@
-// Rounding arithmetic right shift by 7 to 37 with saturation to 16 bits.
+// Arithmetic right shift of a rounded value by 7 to 37, with saturation to 16 bits.
 module sloc_normalizer (
-    input  logic [43:0] value,          // rotator output, signed
+    input  logic [43:0] rounded,        // z + 2^(shift - 1), signed
     input  logic [5:0]  shift,
     output logic [15:0] result,
     output logic        clipped
@@ -8,8 +8,6 @@ module sloc_normalizer (
 
     localparam int WIDTH = 44;
 
-    logic [WIDTH-1:0] half;
-    logic [WIDTH-1:0] rounded;
     logic [WIDTH-1:0] fill;
     logic [WIDTH-1:0] fmask;
     logic [WIDTH-1:0] rotated [7];
@@ -17,11 +15,6 @@ module sloc_normalizer (
     logic [WIDTH-1:15] differs;
     logic             sign;
 
-    // ROUNDING
-    // The sum cannot wrap, because a 27-bit y times a 17-bit factor stays within 2^42.
-
-    assign half    = {{(WIDTH - 1){1'b0}}, 1'b1} << (shift - 6'd1);
-    assign rounded = value + half;
     assign sign    = rounded[WIDTH-1];
     assign fill    = {WIDTH{sign}};
 

@@ -32,8 +32,8 @@ module sloc_taps #(
     output logic [2*NTAPS-1:0]      neighbour_hit,
     output logic [31:0]             centre_a0,
     output logic [31:0]             centre_a1,
-    output logic [5:0]              shift0,
-    output logic [5:0]              shift1,
+    output logic [5:0]              shift0_10,
+    output logic [5:0]              shift1_10,
     output logic                    lane_valid,
     output logic                    lane_live,
     output logic [10:0]             lane_idx,
@@ -274,8 +274,6 @@ module sloc_taps #(
     logic [3:0]  sym10;
     logic [4:0]  peer10;
     logic [4:0]  ts10;
-    logic [5:0]  shift0_10;
-    logic [5:0]  shift1_10;
     logic [10:0] idx11;
     logic        live11;
     logic [3:0]  sym11;
@@ -312,8 +310,6 @@ module sloc_taps #(
         sym11  <= sym10;
         peer11 <= peer10;
         ts11   <= ts10;
-        shift0 <= shift0_10;
-        shift1 <= shift1_10;
     end
 
     // EDGE 12 LANE METADATA

@@ -33,6 +33,20 @@ lappend libs \
     $lib_dir/fakeram7_256x32.lib
 read_liberty $libs
 
+# LAYOUT ESTIMATE
+# Wire loads follow the kit's layers and the router's RC values.
+set platform_dir $env(FLOW_HOME)/platforms/asap7
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x64 fakeram_32x46 fakeram7_256x32} {
+    read_lef $platform_dir/lef/$macro.lef
+}
+flow_source $platform_dir/setRC.tcl
+# Paths between registers get 5% more late derate than the layout's, to leave room for placement.
+set_layout_estimate -figures {derate 0.05}
+
 # CELL CHOICE
 # The platform bars the smallest drive strengths to ease routing.
 # Scan insertion later swaps DFFHQNx1 for SDFHx1, so every other flop is barred.
@@ -61,7 +75,6 @@ set_reset_inputs rst_n
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
-set_thread_count [dict get $options -threads]
 
 # CONSTRAINTS
 set sdc [dict get $options -sdc]
@@ -72,6 +85,7 @@ set gates [get_cells -hierarchical *u_icg]
 if {[llength $gates]} { set_dont_touch $gates }
 
 # SYNTHESIS
+set_thread_count [dict get $options -threads]
 file delete -force $out/stages
 synthesize -stages $out/stages
 
@@ -132,6 +146,10 @@ foreach cell [get_cells *] {
     }
 }
 set cells [dict get $counts cells]
+set slvt_share [expr {100.0 * [dict get $counts SLVT] / max($cells, 1)}]
+if {$slvt_share > 25.0} {
+    flow_warning [format "SLVT is %.1f%% of the cells, over the 25%% that the specification allows" $slvt_share]
+}
 set summary [open $out/summary.rpt w]
 puts $summary "ntaps [dict get $options -ntaps]"
 puts $summary "cells $cells"

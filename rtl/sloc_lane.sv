@@ -96,13 +96,13 @@ module sloc_lane #(
     logic signed [8:0]  factor_im_high;
     logic signed [8:0]  factor_im_low;
     logic signed [35:0] product10_rr_high;
-    logic signed [35:0] product10_rr_low;
+    logic signed [34:0] product10_rr_low;
     logic signed [35:0] product10_ii_high;
-    logic signed [35:0] product10_ii_low;
+    logic signed [34:0] product10_ii_low;
     logic signed [35:0] product10_ri_high;
-    logic signed [35:0] product10_ri_low;
+    logic signed [34:0] product10_ri_low;
     logic signed [35:0] product10_ir_high;
-    logic signed [35:0] product10_ir_low;
+    logic signed [34:0] product10_ir_low;
 
     assign factor_re_high = factor_re[16:8];
     assign factor_re_low  = {1'b0, factor_re[7:0]};

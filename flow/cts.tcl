@@ -1,0 +1,209 @@
+source [file join [file dirname [info script]] common.tcl]
+
+define_corners ss ff
+foreach file $::env(LIB_FILES_SS) { read_liberty -corner ss $file }
+foreach file $::env(LIB_FILES_FF) { read_liberty -corner ff $file }
+read_db $results_dir/3_place.odb
+read_sdc $::env(FLOW_SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The tree is routed on M5 and M6, so it is estimated with M5 rather than the
+# platform's clock value, which is almost three times as resistive.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set start [clock seconds]
+set cells_placed [llength [$block getInsts]]
+
+proc report_corners {title} {
+  puts "\n$title"
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    puts [format "  %s  setup WNS %7.1f ps  TNS %9.1f ps  hold WNS %6.1f ps  TNS %8.1f ps" $name \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+  }
+  foreach corner {ss ff} {
+    report_clock_latency -corner $corner -digits 1
+    report_clock_skew -corner $corner -digits 1
+  }
+}
+
+# MACRO CLOCK PINS
+# The tree builder would put the macros on a tree of their own, clocked well
+# ahead of the registers. Their clock pins are taken off before the tree is
+# built and hung on the register tree afterwards. The clock network is only
+# known to the timer after a first update.
+sta::worst_slack_cmd max
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {![get_property $pin is_register_clock]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    lappend macro_clocks $iterm [$iterm getNet]
+    $iterm disconnect
+  }
+}
+puts "macro clock pins taken off the tree: [expr {[llength $macro_clocks] / 2}]"
+
+# CLOCK TREE
+clock_tree_synthesis \
+  -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -no_inverters \
+  -max_skew $::env(CTS_MAX_SKEW)
+
+# Each macro gets a buffer of its own, placed at the driver of the tree net
+# that feeds it, so that the wire to the macro does not load the tree. Of the
+# nets near the macro, the one is taken that brings the pin closest to the
+# registers' mean late arrival without making a register under it the latest
+# of all. Hung on a leaf directly, the pin's load (that of some 40 register
+# pins) would clock the macro and that leaf's registers late.
+proc tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set cell [get_lib_cells -of_objects [get_cells [$inst getName]]]
+    if {[llength $cell] == 1 && [get_property $cell is_buffer]} {
+      lappend nets {*}[tree_nets [[$inst getFirstOutput] getNet]]
+    }
+  }
+  return $nets
+}
+
+proc register_pins {net} {
+  set pins {}
+  foreach tree_net [tree_nets $net] {
+    foreach iterm [$tree_net getITerms] {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+      set pin [sta::db_to_sta_pin $iterm]
+      if {[get_property $pin is_register_clock]} { lappend pins $pin }
+    }
+  }
+  return $pins
+}
+
+proc latest {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival > $latest} { set latest $arrival }
+  }
+  return $latest
+}
+
+estimate_parasitics -placement
+set arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne ""} { lappend arrivals $arrival }
+}
+set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set ceiling [tcl::mathfunc::max {*}$arrivals]
+puts [format "register clock arrival: mean %.1f ps, latest %.1f ps" $target $ceiling]
+
+set dbu [$block getDbUnitsPerMicron]
+foreach {iterm root} $macro_clocks {
+  lassign [$iterm getAvgXY] found x y
+  set ranked {}
+  foreach net [tree_nets $root] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found dx dy
+    lappend ranked [list [expr {abs($dx - $x) + abs($dy - $y)}] $net $dx $dy]
+  }
+
+  $iterm connect $root
+  set pin [sta::db_to_sta_pin $iterm]
+  set buffer [insert_buffer -buffer_cell $::env(CTS_MACRO_BUFFER) -load_pins $pin \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clkbuf_macro -net_name clknet_macro]
+  set buffer [$block findInst [get_full_name $buffer]]
+  set input [$buffer findITerm A]
+
+  set best $root
+  set best_cost inf
+  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 5] {
+    lassign $candidate distance net dx dy
+    $input disconnect
+    $input connect $net
+    $buffer setLocation $dx $dy
+    estimate_parasitics -placement
+    set cost [expr {abs([get_property $pin arrival_max_rise] - $target) +
+                    max(0.0, [latest [register_pins $net]] - $ceiling)}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+      set best_place [list $dx $dy]
+    }
+  }
+  $input disconnect
+  $input connect $best
+  $buffer setLocation {*}$best_place
+  estimate_parasitics -placement
+  puts [format "%s fed from %s, late arrival %.1f ps" [get_full_name $pin] [$best getName] \
+    [get_property $pin arrival_max_rise]]
+}
+
+report_cts
+
+estimate_parasitics -placement
+detailed_placement
+
+# PORT BUDGETS AFTER THE TREE
+# The constraints measure the port budgets from the mean register latency,
+# which only exists once the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_corners "After the tree, before repair"
+
+# SCAN ENABLE TREE
+proc enable_fanout {net} {
+  set widest 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set output [$inst getFirstOutput]
+    set cell [get_lib_cells -of_objects [get_cells [$inst getName]]]
+    if {$output ne "NULL" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+      set widest [expr {max($widest, [enable_fanout [$output getNet]])}]
+    }
+  }
+  expr {max($widest, [llength [$net getITerms]])}
+}
+
+set scan_enable [$block findNet $::env(SCAN_ENABLE)]
+set widest [enable_fanout $scan_enable]
+puts "scan enable: widest fanout $widest"
+if {$widest > $::env(SCAN_ENABLE_FANOUT)} {
+  set_max_fanout $::env(SCAN_ENABLE_FANOUT) [current_design]
+  repair_design
+  puts "scan enable: widest fanout after repair [enable_fanout $scan_enable]"
+}
+
+# TIMING REPAIR
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+set cells_before_hold [llength [$block getInsts]]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_corners "After repair"
+puts "hold buffers added: $hold_buffers"
+puts "cells added in this stage: [expr {[llength [$block getInsts]] - $cells_placed}]"
+report_design_area
+puts "clock tree stage run time: [expr {[clock seconds] - $start}] s"
+
+save_stage 4_cts
+write_sdc $results_dir/4_cts.sdc

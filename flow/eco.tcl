@@ -1,0 +1,118 @@
+source [file join [file dirname [info script]] common.tcl]
+
+define_corners ss ff
+foreach file $::env(LIB_FILES_SS) { read_liberty -corner ss $file }
+foreach file $::env(LIB_FILES_FF) { read_liberty -corner ff $file }
+set ::clock_tree_built 1
+read_db $::env(ECO_INPUT)
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+set start [clock seconds]
+
+proc report_corners {title} {
+  puts "\n$title"
+  foreach scene [sta::scenes] {
+    puts [format "  %s  setup WNS %7.1f ps  TNS %9.1f ps  hold WNS %6.1f ps  TNS %8.1f ps" [$scene name] \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+  }
+}
+
+# PARASITICS
+# Sign-off's own SPEF when given, so that the round repairs what sign-off saw.
+if {[info exists ::env(ECO_SPEF_SS)] && $::env(ECO_SPEF_SS) ne ""} {
+  read_spef -corner ss $::env(ECO_SPEF_SS)
+  read_spef -corner ff $::env(ECO_SPEF_FF)
+} else {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+}
+report_corners "Before the ECO"
+
+# EDITS
+remove_fillers
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+set pins {}
+foreach net [$block getNets] {
+  dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+}
+
+global_route -start_incremental
+set cells_before [llength [$block getInsts]]
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+puts "cells added by the repair: [expr {[llength [$block getInsts]] - $cells_before}]"
+
+# Only new and resized cells may move: the rest are locked while the rows are
+# legalized and released afterwards.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name]} continue
+  lassign [dict get $placed $name] master location status
+  if {$master eq [[$inst getMaster] getName] && $status eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# Nets whose pins changed or whose cells moved lose their wires and are routed
+# again; the rest keep theirs.
+set touched 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  set now [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+  set changed [expr {![dict exists $pins $name] || [dict get $pins $name] ne $now}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set cell [$inst getName]
+    if {![dict exists $placed $cell]} { set changed 1; break }
+    lassign [dict get $placed $cell] master location
+    if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} { set changed 1; break }
+  }
+  if {$changed && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
+  }
+}
+puts "nets routed again: $touched"
+global_route -end_incremental
+
+# ROUTE AND FILL
+file delete -force $reports/6_eco_drc.rpt
+detailed_route -output_drc $reports/6_eco_drc.rpt \
+  -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer \
+  -verbose 1
+set violations 0
+if {[file exists $reports/6_eco_drc.rpt]} {
+  set report [open $reports/6_eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $report]]
+  close $report
+}
+puts "detailed route: $violations violations"
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+report_corners "After the ECO"
+puts "ECO run time: [expr {[clock seconds] - $start}] s"
+
+save_stage 6_final
+write_verilog $results_dir/6_final.v
+if {$violations > 0} {
+  error "ECO route left $violations violations"
+}

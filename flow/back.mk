@@ -1,6 +1,7 @@
 # BACK END
 # Clock tree, routing, fill and hand-off views, after detailed placement.
 PNR_DIR      ?= build/pnr
+PNR_SDC      ?= constraints/flow.sdc
 VIEWS_DIR    ?= $(PNR_DIR)/views
 ECO_DIR      ?= build/pnr-eco
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -14,7 +15,6 @@ MACRO_NAMES    = fakeram_256x64 fakeram_32x46 fakeram7_256x32
 corner_libs    = $(foreach vt,LVT RVT SLVT,$(foreach name,$(CELL_LIB_NAMES),$(CORNER_LIB_DIR)/asap7sc7p5t_$(subst %,$(vt)_$(1)_nldm,$(name)))) \
                  $(foreach macro,$(MACRO_NAMES),$(CORNER_LIB_DIR)/$(macro).lib)
 
-BACK_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
 FILL_CELLS     = $(foreach vt,L R SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
 
 # CLOCK TREE
@@ -33,40 +33,39 @@ GRT_REPAIR                ?= 1
 BACK_SETTINGS = $(CTS_MAX_SKEW) $(CTS_MACRO_BUFFER) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SCAN_ENABLE_FANOUT) \
                 $(ROUTING_LAYER_ADJUSTMENTS) $(MAX_OVERFLOW) $(GRT_REPAIR)
 BACK_SCRIPTS  = flow/common.tcl flow/settings.tcl $(SDC_FILES)
-BACK_SDC     ?= constraints/flow.sdc
 FUNC_SDC     ?= constraints/func.sdc
 SHIFT_SDC    ?= constraints/shift.sdc
 
 BACK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR_DIR)/reports \
            LIB_FILES_SS='$(call corner_libs,SS)' LIB_FILES_FF='$(call corner_libs,FF)' \
-           FLOW_SDC=$(BACK_SDC) DONT_USE_CELLS='$(BACK_DONT_USE)' FILL_CELLS='$(FILL_CELLS)' \
+           SDC_FILE=$(PNR_SDC) FILL_CELLS='$(FILL_CELLS)' \
            CTS_MAX_SKEW=$(CTS_MAX_SKEW) CTS_MACRO_BUFFER=$(CTS_MACRO_BUFFER) \
            SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
            SCAN_ENABLE=$(SCAN_ENABLE) SCAN_ENABLE_FANOUT=$(SCAN_ENABLE_FANOUT) \
            ROUTING_LAYER_ADJUSTMENTS='$(ROUTING_LAYER_ADJUSTMENTS)' MAX_OVERFLOW=$(MAX_OVERFLOW) GRT_REPAIR=$(GRT_REPAIR)
 
 # A stage's log keeps the router's whole output; the last lines are shown on failure.
-back_run = @mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports; \
-           $(BACK_ENV) $(2) $(PNR_RUN) $(1) > $(PNR_DIR)/logs/$(3).log 2>&1 \
-           || { tail -30 $(PNR_DIR)/logs/$(3).log; exit 1; }
+back_run = @mkdir -p $(PNR_DIR)/reports; echo "layout stage $(3)"; \
+           $(BACK_ENV) $(2) $(PNR_RUN) $(1) > $(PNR_DIR)/$(3).log 2>&1 \
+           || { tail -30 $(PNR_DIR)/$(3).log; rm -f $@; exit 1; }
 
-$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_place.odb $(call content_stamp,back-cts,flow/cts.tcl $(BACK_SCRIPTS),$(BACK_SETTINGS))
-	$(call back_run,flow/cts.tcl,,4_cts)
-	@grep -h 'CTS-0901\|^  ss\|^  ff\|hold buffers\|run time' $(PNR_DIR)/logs/4_cts.log
+$(PNR_DIR)/9_cts.odb: $(PNR_DIR)/8_placed.odb $(call content_stamp,back-cts,flow/cts.tcl $(BACK_SCRIPTS),$(BACK_SETTINGS))
+	$(call back_run,flow/cts.tcl,,9_cts)
+	@grep -h 'CTS-0901\|^  ss\|^  ff\|hold buffers\|run time' $(PNR_DIR)/9_cts.log
 
-$(PNR_DIR)/5_1_grt.odb: $(PNR_DIR)/4_cts.odb $(call content_stamp,back-grt,flow/route.tcl $(BACK_SCRIPTS),$(BACK_SETTINGS))
-	$(call back_run,flow/route.tcl,ROUTE_STEP=global,5_1_grt)
-	@grep -h 'global route\|^  ss\|^  ff' $(PNR_DIR)/logs/5_1_grt.log
+$(PNR_DIR)/10_grt.odb: $(PNR_DIR)/9_cts.odb $(call content_stamp,back-grt,flow/route.tcl $(BACK_SCRIPTS),$(BACK_SETTINGS))
+	$(call back_run,flow/route.tcl,ROUTE_STEP=global,10_grt)
+	@grep -h 'global route\|^  ss\|^  ff' $(PNR_DIR)/10_grt.log
 
-$(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_1_grt.odb $(call content_stamp,back-route,flow/route.tcl $(BACK_SCRIPTS),$(BACK_SETTINGS))
-	$(call back_run,flow/route.tcl,ROUTE_STEP=detailed,5_route)
-	@grep -h 'detailed route\|reserved M7\|^  ss\|^  ff' $(PNR_DIR)/logs/5_route.log
+$(PNR_DIR)/11_route.odb: $(PNR_DIR)/10_grt.odb $(call content_stamp,back-route,flow/route.tcl $(BACK_SCRIPTS),$(BACK_SETTINGS))
+	$(call back_run,flow/route.tcl,ROUTE_STEP=detailed,11_route)
+	@grep -h 'detailed route\|reserved M7\|^  ss\|^  ff' $(PNR_DIR)/11_route.log
 
-$(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_route.odb $(call content_stamp,back-finish,flow/finish.tcl $(BACK_SCRIPTS),$(FILL_CELLS))
-	$(call back_run,flow/finish.tcl,,6_final)
-	@grep -h 'empty sites\|router check\|utilization\|^ss\|^ff' $(PNR_DIR)/logs/6_final.log
+$(PNR_DIR)/12_final.odb: $(PNR_DIR)/11_route.odb $(call content_stamp,back-finish,flow/finish.tcl $(BACK_SCRIPTS),$(FILL_CELLS))
+	$(call back_run,flow/finish.tcl,,12_final)
+	@grep -h 'empty sites\|router check\|utilization\|^ss\|^ff' $(PNR_DIR)/12_final.log
 
-$(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v: $(PNR_DIR)/6_final.odb ;
+$(PNR_DIR)/12_final.def $(PNR_DIR)/12_final.v: $(PNR_DIR)/12_final.odb ;
 
 # GDS
 # Cell layouts of every Vt; the memories have no layout and stay black boxes.
@@ -75,7 +74,7 @@ GDS_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
 GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-%/6_final.gds: %/6_final.def flow/gds.py
+%/12_final.gds: %/12_final.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $< --top $(DESIGN) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --lef $(GDS_LEFS) --gds $(GDS_CELLS) --allow-empty 'fakeram.*' -o $@
 
@@ -83,17 +82,17 @@ GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 # One session for each mode and corner; the func session at SS also writes the netlist and the abstract.
 VIEW_ENV = VIEWS_DIR=$(VIEWS_DIR) DESIGN=$(DESIGN)
 
-$(VIEWS_DIR)/$(DESIGN)_func_ss.lib: $(PNR_DIR)/6_final.odb $(call content_stamp,back-views,flow/views.tcl $(BACK_SCRIPTS))
+$(VIEWS_DIR)/$(DESIGN)_func_ss.lib: $(PNR_DIR)/12_final.odb $(call content_stamp,back-views,flow/views.tcl $(BACK_SCRIPTS))
 	$(call back_run,flow/views.tcl,$(VIEW_ENV) CORNER=ss MODE=func MODE_SDC=$(FUNC_SDC),views_func_ss)
-	@grep -h '^func\|abstract' $(PNR_DIR)/logs/views_func_ss.log
+	@grep -h '^func\|abstract' $(PNR_DIR)/views_func_ss.log
 
-$(VIEWS_DIR)/$(DESIGN)_func_ff.lib: $(PNR_DIR)/6_final.odb $(call content_stamp,back-views,flow/views.tcl $(BACK_SCRIPTS))
+$(VIEWS_DIR)/$(DESIGN)_func_ff.lib: $(PNR_DIR)/12_final.odb $(call content_stamp,back-views,flow/views.tcl $(BACK_SCRIPTS))
 	$(call back_run,flow/views.tcl,$(VIEW_ENV) CORNER=ff MODE=func MODE_SDC=$(FUNC_SDC),views_func_ff)
-	@grep -h '^func' $(PNR_DIR)/logs/views_func_ff.log
+	@grep -h '^func' $(PNR_DIR)/views_func_ff.log
 
-$(VIEWS_DIR)/$(DESIGN)_shift_%.lib: $(PNR_DIR)/6_final.odb $(call content_stamp,back-views,flow/views.tcl $(BACK_SCRIPTS))
+$(VIEWS_DIR)/$(DESIGN)_shift_%.lib: $(PNR_DIR)/12_final.odb $(call content_stamp,back-views,flow/views.tcl $(BACK_SCRIPTS))
 	$(call back_run,flow/views.tcl,$(VIEW_ENV) CORNER=$* MODE=shift MODE_SDC=$(SHIFT_SDC),views_shift_$*)
-	@grep -h '^shift' $(PNR_DIR)/logs/views_shift_$*.log
+	@grep -h '^shift' $(PNR_DIR)/views_shift_$*.log
 
 # ECO
 # A round on the final layout; ECO_SPEF_SS and ECO_SPEF_FF may name sign-off's
@@ -101,18 +100,18 @@ $(VIEWS_DIR)/$(DESIGN)_shift_%.lib: $(PNR_DIR)/6_final.odb $(call content_stamp,
 ECO_SPEF_SS ?=
 ECO_SPEF_FF ?=
 
-$(ECO_DIR)/6_final.odb: $(PNR_DIR)/6_final.odb flow/eco.tcl
+$(ECO_DIR)/12_final.odb: $(PNR_DIR)/12_final.odb flow/eco.tcl
 	@mkdir -p $(ECO_DIR)
-	$(call back_run,flow/eco.tcl,ECO_INPUT=$< RESULTS_DIR=$(ECO_DIR) ECO_SPEF_SS=$(ECO_SPEF_SS) ECO_SPEF_FF=$(ECO_SPEF_FF),6_eco)
-	@grep -h 'cells added\|nets routed\|detailed route\|^  ss\|^  ff\|run time' $(PNR_DIR)/logs/6_eco.log
+	$(call back_run,flow/eco.tcl,ECO_INPUT=$< RESULTS_DIR=$(ECO_DIR) ECO_SPEF_SS=$(ECO_SPEF_SS) ECO_SPEF_FF=$(ECO_SPEF_FF),eco)
+	@grep -h 'cells added\|nets routed\|detailed route\|^  ss\|^  ff\|run time' $(PNR_DIR)/eco.log
 
-$(ECO_DIR)/6_final.def: $(ECO_DIR)/6_final.odb ;
+$(ECO_DIR)/12_final.def: $(ECO_DIR)/12_final.odb ;
 
 .PHONY: cts global-route route finish gds views eco
-cts: $(PNR_DIR)/4_cts.odb
-global-route: $(PNR_DIR)/5_1_grt.odb
-route: $(PNR_DIR)/5_route.odb
-finish: $(PNR_DIR)/6_final.odb
-gds: $(PNR_DIR)/6_final.gds
+cts: $(PNR_DIR)/9_cts.odb
+global-route: $(PNR_DIR)/10_grt.odb
+route: $(PNR_DIR)/11_route.odb
+finish: $(PNR_DIR)/12_final.odb
+gds: $(PNR_DIR)/12_final.gds
 views: $(VIEWS_DIR)/$(DESIGN)_func_ss.lib $(VIEWS_DIR)/$(DESIGN)_func_ff.lib $(VIEWS_DIR)/$(DESIGN)_shift_ss.lib $(VIEWS_DIR)/$(DESIGN)_shift_ff.lib
-eco: $(ECO_DIR)/6_final.gds
+eco: $(ECO_DIR)/12_final.gds

@@ -3,10 +3,8 @@ source [file join [file dirname [info script]] common.tcl]
 define_corners ss ff
 foreach file $::env(LIB_FILES_SS) { read_liberty -corner ss $file }
 foreach file $::env(LIB_FILES_FF) { read_liberty -corner ff $file }
-read_db $results_dir/3_place.odb
-read_sdc $::env(FLOW_SDC)
-source $platform_dir/setRC.tcl
-set_dont_use $::env(DONT_USE_CELLS)
+read_db $results_dir/8_placed.odb
+read_constraints
 
 # The tree is routed on M5 and M6, so it is estimated with M5 rather than the
 # platform's clock value, which is almost three times as resistive.
@@ -160,7 +158,7 @@ detailed_placement
 # The constraints measure the port budgets from the mean register latency,
 # which only exists once the tree is built.
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_corners "After the tree, before repair"
@@ -205,5 +203,5 @@ puts "cells added in this stage: [expr {[llength [$block getInsts]] - $cells_pla
 report_design_area
 puts "clock tree stage run time: [expr {[clock seconds] - $start}] s"
 
-save_stage 4_cts
-write_sdc $results_dir/4_cts.sdc
+save_stage 9_cts
+write_sdc $results_dir/9_cts.sdc

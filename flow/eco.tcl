@@ -5,10 +5,8 @@ foreach file $::env(LIB_FILES_SS) { read_liberty -corner ss $file }
 foreach file $::env(LIB_FILES_FF) { read_liberty -corner ff $file }
 set ::clock_tree_built 1
 read_db $::env(ECO_INPUT)
-read_sdc $::env(FLOW_SDC)
+read_constraints
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
@@ -90,14 +88,14 @@ puts "nets routed again: $touched"
 global_route -end_incremental
 
 # ROUTE AND FILL
-file delete -force $reports/6_eco_drc.rpt
-detailed_route -output_drc $reports/6_eco_drc.rpt \
+file delete -force $reports/eco_drc.rpt
+detailed_route -output_drc $reports/eco_drc.rpt \
   -bottom_routing_layer $min_routing_layer \
   -top_routing_layer $max_routing_layer \
   -verbose 1
 set violations 0
-if {[file exists $reports/6_eco_drc.rpt]} {
-  set report [open $reports/6_eco_drc.rpt]
+if {[file exists $reports/eco_drc.rpt]} {
+  set report [open $reports/eco_drc.rpt]
   set violations [regexp -all -line {^\s*violation type} [read $report]]
   close $report
 }
@@ -111,8 +109,8 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_corners "After the ECO"
 puts "ECO run time: [expr {[clock seconds] - $start}] s"
 
-save_stage 6_final
-write_verilog $results_dir/6_final.v
+save_stage 12_final
+write_verilog $results_dir/12_final.v
 if {$violations > 0} {
   error "ECO route left $violations violations"
 }

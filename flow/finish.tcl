@@ -4,8 +4,8 @@ define_corners ss ff
 foreach file $::env(LIB_FILES_SS) { read_liberty -corner ss $file }
 foreach file $::env(LIB_FILES_FF) { read_liberty -corner ff $file }
 set ::clock_tree_built 1
-read_db $results_dir/5_route.odb
-read_sdc $::env(FLOW_SDC)
+read_db $results_dir/11_route.odb
+read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -34,15 +34,15 @@ set empty [expr {$row_sites - $cell_sites}]
 puts "empty sites: $empty of $row_sites"
 
 # FINAL CHECKS
-detailed_route -check_only -output_drc $reports/6_final_drc.rpt
+detailed_route -check_only -output_drc $reports/12_final_drc.rpt
 set violations 0
-if {[file exists $reports/6_final_drc.rpt]} {
-  set report [open $reports/6_final_drc.rpt]
+if {[file exists $reports/12_final_drc.rpt]} {
+  set report [open $reports/12_final_drc.rpt]
   set violations [regexp -all -line {^\s*violation type} [read $report]]
   close $report
 }
 puts "router check: $violations violations"
-check_antennas -report_file $reports/6_final_antennas.rpt
+check_antennas -report_file $reports/12_final_antennas.rpt
 
 set cell_area 0.0
 set macro_area 0.0
@@ -70,9 +70,9 @@ foreach scene [sta::scenes] {
 }
 puts "finish run time: [expr {[clock seconds] - $start}] s"
 
-save_stage 6_final
-write_verilog $results_dir/6_final.v
-write_sdc $results_dir/6_final.sdc
+save_stage 12_final
+write_verilog $results_dir/12_final.v
+write_sdc $results_dir/12_final.sdc
 if {$empty > 0 || $violations > 0} {
   error "final checks: $empty empty sites, $violations router violations"
 }

@@ -6,11 +6,9 @@ foreach file $::env(LIB_FILES_FF) { read_liberty -corner ff $file }
 set ::clock_tree_built 1
 
 set step $::env(ROUTE_STEP)
-read_db $results_dir/[dict get {global 4_cts detailed 5_1_grt} $step].odb
-read_sdc $::env(FLOW_SDC)
+read_db $results_dir/[dict get {global 9_cts detailed 10_grt} $step].odb
+read_constraints
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
@@ -29,10 +27,8 @@ proc report_corners {title} {
 }
 
 # ROUTING LAYERS
-# Signals stay on M2 to M7. M8 and M9 carry the power mesh, and the reserved
-# M7 tracks are covered by obstructions from the floorplan.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-  -clock $min_clock_layer-$max_routing_layer
+# The shared settings hold signals to M2 to M7. M8 and M9 carry the power mesh,
+# and the reserved M7 tracks are covered by obstructions from the floorplan.
 foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -41,13 +37,13 @@ if {$step eq "global"} {
   # GLOBAL ROUTE
   # A congested route is kept so that it can be reported and looked at, and
   # the stage then stops on the overflow count.
-  file delete -force $reports/5_1_congestion.rpt
+  file delete -force $reports/10_grt_congestion.rpt
   global_route -allow_congestion -congestion_iterations 100 \
-    -congestion_report_file $reports/5_1_congestion.rpt -verbose
+    -congestion_report_file $reports/10_grt_congestion.rpt -verbose
   set overflow 0
   set gcells 0
-  if {[file exists $reports/5_1_congestion.rpt]} {
-    set report [open $reports/5_1_congestion.rpt]
+  if {[file exists $reports/10_grt_congestion.rpt]} {
+    set report [open $reports/10_grt_congestion.rpt]
     foreach {match tracks} [regexp -all -inline {congestion:(\d+)} [read $report]] {
       incr overflow $tracks
       incr gcells
@@ -67,7 +63,7 @@ if {$step eq "global"} {
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
     detailed_placement
     global_route -end_incremental -allow_congestion \
-      -congestion_report_file $reports/5_1_congestion_repair.rpt
+      -congestion_report_file $reports/10_grt_congestion_repair.rpt
     estimate_parasitics -global_routing
     report_corners "After repair at global route"
   }
@@ -78,8 +74,8 @@ if {$step eq "global"} {
 
   report_design_area
   puts "global route run time: [expr {[clock seconds] - $start}] s"
-  save_stage 5_1_grt
-  write_sdc $results_dir/5_1_grt.sdc
+  save_stage 10_grt
+  write_sdc $results_dir/10_grt.sdc
   if {$overflow > $::env(MAX_OVERFLOW)} {
     error "global route overflow of $overflow tracks, more than $::env(MAX_OVERFLOW)"
   }
@@ -87,21 +83,21 @@ if {$step eq "global"} {
 }
 
 # DETAILED ROUTE
-file delete -force $reports/5_route_drc.rpt
-detailed_route -output_drc $reports/5_route_drc.rpt \
+file delete -force $reports/11_route_drc.rpt
+detailed_route -output_drc $reports/11_route_drc.rpt \
   -bottom_routing_layer $min_routing_layer \
   -top_routing_layer $max_routing_layer \
   -verbose 1
 
 set violations 0
-if {[file exists $reports/5_route_drc.rpt]} {
-  set report [open $reports/5_route_drc.rpt]
+if {[file exists $reports/11_route_drc.rpt]} {
+  set report [open $reports/11_route_drc.rpt]
   set violations [regexp -all -line {^\s*violation type} [read $report]]
   close $report
 }
 puts "detailed route: $violations violations"
 
-check_antennas -report_file $reports/5_route_antennas.rpt
+check_antennas -report_file $reports/11_route_antennas.rpt
 
 # RESERVED M7 TRACKS
 # No wire or via of any net may touch the obstructions that keep the reserved
@@ -148,8 +144,8 @@ report_corners "After detailed route, extracted"
 report_design_area
 puts "detailed route run time: [expr {[clock seconds] - $start}] s"
 
-save_stage 5_route
-write_sdc $results_dir/5_route.sdc
+save_stage 11_route
+write_sdc $results_dir/11_route.sdc
 if {[llength $reserved] == 0 || $intruders > 0} {
   error "reserved M7 tracks: [llength $reserved] obstructions, $intruders shapes on them"
 }

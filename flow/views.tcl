@@ -9,7 +9,7 @@ file mkdir $views
 # One corner a session: with two loaded, the fast model would take the slow
 # clock-to-output and hide hold misses at the top.
 foreach file $::env(LIB_FILES_[string toupper $corner]) { read_liberty $file }
-read_db $results_dir/6_final.odb
+read_db $results_dir/12_final.odb
 set block [ord::get_db_block]
 
 # CONSTRAINTS

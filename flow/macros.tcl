@@ -15,6 +15,12 @@ proc put_macro {inst x y orient} {
     [to_microns [$box xMin]] [to_microns [$box yMin]]]
 }
 
+# Lowest place at or below y that puts an upright macro's pins on M4 tracks
+proc on_m4_track {y} {
+  set pitch 0.048
+  return [expr {floor($y / $pitch) * $pitch}]
+}
+
 # STORE ROWS
 # Antenna 0 along the north edge, antenna 1 along the south edge
 set rows {0 {} 1 {}}
@@ -61,8 +67,8 @@ if {[llength $peers] != 2} {
   error "found [llength $peers] peer-table macros, not 2"
 }
 set x [expr {$core_x0 + $ingress_width}]
-put_macro [lindex $peers 0] $x [expr {$band_centre + $table_gap / 2.0}] MY
-put_macro [lindex $peers 1] $x [expr {$band_centre - $table_gap / 2.0 - $peer_height}] MY
+put_macro [lindex $peers 0] $x [on_m4_track [expr {$band_centre + $table_gap / 2.0}]] MY
+put_macro [lindex $peers 1] $x [on_m4_track [expr {$band_centre - $table_gap / 2.0 - $peer_height}]] MY
 
 lassign [size_of $sine_macro] sine_width sine_height
 set sines [macros_of $sine_macro]
@@ -70,6 +76,6 @@ if {[llength $sines] != 1} {
   error "found [llength $sines] sine-table macros, not 1"
 }
 set x [expr {$x + $peer_width + $channel_width}]
-put_macro [lindex $sines 0] $x [expr {$band_centre - $sine_height / 2.0}] MY
+put_macro [lindex $sines 0] $x [on_m4_track [expr {$band_centre - $sine_height / 2.0}]] MY
 
 save_stage 3_macros

@@ -9,15 +9,18 @@
 # core less the macros (13,127 um2).  Synthesis gives 5,922 um2 in 42,196
 # cells with 7,019 flip-flops; the scan flops add 0.073 um2 each (512 um2)
 # and the first repair about 5% (322 um2), 6,756 um2 placed.
-#   core height = (6756 / 0.51 + 13127) / 174.798 = 150.9 um, 559 rows
+#   core height = (6756 / 0.51 + 13127) / 174.798 = 150.9 um
+# The macro pins sit on M4 tracks (0.048 um from 0.012) only when the core
+# starts on 4 rows and spans 4 rows more than a multiple of 8, so the core
+# takes 556 rows (150.12 um, 50.7% with the first placement's 6,649 um2).
 set site_name        asap7sc7p5t
 set site_width       0.054
 set row_height       0.27
 set core_sites       3237
-set core_rows        559
+set core_rows        556
 set core_x0          1.08
-set core_y0          1.35
-set core_margin_top  1.35
+set core_y0          1.08
+set core_margin_top  1.08
 set core_margin_east 1.08
 
 set core_width  [expr {$core_sites * $site_width}]

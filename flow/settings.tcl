@@ -64,10 +64,13 @@ set m7_min_width      0.032
 
 # POWER GRID
 # The M5 strap pitch and offset are whole periods of the reserved M7 tracks
-# (0.192 um), so pdn.tcl can centre every strap between two of them.
+# (0.192 um), so pdn.tcl can centre every strap between two of them.  Most
+# of the drop lies in the rails, so the M5 pitch is the one that counts: at
+# 3.072 um the worst drop was 3.4%, at 1.536 um 2.1%, while halving the M8
+# and M9 pitch gained 0.1%.
 set rail_width        0.018
 set m5_strap_width    0.12
-set m5_strap_pitch    3.072
+set m5_strap_pitch    1.536
 set m5_strap_offset   0.192
 set m8_strap_width    0.48
 set m8_strap_pitch    4.8

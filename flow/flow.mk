@@ -5,11 +5,12 @@ PNR_DIR      ?= build/pnr
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PNR_NETLIST  ?= $(SYNTH_NETLIST)
 PNR_SDC      ?= constraints/flow.sdc
+PNR_FUNC_SDC ?= constraints/func.sdc
 OPENROAD     ?= openroad
 PNR_COMMON   := flow/common.tcl flow/settings.tcl
 
 PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PNR_DIR) \
-          NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC)
+          NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) FUNC_SDC_FILE=$(PNR_FUNC_SDC)
 
 # A stage: name, script, previous database, further inputs by content
 define pnr_stage

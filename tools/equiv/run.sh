@@ -53,30 +53,39 @@ ${GATESYN:-gatesyn} ref --top sloc -G NTAPS="$ntaps" "${ref_options[@]}" \
     --findings in/ref.findings -o in/ref.v "${sources[@]}" > ref.log 2>&1 \
     || { cat ref.log >&2; echo "run.sh: reference failed" >&2; exit 2; }
 
-# An x in the reference may take any value only where the findings show the RTL leaves one open.
-golden_x=free
-if grep -q '^\(x\|undriven\|full_case\|parallel_case\) ' in/ref.findings; then
-    golden_x=dont_care
-    echo "run.sh: the RTL leaves values open, golden_x is dont_care:" >&2
-    grep '^\(x\|undriven\|full_case\|parallel_case\) ' in/ref.findings | head -20 >&2
-fi
+# Open values in the RTL may need an x of the reference to match any value, which proves less, so that is the second try.
+open_values=$(grep '^\(x\|undriven\|full_case\|parallel_case\) ' in/ref.findings || true)
 
 # JOB
-liberty_list=$(printf "'%s', " "${liberty[@]}")
-sed -e "s|@LIBERTY@|${liberty_list%, }|" -e "s|@GOLDEN_X@|$golden_x|" \
-    -e "s|@WALL@|$wall|" -e "s|@THREADS@|$threads|" "$here/job.yaml.in" > job.yaml
-if [ $scan = 1 ]; then
-    echo "constants: {scan_en: 0}" >> job.yaml
-    fill=$(printf "'%s', " TAPCELL_ASAP7_75t_{L,R,SL} FILLER{,xp5}_ASAP7_75t_{L,R,SL} DECAPx{1,2,4,6,10}_ASAP7_75t_{L,R,SL})
-    echo "ignored_cells: [${fill%, }]" >> job.yaml
-fi
+write_job() {
+    local liberty_list
+    liberty_list=$(printf "'%s', " "${liberty[@]}")
+    sed -e "s|@LIBERTY@|${liberty_list%, }|" -e "s|@GOLDEN_X@|$1|" \
+        -e "s|@WALL@|$wall|" -e "s|@THREADS@|$threads|" "$here/job.yaml.in" > job.yaml
+    if [ $scan = 1 ]; then
+        echo "constants: {scan_en: 0}" >> job.yaml
+        local fill
+        fill=$(printf "'%s', " TAPCELL_ASAP7_75t_{L,R,SL} FILLER{,xp5}_ASAP7_75t_{L,R,SL} DECAPx{1,2,4,6,10}_ASAP7_75t_{L,R,SL})
+        echo "ignored_cells: [${fill%, }]" >> job.yaml
+    fi
+}
 
 # CHECK
 # Only exit 0 is a pass: 2 means no answer, which may hide a real difference.
-set +e
-${EQCHECK:-eqcheck} --config job.yaml > eqcheck.out 2>&1
-status=$?
-set -e
-grep -h 'Verdict' eqcheck.out | tail -1
-echo "eqcheck exit $status" >> eqcheck.out
+check() {
+    write_job "$1"
+    set +e
+    ${EQCHECK:-eqcheck} --config job.yaml > "eqcheck-$1.out" 2>&1
+    status=$?
+    set -e
+    echo "golden_x $1: eqcheck exit $status"
+    grep -h 'Verdict' "eqcheck-$1.out" | tail -1
+}
+
+check free
+if [ $status != 0 ] && [ -n "$open_values" ]; then
+    echo "The RTL leaves values open:"
+    echo "$open_values" | head -20
+    check dont_care
+fi
 exit $status

@@ -8,8 +8,9 @@ set tap_master TAPCELL_ASAP7_75t_L
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
-# Row pieces in the pin channels are too short for the tap pass, so each
-# piece without a tap gets one in its middle.
+# The tap pass skips short row pieces beside macros.  Its endcaps are tap
+# cells too and cover the pieces in the pin channels; any piece still
+# without a tap gets one in its middle.
 set tap [[ord::get_db] findMaster $tap_master]
 set tapped {}
 foreach inst [$block getInsts] {

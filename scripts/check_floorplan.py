@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Floorplan rules of the offset compensator, checked on a placed DEF."""
-
 import argparse
 import collections
 import glob
@@ -193,7 +191,7 @@ def bus_key(name):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Check the floorplan rules on a placed DEF.")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef-dir", required=True)

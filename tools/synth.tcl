@@ -45,7 +45,8 @@ foreach macro {fakeram_256x64 fakeram_32x46 fakeram7_256x32} {
 }
 flow_source $platform_dir/setRC.tcl
 # Paths between registers get 5% more late derate than the layout's, to leave room for placement.
-set_layout_estimate -figures {derate 0.05}
+# Port delays count from the registers' clock, as at sign-off, so no tree latency is credited to inputs.
+set_layout_estimate -figures {derate 0.05 latency 0}
 
 # CELL CHOICE
 # The platform bars the smallest drive strengths to ease routing.

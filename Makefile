@@ -1,0 +1,52 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+BUILD   := build
+THREADS ?= 8
+NTAPS   ?= 2
+RTL     := $(sort $(wildcard rtl/*.sv))
+
+# CONTENT STAMPS
+# A stage depends on a stamp whose date moves only when the content of its
+# inputs (or the extra text) changes, so a fresh checkout or a restored build
+# folder does not redo stages whose inputs are the same.
+content_stamp = $(eval STAMP_FILES_$(1) := $(2))$(eval STAMP_TEXT_$(1) := $(3))$(BUILD)/stamps/$(1).sum
+
+$(BUILD)/stamps/%.sum: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(STAMP_FILES_$*) && echo '$(STAMP_TEXT_$*)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+FORCE:
+
+include tools/tools.mk
+include flow/flow.mk
+
+include flow/back.mk
+
+# CHECKS
+.PHONY: help ci-model ci-bench ci-flow ci-equiv ci-early ci-floorplan ci xprop signoff
+
+help:
+	@echo "make ci         what CI runs (see .ci/run): model tests, bench checks, flow to placement, equivalence, early sign-off, floorplan check"
+	@echo "make place      the flow through detailed placement"
+	@echo "make signoff    every stage to GDS, then the whole sign-off and the project's own checks"
+
+ci-model:
+	python3 tests/test_model.py
+
+ci-bench:
+	python3 scripts/design_json.py --check
+	signoff run signoff/sloc.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff-ci
+
+ci-flow: $(PNR_DIR)/8_placed.odb
+
+ci-equiv: $(PNR_DIR)/8_placed.odb
+	$(MAKE) --no-print-directory equiv-placed NETLIST=$(PNR_DIR)/8_placed.v
+
+ci-early: $(PNR_DIR)/8_placed.odb
+	signoff run signoff/sloc.toml --early $(PNR_DIR)/8_placed.def --out $(BUILD)/signoff-early
+
+ci-floorplan: $(PNR_DIR)/floorplan_check.txt
+
+ci: ci-model ci-bench ci-flow ci-equiv ci-early ci-floorplan

@@ -7,6 +7,7 @@ set block [ord::get_db_block]
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,clone" -max_passes 4
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -33,6 +34,7 @@ puts [format "placed cells %d, cell area %.1f um2, core %.1f um2, macros %.1f um
 puts [format "utilization %.1f%%" [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
 
 save_stage 8_placed
+write_verilog $results_dir/8_placed.v
 
 # TIMING
 # The report is in the functional mode, with scan shift and test held off.

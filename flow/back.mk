@@ -18,20 +18,23 @@ corner_libs    = $(foreach vt,LVT RVT SLVT,$(foreach name,$(CELL_LIB_NAMES),$(CO
 FILL_CELLS     = $(foreach vt,L R SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
 
 # CLOCK TREE
+# Macros are clocked CTS_MACRO_LEAD ps ahead of the registers' mean. On a
+# placed trial of the block, 30 ps took 1,247 hold buffers and 0 ps took 1,593.
 CTS_MAX_SKEW       ?= 30
 CTS_MACRO_BUFFER   ?= BUFx4_ASAP7_75t_L
+CTS_MACRO_LEAD     ?= 30
 SETUP_MARGIN       ?= 0
 HOLD_MARGIN        ?= 10
 SCAN_ENABLE        ?= scan_en
-SCAN_ENABLE_FANOUT ?= 24
+SCAN_ENABLE_FANOUT ?= 64
 
 # ROUTING
 ROUTING_LAYER_ADJUSTMENTS ?= M2 0.5 M3 0.4 M4-M7 0.25
 MAX_OVERFLOW              ?= 0
 GRT_REPAIR                ?= 1
 
-BACK_SETTINGS = $(CTS_MAX_SKEW) $(CTS_MACRO_BUFFER) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SCAN_ENABLE_FANOUT) \
-                $(ROUTING_LAYER_ADJUSTMENTS) $(MAX_OVERFLOW) $(GRT_REPAIR)
+CTS_SETTINGS   = $(CTS_MAX_SKEW) $(CTS_MACRO_BUFFER) $(CTS_MACRO_LEAD) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SCAN_ENABLE_FANOUT)
+ROUTE_SETTINGS = $(ROUTING_LAYER_ADJUSTMENTS) $(MAX_OVERFLOW) $(GRT_REPAIR) $(SETUP_MARGIN) $(HOLD_MARGIN)
 BACK_SCRIPTS  = flow/common.tcl flow/settings.tcl $(SDC_FILES)
 FUNC_SDC     ?= constraints/func.sdc
 SHIFT_SDC    ?= constraints/shift.sdc
@@ -39,7 +42,7 @@ SHIFT_SDC    ?= constraints/shift.sdc
 BACK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR_DIR)/reports \
            LIB_FILES_SS='$(call corner_libs,SS)' LIB_FILES_FF='$(call corner_libs,FF)' \
            SDC_FILE=$(PNR_SDC) FILL_CELLS='$(FILL_CELLS)' \
-           CTS_MAX_SKEW=$(CTS_MAX_SKEW) CTS_MACRO_BUFFER=$(CTS_MACRO_BUFFER) \
+           CTS_MAX_SKEW=$(CTS_MAX_SKEW) CTS_MACRO_BUFFER=$(CTS_MACRO_BUFFER) CTS_MACRO_LEAD=$(CTS_MACRO_LEAD) \
            SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
            SCAN_ENABLE=$(SCAN_ENABLE) SCAN_ENABLE_FANOUT=$(SCAN_ENABLE_FANOUT) \
            ROUTING_LAYER_ADJUSTMENTS='$(ROUTING_LAYER_ADJUSTMENTS)' MAX_OVERFLOW=$(MAX_OVERFLOW) GRT_REPAIR=$(GRT_REPAIR)
@@ -49,15 +52,15 @@ back_run = @mkdir -p $(PNR_DIR)/reports; echo "layout stage $(3)"; \
            $(BACK_ENV) $(2) $(PNR_RUN) $(1) > $(PNR_DIR)/$(3).log 2>&1 \
            || { tail -30 $(PNR_DIR)/$(3).log; rm -f $@; exit 1; }
 
-$(PNR_DIR)/9_cts.odb: $(PNR_DIR)/8_placed.odb $(call content_stamp,back-cts,flow/cts.tcl $(BACK_SCRIPTS),$(BACK_SETTINGS))
+$(PNR_DIR)/9_cts.odb: $(PNR_DIR)/8_placed.odb $(call content_stamp,back-cts,flow/cts.tcl $(BACK_SCRIPTS),$(CTS_SETTINGS))
 	$(call back_run,flow/cts.tcl,,9_cts)
 	@grep -h 'CTS-0901\|^  ss\|^  ff\|hold buffers\|run time' $(PNR_DIR)/9_cts.log
 
-$(PNR_DIR)/10_grt.odb: $(PNR_DIR)/9_cts.odb $(call content_stamp,back-grt,flow/route.tcl $(BACK_SCRIPTS),$(BACK_SETTINGS))
+$(PNR_DIR)/10_grt.odb: $(PNR_DIR)/9_cts.odb $(call content_stamp,back-grt,flow/route.tcl $(BACK_SCRIPTS),$(ROUTE_SETTINGS))
 	$(call back_run,flow/route.tcl,ROUTE_STEP=global,10_grt)
 	@grep -h 'global route\|^  ss\|^  ff' $(PNR_DIR)/10_grt.log
 
-$(PNR_DIR)/11_route.odb: $(PNR_DIR)/10_grt.odb $(call content_stamp,back-route,flow/route.tcl $(BACK_SCRIPTS),$(BACK_SETTINGS))
+$(PNR_DIR)/11_route.odb: $(PNR_DIR)/10_grt.odb $(call content_stamp,back-route,flow/route.tcl $(BACK_SCRIPTS),$(ROUTE_SETTINGS))
 	$(call back_run,flow/route.tcl,ROUTE_STEP=detailed,11_route)
 	@grep -h 'detailed route\|reserved M7\|^  ss\|^  ff' $(PNR_DIR)/11_route.log
 
@@ -95,14 +98,20 @@ $(VIEWS_DIR)/$(DESIGN)_shift_%.lib: $(PNR_DIR)/12_final.odb $(call content_stamp
 	@grep -h '^shift' $(PNR_DIR)/views_shift_$*.log
 
 # ECO
-# A round on the final layout; ECO_SPEF_SS and ECO_SPEF_FF may name sign-off's
-# parasitics, else the round extracts its own.
-ECO_SPEF_SS ?=
-ECO_SPEF_FF ?=
+# A round on the final layout, with the views' parasitics unless ECO_SPEF_SS
+# and ECO_SPEF_FF name sign-off's.
+ECO_SPEF_SS      ?= $(VIEWS_DIR)/$(DESIGN)_ss.spef
+ECO_SPEF_FF      ?= $(VIEWS_DIR)/$(DESIGN)_ff.spef
+ECO_SETUP_MARGIN ?= $(SETUP_MARGIN)
+ECO_HOLD_MARGIN  ?= $(HOLD_MARGIN)
 
-$(ECO_DIR)/12_final.odb: $(PNR_DIR)/12_final.odb flow/eco.tcl
+$(VIEWS_DIR)/$(DESIGN)_ss.spef: $(VIEWS_DIR)/$(DESIGN)_func_ss.lib ;
+$(VIEWS_DIR)/$(DESIGN)_ff.spef: $(VIEWS_DIR)/$(DESIGN)_func_ff.lib ;
+
+$(ECO_DIR)/12_final.odb: $(PNR_DIR)/12_final.odb $(ECO_SPEF_SS) $(ECO_SPEF_FF) flow/eco.tcl
 	@mkdir -p $(ECO_DIR)
-	$(call back_run,flow/eco.tcl,ECO_INPUT=$< RESULTS_DIR=$(ECO_DIR) ECO_SPEF_SS=$(ECO_SPEF_SS) ECO_SPEF_FF=$(ECO_SPEF_FF),eco)
+	$(call back_run,flow/eco.tcl,ECO_INPUT=$< RESULTS_DIR=$(ECO_DIR) ECO_SPEF_SS=$(ECO_SPEF_SS) ECO_SPEF_FF=$(ECO_SPEF_FF) \
+	    SETUP_MARGIN=$(ECO_SETUP_MARGIN) HOLD_MARGIN=$(ECO_HOLD_MARGIN),eco)
 	@grep -h 'cells added\|nets routed\|detailed route\|^  ss\|^  ff\|run time' $(PNR_DIR)/eco.log
 
 $(ECO_DIR)/12_final.def: $(ECO_DIR)/12_final.odb ;

@@ -55,11 +55,11 @@ clock_tree_synthesis \
   -no_inverters \
   -max_skew $::env(CTS_MAX_SKEW)
 
-# Each macro gets a buffer of its own, placed at the driver of the tree net
-# that feeds it, so that the wire to the macro does not load the tree. Of the
-# nets near the macro, the one is taken that brings the pin closest to the
-# registers' mean late arrival without making a register under it the latest
-# of all. Hung on a leaf directly, the pin's load (that of some 40 register
+# Each macro gets a buffer of its own, fed from the tree net and placed where
+# the macro pin comes closest to CTS_MACRO_LEAD ahead of the registers' mean
+# late arrival, without making a register under that net the latest of all.
+# A macro clocked a little early eases hold at its inputs and setup on its read
+# paths. Hung on a leaf directly, the pin's load (that of some 40 register
 # pins) would clock the macro and that leaf's registers late.
 proc tree_nets {net} {
   set nets [list $net]
@@ -102,9 +102,10 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival ne ""} { lappend arrivals $arrival }
 }
-set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set ceiling [tcl::mathfunc::max {*}$arrivals]
-puts [format "register clock arrival: mean %.1f ps, latest %.1f ps" $target $ceiling]
+set target [expr {$mean - $::env(CTS_MACRO_LEAD)}]
+puts [format "register clock arrival: mean %.1f ps, latest %.1f ps; macro target %.1f ps" $mean $ceiling $target]
 
 set dbu [$block getDbUnitsPerMicron]
 foreach {iterm root} $macro_clocks {
@@ -125,20 +126,39 @@ foreach {iterm root} $macro_clocks {
   set buffer [$block findInst [get_full_name $buffer]]
   set input [$buffer findITerm A]
 
+  # The nearest nets, the nets above the three nearest, and for each the
+  # buffer at the net's driver or at the macro pin.
+  set nearest [lrange [lsort -real -index 0 $ranked] 0 11]
+  set candidates {}
+  foreach entry $nearest {
+    lassign $entry distance net dx dy
+    dict set candidates $net [list $dx $dy]
+  }
+  foreach entry [lrange $nearest 0 2] {
+    set net [lindex $entry 1]
+    while {[set driver [$net getFirstOutput]] ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
+      set net [[[$driver getInst] findITerm A] getNet]
+      if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} break
+      lassign [[$net getFirstOutput] getAvgXY] found dx dy
+      dict set candidates $net [list $dx $dy]
+    }
+  }
+
   set best $root
   set best_cost inf
-  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 5] {
-    lassign $candidate distance net dx dy
-    $input disconnect
-    $input connect $net
-    $buffer setLocation $dx $dy
-    estimate_parasitics -placement
-    set cost [expr {abs([get_property $pin arrival_max_rise] - $target) +
-                    max(0.0, [latest [register_pins $net]] - $ceiling)}]
-    if {$cost < $best_cost} {
-      set best $net
-      set best_cost $cost
-      set best_place [list $dx $dy]
+  dict for {net place} $candidates {
+    foreach location [list $place [list $x $y]] {
+      $input disconnect
+      $input connect $net
+      $buffer setLocation {*}$location
+      estimate_parasitics -placement
+      set cost [expr {abs([get_property $pin arrival_max_rise] - $target) +
+                      max(0.0, [latest [register_pins $net]] - $ceiling)}]
+      if {$cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+        set best_place $location
+      }
     }
   }
   $input disconnect

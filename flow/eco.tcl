@@ -24,13 +24,10 @@ proc report_corners {title} {
 }
 
 # PARASITICS
-# Sign-off's own SPEF when given, so that the round repairs what sign-off saw.
-if {[info exists ::env(ECO_SPEF_SS)] && $::env(ECO_SPEF_SS) ne ""} {
-  read_spef -corner ss $::env(ECO_SPEF_SS)
-  read_spef -corner ff $::env(ECO_SPEF_FF)
-} else {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
-}
+# Read from SPEF, not extracted here: extraction would drop the router's
+# patches from the database that the round writes back.
+read_spef -corner ss $::env(ECO_SPEF_SS)
+read_spef -corner ff $::env(ECO_SPEF_FF)
 report_corners "Before the ECO"
 
 # EDITS
@@ -105,12 +102,12 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# The database is written before extraction, which drops the router's patches.
+save_stage 12_final
+write_verilog $results_dir/12_final.v
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_corners "After the ECO"
 puts "ECO run time: [expr {[clock seconds] - $start}] s"
-
-save_stage 12_final
-write_verilog $results_dir/12_final.v
 if {$violations > 0} {
   error "ECO route left $violations violations"
 }

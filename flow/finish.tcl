@@ -60,6 +60,10 @@ set core_area [expr {[$core dx] * [$core dy] / pow([$block getDbUnitsPerMicron],
 puts [format "utilization %.1f%% (cells %.0f um2, core %.0f um2, macros %.0f um2)" \
   [expr {100 * $cell_area / ($core_area - $macro_area)}] $cell_area $core_area $macro_area]
 
+# The database is written before extraction, which drops the router's patches.
+save_stage 12_final
+write_verilog $results_dir/12_final.v
+write_sdc $results_dir/12_final.sdc
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 foreach scene [sta::scenes] {
   puts [format "%s  setup WNS %7.1f ps  TNS %9.1f ps  hold WNS %6.1f ps  TNS %8.1f ps" [$scene name] \
@@ -69,10 +73,6 @@ foreach scene [sta::scenes] {
     [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
 }
 puts "finish run time: [expr {[clock seconds] - $start}] s"
-
-save_stage 12_final
-write_verilog $results_dir/12_final.v
-write_sdc $results_dir/12_final.sdc
 if {$empty > 0 || $violations > 0} {
   error "final checks: $empty empty sites, $violations router violations"
 }

@@ -139,13 +139,13 @@ foreach net [$block getNets] {
 }
 puts "reserved M7 tracks: [llength $reserved] obstructions, $intruders shapes on them"
 
+# The database is written before extraction, which drops the router's patches.
+save_stage 11_route
+write_sdc $results_dir/11_route.sdc
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_corners "After detailed route, extracted"
 report_design_area
 puts "detailed route run time: [expr {[clock seconds] - $start}] s"
-
-save_stage 11_route
-write_sdc $results_dir/11_route.sdc
 if {[llength $reserved] == 0 || $intruders > 0} {
   error "reserved M7 tracks: [llength $reserved] obstructions, $intruders shapes on them"
 }

@@ -42,7 +42,9 @@ for lib in "${liberty[@]}"; do ref_options+=(--lib "$lib"); done
 if [ $scan = 1 ]; then
     ref_options+=(--remove-port scan_out)
     # The chains' outputs are not compared, so the netlist copy keeps them as inner wires.
-    sed -i -e '/^module sloc/,/);/s/\bscan_out, *//' -e 's/^\(\s*\)output \(\[7:0\] \)\?scan_out;/\1wire \2scan_out;/' "$work/in/sloc.v"
+    perl -0pi -e 's{^(module sloc\s*\()(.*?)(\);)}{my ($head, $ports, $end) = ($1, $2, $3);
+        $ports =~ s/\bscan_out\s*,\s*// or $ports =~ s/\s*,\s*scan_out\b//; "$head$ports$end"}sme' "$work/in/sloc.v"
+    sed -i 's/^\(\s*\)output \(\[7:0\] \)\?scan_out;/\1wire \2scan_out;/' "$work/in/sloc.v"
     if sed -n '/^module sloc/,/);/p' "$work/in/sloc.v" | grep -qw scan_out; then
         echo "run.sh: scan_out is still a port of the netlist copy" >&2
         exit 2

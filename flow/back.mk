@@ -66,7 +66,7 @@ $(PNR_DIR)/11_route.odb: $(PNR_DIR)/10_grt.odb $(call content_stamp,back-route,f
 
 $(PNR_DIR)/12_final.odb: $(PNR_DIR)/11_route.odb $(call content_stamp,back-finish,flow/finish.tcl $(BACK_SCRIPTS),$(FILL_CELLS))
 	$(call back_run,flow/finish.tcl,,12_final)
-	@grep -h 'empty sites\|router check\|utilization\|^ss\|^ff' $(PNR_DIR)/12_final.log
+	@grep -h 'empty sites\|router check\|utilization\|^cells\|^ss\|^ff' $(PNR_DIR)/12_final.log
 
 $(PNR_DIR)/12_final.def $(PNR_DIR)/12_final.v: $(PNR_DIR)/12_final.odb ;
 

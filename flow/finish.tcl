@@ -44,8 +44,11 @@ if {[file exists $reports/12_final_drc.rpt]} {
 puts "router check: $violations violations"
 check_antennas -report_file $reports/12_final_antennas.rpt
 
+# UTILIZATION AND VT MIX
+# Fill, decap and tap cells are of other LEF classes and are left out.
 set cell_area 0.0
 set macro_area 0.0
+set flavours {L 0 R 0 SL 0}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / pow([$block getDbUnitsPerMicron], 2)}]
@@ -53,8 +56,12 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master getType] eq "CORE"} {
     set cell_area [expr {$cell_area + $area}]
+    if {[regexp {_(L|R|SL)$} [$master getName] -> flavour]} { dict incr flavours $flavour }
   }
 }
+set cells [tcl::mathop::+ {*}[dict values $flavours]]
+puts [format "cells %d: LVT %.1f%%, RVT %.1f%%, SLVT %.1f%%" $cells \
+  {*}[lmap flavour {L R SL} { expr {100.0 * [dict get $flavours $flavour] / $cells} }]]
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / pow([$block getDbUnitsPerMicron], 2)}]
 puts [format "utilization %.1f%% (cells %.0f um2, core %.0f um2, macros %.0f um2)" \

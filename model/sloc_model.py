@@ -35,6 +35,8 @@ LIVE_SETTLE = 24
 DRAIN_SLACK = 64
 DRAIN_PAUSE_COST = 24
 INFLIGHT = 16
+TABLE_SETTLE = 12
+STORE_SETTLE = 8
 
 
 class ModelError(Exception):
@@ -194,6 +196,7 @@ class Symbol:
         self.exp0, self.exp1 = exp0, exp1
         self.buffer, self.page = buffer, page
         self.x0, self.x1 = [], []
+        self.blocked = False
 
 
 class Drain:
@@ -226,6 +229,9 @@ class SlocModel:
         self.ready_history = []
         self.in_reset = False
         self.last_live_arrival = -10 ** 9
+        self.test_mode = 0
+        self.last_table_write = -10 ** 9
+        self.last_store_write = -10 ** 9
         self._clear_control()
 
     def _clear_control(self):
@@ -277,9 +283,11 @@ class SlocModel:
 
     # CYCLE STEP
 
-    def step(self, rst_n=1, ready=1, valid=0, cfg=0, sos=0, idx=0, exp0=0, exp1=0, a0=0, a1=0):
+    def step(self, rst_n=1, ready=1, valid=0, cfg=0, sos=0, idx=0, exp0=0, exp1=0, a0=0, a1=0, test_mode=0):
         t = self.cycle
         self.ready_history.append(ready)
+        if test_mode != self.test_mode:
+            self._set_test_mode(test_mode, quiet=self.in_reset and not rst_n)
         if not rst_n:
             if not self.in_reset:
                 self._reset(t)
@@ -347,7 +355,11 @@ class SlocModel:
         sym.x0.append(a0 & 0xFFFFFFFF)
         sym.x1.append(a1 & 0xFFFFFFFF)
         if sym.kind == "live":
+            if self.test_mode:
+                raise ModelError("live bin at cycle %d in test mode, whose table reads are disabled" % self.cycle)
             self.last_live_arrival = self.cycle
+        elif sym.kind == "capture":
+            self.last_store_write = self.cycle
         if len(sym.x0) == NBINS:
             self._close(broken=False)
 
@@ -370,6 +382,7 @@ class SlocModel:
             if buf["state"] == EMPTY:
                 buf["state"] = FILLING
                 self.open = Symbol(number, "capture", self.cycle, exp0, exp1, buffer=b)
+                self.open.blocked = bool(self.test_mode)
                 return
         self.open = Symbol(number, "dropped", self.cycle, exp0, exp1)
         self._count(REG_SYMBOLS_DROPPED)
@@ -393,7 +406,7 @@ class SlocModel:
                 self._event(EV_CAPTURE_ABORTED)
             else:
                 buf.update(state=FULL, number=sym.number, exp0=sym.exp0, exp1=sym.exp1,
-                           x0=sym.x0, x1=sym.x1)
+                           x0=None if sym.blocked else sym.x0, x1=None if sym.blocked else sym.x1)
 
     def _send_live(self, sym):
         page = sym.page
@@ -424,6 +437,10 @@ class SlocModel:
     def _command(self, op, addr, data):
         if op == OP_NOP:
             return
+        if op in (OP_WR_PEER_LO, OP_WR_PEER_HI, OP_WR_SINE):
+            self.last_table_write = self.cycle
+            if self.test_mode:
+                return
         if op in (OP_WR_PEER_LO, OP_WR_PEER_HI):
             page, peer = (addr >> 4) & 1, addr & 0xF
             self._guard_drain_page(page, "peer write")
@@ -481,7 +498,11 @@ class SlocModel:
         if state != "none" or b == 3 or self.buffers[b]["state"] != FULL:
             self._error(OP_DRAIN, addr, REASON_DRAIN)
             return
+        if self.test_mode:
+            raise ModelError("DRAIN at cycle %d in test mode, whose store reads are disabled" % self.cycle)
         buf = self.buffers[b]
+        if buf["x0"] is None:
+            raise ModelError("buffer %d was captured in test mode, which writes no store word" % b)
         buf["state"] = DRAINING
         self.drain_buffer, self.drain_page = b, page
         bins = correct_symbol(buf["x0"], buf["x1"], NBINS, buf["exp0"], buf["exp1"], self.maps[page],
@@ -557,6 +578,29 @@ class SlocModel:
             self._finish_drain(interrupted=True)
         self.uncertain_before.append((window - INFLIGHT, t))
         self._clear_control()
+
+    # TEST MODE
+
+    def _set_test_mode(self, level, quiet):
+        """Follow test_mode, which holds every macro's enables low.
+
+        The registers run on with scan_en low, so table writes in test mode
+        are lost and a symbol captured then fills a buffer whose words were
+        never written.  Such a buffer is not drained: the reset that ends
+        test mode empties it.  A change is refused while a table write,
+        store write or table read may be in flight, unless a reset has
+        already cleared the pipeline.
+        """
+        t = self.cycle
+        if not quiet:
+            if t - self.last_table_write < TABLE_SETTLE:
+                raise ModelError("test_mode changes at cycle %d next to a table write" % t)
+            capturing = self.open is not None and self.open.kind == "capture"
+            if capturing or t - self.last_store_write < STORE_SETTLE:
+                raise ModelError("test_mode changes at cycle %d during a capture" % t)
+            if level and (self.drain is not None or t - self.last_live_arrival < LIVE_SETTLE):
+                raise ModelError("test_mode rises at cycle %d while the tables are read" % t)
+        self.test_mode = level
 
     # RESULTS
 

@@ -163,6 +163,55 @@ def test_counter_stops_at_ffff():
     assert m.counters[sm.REG_PROTOCOL_ERRORS] == 0xFFFF
 
 
+# TEST MODE
+
+def send_symbol_in_test_mode(m):
+    for k in range(NBINS):
+        m.step(valid=1, sos=int(k == 0), idx=k, a0=join_bin(k, 0), test_mode=1)
+    for _ in range(sm.STORE_SETTLE):
+        m.step(test_mode=1)
+
+
+def test_table_writes_in_test_mode_have_no_effect():
+    m, command = model_with_tables()
+    m.step(test_mode=1)
+    m.step(valid=1, cfg=1, idx=7, a0=0x1234, a1=sm.OP_WR_SINE << 28, test_mode=1)
+    m.step(valid=1, cfg=1, idx=0x12, a0=99, a1=sm.OP_WR_PEER_LO << 28, test_mode=1)
+    for _ in range(sm.TABLE_SETTLE):
+        m.step(test_mode=1)
+    m.step()
+    assert m.sine[7] == SINE[7] and m.peers[1][2] == [0, 0]
+
+
+def test_capture_in_test_mode_is_not_drained():
+    m, command = model_with_tables()
+    command(sm.OP_SLOT_START)
+    m.step(test_mode=1)
+    send_symbol_in_test_mode(m)
+    command(sm.OP_EST_READY, 0)
+    try:
+        command(sm.OP_DRAIN, 0)
+    except sm.ModelError:
+        pass
+    else:
+        raise AssertionError("drain of a buffer captured in test mode")
+    m.step(rst_n=0, test_mode=1)
+    m.step(rst_n=0)
+    m.step(rst_n=0)
+    command(sm.OP_DRAIN, 0)
+    assert m.responses[-1].a0 == sm.OP_DRAIN | (sm.REASON_DRAIN << 4)
+
+
+def test_test_mode_needs_a_quiet_store():
+    m, command = model_with_tables()
+    command(sm.OP_SLOT_START)
+    send_symbol(m, 20)
+    try:
+        m.step(valid=1, idx=20, test_mode=1)
+    except sm.ModelError:
+        return
+    raise AssertionError("test_mode rose during a capture")
+
 if __name__ == "__main__":
     failed = 0
     for name, test in sorted(globals().items()):

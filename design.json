@@ -51,7 +51,8 @@
       "+test=responses",
       "+test=protocol",
       "+test=reset",
-      "+test=random"
+      "+test=random",
+      "+test=testmode"
     ]
   },
   "spec": "doc/spec.rst",

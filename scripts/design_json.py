@@ -7,7 +7,7 @@ import sys
 root = pathlib.Path(__file__).resolve().parent.parent
 rtl = sorted(str(p.relative_to(root)) for p in (root / "rtl").glob("*.sv"))
 tests = ["workload", "boundary", "saturation", "store", "tables",
-         "backpressure", "responses", "protocol", "reset", "random"]
+         "backpressure", "responses", "protocol", "reset", "random", "testmode"]
 
 design = {
     "top": "sloc",

@@ -21,6 +21,7 @@ class Case:
         self.rng = random.Random("%s-%d" % (name, seed))
         self.stim = []
         self.ready = 1
+        self.test_mode = 0
         self.flags = 0
         self.care_off = 0
         self.force_events = 0
@@ -31,8 +32,8 @@ class Case:
         ready = self.ready if ready is None else ready
         self.stim.append((a0 & 0xFFFFFFFF) | ((a1 & 0xFFFFFFFF) << 32) | ((exp0 & 0xF) << 64)
                          | ((exp1 & 0xF) << 68) | ((idx & 0x7FF) << 72) | (sos << 83) | (cfg << 84)
-                         | (valid << 85) | (rst_n << 86) | (ready << 87))
-        self.model.step(rst_n, ready, valid, cfg, sos, idx, exp0, exp1, a0, a1)
+                         | (valid << 85) | (rst_n << 86) | (ready << 87) | (self.test_mode << 88))
+        self.model.step(rst_n, ready, valid, cfg, sos, idx, exp0, exp1, a0, a1, self.test_mode)
 
     def idle(self, n):
         for _ in range(n):
@@ -162,7 +163,7 @@ class Case:
                     f.write("%0*x\n" % (digits, value))
 
         dump("case.hex", header, 8)
-        dump("stim.hex", self.stim, 22)
+        dump("stim.hex", self.stim, 23)
         dump("exp_live.hex", [b.word() for b in m.live], 22)
         dump("exp_drain.hex", [b.word() for b in m.drained], 22)
         dump("exp_resp.hex", [b.word() for b in m.responses], 22)
@@ -652,6 +653,49 @@ def case_random(c, cycles=12000):
     c.idle(30)
 
 
+def case_testmode(c):
+    c.setup(exps=(4, 6))
+    c.slot_start()
+    c.idle(10)
+
+    # Table writes and a capture in test mode, with the east edge held
+    c.ready = 0
+    c.test_mode = 1
+    c.idle(4)
+    for entry in range(0, 256, 5):
+        c.write_sine(entry, join_bin(-5000 - entry, 3000 + entry))
+    for peer in range(0, 16, 3):
+        c.write_peer(0, peer, c.random_peer(100))
+    c.idle(4)
+    c.symbol(exp0=5, exp1=3)
+    c.idle(12)
+
+    # Leave test mode through reset
+    c.reset(1)
+    c.test_mode = 0
+    c.reset(2)
+    c.ready = 1
+    c.idle(2)
+
+    # The reset empties the buffer captured in test mode
+    c.read(sm.REG_STATUS)
+    c.drain(0, 0)
+    c.idle(4)
+
+    # The tables are as before test mode
+    c.est_ready(0)
+    c.symbol(exp0=4, exp1=5)
+    c.idle(4)
+    c.slot_start()
+    c.symbol(exp0=3, exp1=6)
+    c.idle(2)
+    c.est_ready(1)
+    c.drain(0, 0)
+    c.wait_drain(30)
+    c.read_all((sm.REG_STATUS, sm.REG_SATURATED_A0, sm.REG_SATURATED_A1))
+    c.idle(30)
+
+
 CASES = {
     "workload": case_workload,
     "boundary": case_boundary,
@@ -663,6 +707,7 @@ CASES = {
     "protocol": case_protocol,
     "reset": case_reset,
     "random": case_random,
+    "testmode": case_testmode,
 }
 
 

@@ -268,8 +268,17 @@ def case_saturation(c):
                 bins[k + 1] = join_bin(128, 127)
         return bins
 
+    # Bins of every magnitude, either sign
+    def spread(n):
+        def part():
+            half = (1 << c.rng.randint(0, 16)) // 2
+            return c.rng.randint(-half, max(half - 1, 0))
+        return [full[k % 4] if k % 7 == 3 else join_bin(part(), part()) for k in range(n)]
+
     c.slot_start()
     c.symbol(exp0=0, exp1=15, x0=pattern(1), x1=pattern(2))
+    c.symbol(exp0=3, exp1=0, x0=spread(NBINS), x1=spread(NBINS))
+    c.symbol(exp0=15, exp1=8, x0=spread(NBINS), x1=spread(NBINS))
     c.idle(2)
     c.est_ready(0)
     c.symbol(exp0=0, exp1=0, x0=pattern(3), x1=pattern(4))
@@ -283,7 +292,22 @@ def case_saturation(c):
     c.symbol(exp0=0, exp1=14, x0=pattern(7), x1=pattern(8))
     c.idle(2)
     c.drain(0, 1)
+    c.wait_drain(2)
+    c.drain(1, 1)
+    c.wait_drain(2)
+    c.drain(2, 0)
     c.wait_drain(30)
+    c.read(sm.REG_SATURATED_A0)
+    c.read(sm.REG_SATURATED_A1)
+    c.idle(30)
+
+    # Every shift from 7 to 37 on both antennas
+    # Each symbol is cut short by the next in_sos, which keeps the run brief.
+    for page in (0, 1):
+        c.est_ready(page)
+        for exp in range(16):
+            c.symbol(exp0=exp, exp1=15 - exp, x0=spread(144), x1=spread(144), count=144)
+        c.idle(30)
     c.read(sm.REG_SATURATED_A0)
     c.read(sm.REG_SATURATED_A1)
     c.idle(30)
@@ -405,6 +429,12 @@ def case_backpressure(c):
     stalled_symbol(500, 4)
     c.idle(3)
     stalled_symbol(700, 20)
+    c.idle(20)
+
+    # A stall long enough to drop over 100 live bins
+    stalled_symbol(600, 120)
+    c.idle(20)
+    c.read(sm.REG_LIVE_DROPPED)
     c.idle(20)
 
     # Drain under long stretches of backpressure

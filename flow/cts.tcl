@@ -25,8 +25,25 @@ proc report_corners {title} {
       [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
   }
   foreach corner {ss ff} {
-    report_clock_latency -corner $corner -digits 1
     report_clock_skew -corner $corner -digits 1
+  }
+  # Late arrivals come from SS and early ones from FF.
+  foreach kind {registers macros} {
+    set late {}
+    set early {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+      set macro [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]
+      if {$macro != ($kind eq "macros")} continue
+      lappend late [get_property $pin arrival_max_rise]
+      lappend early [get_property $pin arrival_min_rise]
+    }
+    foreach side {late early} corner {ss ff} {
+      set values [set $side]
+      puts [format "  %s clock latency at %s: %.1f to %.1f ps, mean %.1f ps, spread %.1f ps" $kind $corner \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+        [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+        [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+    }
   }
 }
 
@@ -53,6 +70,7 @@ clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -no_inverters \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -max_skew $::env(CTS_MAX_SKEW)
 
 # Each macro gets a buffer of its own, fed from the tree net and placed where

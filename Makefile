@@ -2,6 +2,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 BUILD   := build
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 THREADS ?= 8
 NTAPS   ?= 2
 RTL     := $(sort $(wildcard rtl/*.sv))

@@ -21,21 +21,27 @@ FILL_CELLS     = $(foreach vt,L R SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DEC
 # Macros are clocked CTS_MACRO_LEAD ps ahead of the registers' mean. On a
 # placed trial of the block, 30 ps took 1,247 hold buffers and 0 ps took 1,593.
 # Leaf clusters of 30 um took the register spread at SS from 46 to 30 ps there.
+# A macro clock pin loads like some 40 register pins, so its buffer is a
+# strong one and its slew is held to 55 ps at SS, under 60 ps at TT.
 CTS_MAX_SKEW         ?= 30
 CTS_CLUSTER_DIAMETER ?= 30
-CTS_MACRO_BUFFER     ?= BUFx4_ASAP7_75t_L
+CTS_MACRO_BUFFER     ?= BUFx12f_ASAP7_75t_L
 CTS_MACRO_LEAD       ?= 30
+CTS_MACRO_SLEW       ?= 55
 SETUP_MARGIN         ?= 0
 HOLD_MARGIN          ?= 10
 SCAN_ENABLE          ?= scan_en
 SCAN_ENABLE_FANOUT   ?= 64
 
 # ROUTING
-ROUTING_LAYER_ADJUSTMENTS ?= M2 0.5 M3 0.4 M4-M7 0.25
+# On the placed trial, global routing left 6 overflowing gcells at 0.5 on M2,
+# 0.4 on M3 and 0.25 above, 3 at 0.25 everywhere and none at 0.15, which the
+# detailed route then finished without violations.
+ROUTING_LAYER_ADJUSTMENTS ?= M2-M7 0.15
 MAX_OVERFLOW              ?= 0
 GRT_REPAIR                ?= 1
 
-CTS_SETTINGS   = $(CTS_MAX_SKEW) $(CTS_CLUSTER_DIAMETER) $(CTS_MACRO_BUFFER) $(CTS_MACRO_LEAD) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SCAN_ENABLE_FANOUT)
+CTS_SETTINGS   = $(CTS_MAX_SKEW) $(CTS_CLUSTER_DIAMETER) $(CTS_MACRO_BUFFER) $(CTS_MACRO_LEAD) $(CTS_MACRO_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SCAN_ENABLE_FANOUT)
 ROUTE_SETTINGS = $(ROUTING_LAYER_ADJUSTMENTS) $(MAX_OVERFLOW) $(GRT_REPAIR) $(SETUP_MARGIN) $(HOLD_MARGIN)
 BACK_SCRIPTS  = flow/common.tcl flow/settings.tcl $(SDC_FILES)
 FUNC_SDC     ?= constraints/func.sdc
@@ -44,7 +50,7 @@ SHIFT_SDC    ?= constraints/shift.sdc
 BACK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR_DIR)/reports \
            LIB_FILES_SS='$(call corner_libs,SS)' LIB_FILES_FF='$(call corner_libs,FF)' \
            SDC_FILE=$(PNR_SDC) FILL_CELLS='$(FILL_CELLS)' \
-           CTS_MAX_SKEW=$(CTS_MAX_SKEW) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) CTS_MACRO_BUFFER=$(CTS_MACRO_BUFFER) CTS_MACRO_LEAD=$(CTS_MACRO_LEAD) \
+           CTS_MAX_SKEW=$(CTS_MAX_SKEW) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) CTS_MACRO_BUFFER=$(CTS_MACRO_BUFFER) CTS_MACRO_LEAD=$(CTS_MACRO_LEAD) CTS_MACRO_SLEW=$(CTS_MACRO_SLEW) \
            SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
            SCAN_ENABLE=$(SCAN_ENABLE) SCAN_ENABLE_FANOUT=$(SCAN_ENABLE_FANOUT) \
            ROUTING_LAYER_ADJUSTMENTS='$(ROUTING_LAYER_ADJUSTMENTS)' MAX_OVERFLOW=$(MAX_OVERFLOW) GRT_REPAIR=$(GRT_REPAIR)

@@ -75,18 +75,21 @@ clock_tree_synthesis \
 
 # Each macro gets a buffer of its own, fed from the tree net and placed where
 # the macro pin comes closest to CTS_MACRO_LEAD ahead of the registers' mean
-# late arrival, without making a register under that net the latest of all.
+# late arrival, without making a register under that net the latest of all
+# and with every clock pin there under CTS_MACRO_SLEW at SS.
 # A macro clocked a little early eases hold at its inputs and setup on its read
 # paths. Hung on a leaf directly, the pin's load (that of some 40 register
 # pins) would clock the macro and that leaf's registers late.
-proc tree_nets {net} {
+# Nets below a tree net through buffers, and through clock gates if asked.
+proc tree_nets {net {through_gates 0}} {
   set nets [list $net]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    set cell [get_lib_cells -of_objects [get_cells [$inst getName]]]
-    if {[llength $cell] == 1 && [get_property $cell is_buffer]} {
-      lappend nets {*}[tree_nets [[$inst getFirstOutput] getNet]]
+    set cell [lindex [get_lib_cells -of_objects [get_cells [$inst getName]]] 0]
+    if {$cell eq "" || [$inst getFirstOutput] eq "NULL"} continue
+    if {[get_property $cell is_buffer] || ($through_gates && [get_property $cell is_clock_gate])} {
+      lappend nets {*}[tree_nets [[$inst getFirstOutput] getNet] $through_gates]
     }
   }
   return $nets
@@ -94,7 +97,7 @@ proc tree_nets {net} {
 
 proc register_pins {net} {
   set pins {}
-  foreach tree_net [tree_nets $net] {
+  foreach tree_net [tree_nets $net 1] {
     foreach iterm [$tree_net getITerms] {
       if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
       set pin [sta::db_to_sta_pin $iterm]
@@ -104,11 +107,11 @@ proc register_pins {net} {
   return $pins
 }
 
-proc latest {pins} {
+proc latest {pins property} {
   set latest 0.0
   foreach pin $pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne "" && $arrival > $latest} { set latest $arrival }
+    set value [get_property $pin $property]
+    if {$value ne "" && $value > $latest} { set latest $value }
   }
   return $latest
 }
@@ -170,8 +173,10 @@ foreach {iterm root} $macro_clocks {
       $input connect $net
       $buffer setLocation {*}$location
       estimate_parasitics -placement
+      set pins [concat [list $pin] [register_pins $net]]
       set cost [expr {abs([get_property $pin arrival_max_rise] - $target) +
-                      max(0.0, [latest [register_pins $net]] - $ceiling)}]
+                      10 * max(0.0, [latest $pins arrival_max_rise] - $ceiling) +
+                      10 * max(0.0, [latest $pins slew_max] - $::env(CTS_MACRO_SLEW))}]
       if {$cost < $best_cost} {
         set best $net
         set best_cost $cost
@@ -183,8 +188,8 @@ foreach {iterm root} $macro_clocks {
   $input connect $best
   $buffer setLocation {*}$best_place
   estimate_parasitics -placement
-  puts [format "%s fed from %s, late arrival %.1f ps" [get_full_name $pin] [$best getName] \
-    [get_property $pin arrival_max_rise]]
+  puts [format "%s fed from %s, late arrival %.1f ps, slew %.1f ps" [get_full_name $pin] [$best getName] \
+    [get_property $pin arrival_max_rise] [get_property $pin slew_max]]
 }
 
 report_cts

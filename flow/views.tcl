@@ -41,8 +41,9 @@ read_spef $views/${design}_$corner.spef
 
 write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $views/${design}_${mode}_$corner.lib
 write_sdc $views/${design}_$mode.sdc
+# Without input drivers, input paths read faster than at sign-off.
 foreach scene [sta::scenes] {
-  puts [format "%s %s  setup WNS %7.1f ps  hold WNS %6.1f ps" $mode $corner \
+  puts [format "%s %s without input drivers: setup WNS %7.1f ps  hold WNS %6.1f ps" $mode $corner \
     [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
     [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
 }

@@ -1,0 +1,420 @@
+#!/usr/bin/env python3
+import argparse
+import glob
+import os
+import re
+import sys
+import threading
+
+CHAINS = 8
+FLOP_PREFIXES = ("SDF", "DFF", "ASYNC_DFF")
+PASS_PREFIXES = ("BUF", "HB", "INV", "CKINV")
+INVERTING_PREFIXES = ("INV", "CKINV")
+MACRO_OUTPUTS = {"rd_out"}
+VT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+
+
+# CELL PINS
+
+def cell_outputs(cell_dir):
+    outputs = {}
+    for path in sorted(glob.glob(os.path.join(cell_dir, "*.v"))):
+        text = open(path).read()
+        for match in re.finditer(r"^\s*module\s+(\w+)\b(.*?)endmodule", text, re.S | re.M):
+            names = set()
+            for decl in re.finditer(r"\boutput\b([^;]*);", match.group(2)):
+                body = re.sub(r"\[[^\]]*\]", "", decl.group(1))
+                names.update(n for n in re.findall(r"\w+", body) if n not in ("reg", "wire", "logic"))
+            outputs[match.group(1)] = names
+    return outputs
+
+
+def base_cell(cell):
+    return VT_SUFFIX.sub("_ASAP7_75t_R", cell)
+
+
+# NETLIST
+
+TOKEN = re.compile(r"\\\S+|\d+'[bdhBDH][0-9a-fA-FxXzZ_]+|[A-Za-z_$][\w$]*(?:\[\d+\])?|[(){},.;=]|\S")
+
+
+def net_name(token):
+    return token[1:] if token.startswith("\\") else token
+
+
+# Bits of one port expression, most significant first, and the position after it
+def parse_expression(tokens, position):
+    token = tokens[position]
+    if token == "{":
+        bits = []
+        position += 1
+        while tokens[position] != "}":
+            if tokens[position] == ",":
+                position += 1
+                continue
+            part, position = parse_expression(tokens, position)
+            bits += part
+        return bits, position + 1
+    if token == ")":
+        return [], position
+    if "'" in token:
+        width, value = token.split("'")
+        digits = value[1:].replace("_", "")
+        base = {"b": 2, "h": 16, "d": 10}[value[0].lower()]
+        number = int(digits, base)
+        return ["1'b%d" % ((number >> b) & 1) for b in reversed(range(int(width)))], position + 1
+    return [net_name(token)], position + 1
+
+
+class Netlist:
+    def __init__(self, path):
+        self.instances = {}   # name -> (cell, {pin: [bits]})
+        self.aliases = []     # (left, right) of assign statements
+        self.inputs = set()
+        self.outputs = set()
+        text = open(path).read()
+        text = re.sub(r"//[^\n]*", "", text)
+        text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+        tokens = TOKEN.findall(text)
+        self._parse(tokens)
+
+    def _parse(self, tokens):
+        position = tokens.index(";") + 1  # past the module header
+        while position < len(tokens):
+            word = tokens[position]
+            if word == "endmodule":
+                break
+            end = tokens.index(";", position)
+            if word in ("input", "output", "wire"):
+                self._declare(word, tokens[position + 1:end])
+            elif word == "assign":
+                right = parse_expression(tokens, position + 3)[0]
+                self.aliases.append((net_name(tokens[position + 1]), right[0] if len(right) == 1 else None))
+            else:
+                self._instance(tokens, position, end)
+            position = end + 1
+
+    def _declare(self, kind, words):
+        width = None
+        names = []
+        index = 0
+        while index < len(words):
+            if words[index] == "[":
+                close = words.index("]", index)
+                span = "".join(words[index:close + 1])
+                msb, lsb = (int(v) for v in re.findall(r"\d+", span))
+                width = (msb, lsb)
+                index = close + 1
+                continue
+            if words[index] != ",":
+                names.append(net_name(words[index]))
+            index += 1
+        if kind == "wire":
+            return
+        target = self.inputs if kind == "input" else self.outputs
+        for name in names:
+            if width:
+                low, high = min(width), max(width)
+                target.update("%s[%d]" % (name, b) for b in range(low, high + 1))
+            else:
+                target.add(name)
+
+    def _instance(self, tokens, position, end):
+        cell, name = tokens[position], net_name(tokens[position + 1])
+        pins = {}
+        index = position + 3
+        while index < end:
+            if tokens[index] == ".":
+                pin = tokens[index + 1]
+                bits, index = parse_expression(tokens, index + 3)
+                pins[pin] = bits
+            index += 1
+        self.instances[name] = (cell, pins)
+
+
+# GRAPH
+
+class Graph:
+    def __init__(self, netlist, outputs):
+        self.netlist = netlist
+        self.driver = {}
+        self.loads = {}
+        self.input_pins = {}
+        self.unknown_cells = set()
+        for name, (cell, pins) in netlist.instances.items():
+            known = outputs.get(base_cell(cell))
+            if known is None:
+                known = MACRO_OUTPUTS if cell.startswith("fakeram") else None
+            if known is None:
+                self.unknown_cells.add(cell)
+                continue
+            self.input_pins[name] = [pin for pin in pins if pin not in known]
+            for pin, bits in pins.items():
+                for net in bits:
+                    if net.startswith("1'b"):
+                        continue
+                    if pin in known:
+                        self.driver[net] = (name, pin)
+                    else:
+                        self.loads.setdefault(net, []).append((name, pin))
+        # assign left = right: a zero-delay buffer from right to left
+        for left, right in netlist.aliases:
+            if right is None:
+                continue
+            self.driver[left] = ("assign", right)
+            self.loads.setdefault(right, []).append(("assign", left))
+
+    def cell(self, instance):
+        return self.netlist.instances[instance][0]
+
+    def pin_net(self, instance, pin):
+        bits = self.netlist.instances[instance][1].get(pin)
+        return bits[0] if bits else None
+
+    def is_flop(self, instance):
+        return instance != "assign" and self.cell(instance).startswith(FLOP_PREFIXES)
+
+    def is_pass(self, instance):
+        return instance != "assign" and self.cell(instance).startswith(PASS_PREFIXES)
+
+    def output_net(self, instance):
+        cell, pins = self.netlist.instances[instance]
+        for pin, bits in pins.items():
+            if self.driver.get(bits[0] if bits else None) == (instance, pin):
+                return bits[0]
+        return None
+
+    # SI pins and scan ports that a net reaches through buffers and inverters
+    def scan_loads(self, net):
+        found = []
+        stack = [(net, 0)]
+        seen = set()
+        while stack:
+            current, inverted = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if current in self.netlist.outputs and current.startswith("scan_out["):
+                found.append(("port", current, inverted))
+            for instance, pin in self.loads.get(current, []):
+                if instance == "assign":
+                    stack.append((pin, inverted))
+                elif pin == "SI" and self.is_flop(instance):
+                    found.append(("flop", instance, inverted))
+                elif self.is_pass(instance):
+                    out = self.output_net(instance)
+                    if out is not None:
+                        stack.append((out, inverted ^ self.cell(instance).startswith(INVERTING_PREFIXES)))
+        return found
+
+    def source_port(self, net, limit=64):
+        inverted = 0
+        for _ in range(limit):
+            if net in self.netlist.inputs:
+                return net, inverted
+            driver = self.driver.get(net)
+            if driver is None:
+                return None, inverted
+            instance, pin = driver
+            if instance == "assign":
+                net = pin
+                continue
+            if not self.is_pass(instance):
+                return None, inverted
+            inverted ^= self.cell(instance).startswith(INVERTING_PREFIXES)
+            net = self.pin_net(instance, "A")
+        return None, inverted
+
+
+# CHAINS
+
+def trace(graph, chain):
+    errors = []
+    order = []
+    on_chain = set()
+    parity = 0
+    net = "scan_in[%d]" % chain
+    while True:
+        loads = graph.scan_loads(net)
+        if len(loads) != 1:
+            where = order[-1] if order else "scan_in[%d]" % chain
+            what = "ends" if not loads else "forks to %s" % ", ".join(n for _, n, _ in loads[:4])
+            errors.append("chain %d %s after %s (position %d)" % (chain, what, where, len(order)))
+            return order, parity, errors
+        kind, name, inverted = loads[0]
+        parity ^= inverted
+        if kind == "port":
+            if name != "scan_out[%d]" % chain:
+                errors.append("chain %d leaves at %s" % (chain, name))
+            return order, parity, errors
+        if name in on_chain:
+            errors.append("chain %d passes %s twice" % (chain, name))
+            return order, parity, errors
+        on_chain.add(name)
+        order.append(name)
+        parity ^= 1  # QN
+        net = graph.pin_net(name, "QN")
+        if net is None:
+            errors.append("chain %d: %s has no QN net" % (chain, name))
+            return order, parity, errors
+
+
+# CAPTURE CONES
+
+# A capture may be unknown where the cone of D, or of the enable of the clock
+# gate in front of the flop, reaches a macro output, a flop off the chains or an
+# undriven net.  Macro outputs count as unknown because a store macro that was
+# never read holds X on its read port.
+class Cones:
+    def __init__(self, graph, chained):
+        self.graph = graph
+        self.chained = chained
+        self.memo = {}
+
+    def net_unknown(self, net):
+        if net is None:
+            return True
+        if net.startswith("1'b") or net in self.graph.netlist.inputs:
+            return False
+        if net in self.memo:
+            return self.memo[net]
+        self.memo[net] = False  # loop guard
+        driver = self.graph.driver.get(net)
+        if driver is None:
+            result = True
+        else:
+            instance, pin = driver
+            if instance == "assign":
+                result = self.net_unknown(pin)
+            else:
+                cell = self.graph.cell(instance)
+                if cell.startswith("fakeram"):
+                    result = True
+                elif self.graph.is_flop(instance):
+                    result = instance not in self.chained
+                elif cell.startswith("ICG"):
+                    result = self.gate_unknown(instance)
+                else:
+                    pins = self.graph.netlist.instances[instance][1]
+                    result = any(self.net_unknown(bits[0]) for name in self.graph.input_pins[instance]
+                                 for bits in [pins[name]] if bits)
+        self.memo[net] = result
+        return result
+
+    def gate_unknown(self, instance):
+        graph = self.graph
+        return (self.net_unknown(graph.pin_net(instance, "ENA")) or self.net_unknown(graph.pin_net(instance, "SE"))
+                or self.net_unknown(graph.pin_net(instance, "CLK")))
+
+    def flop_unknown(self, instance):
+        graph = self.graph
+        return (self.net_unknown(graph.pin_net(instance, "D")) or self.net_unknown(graph.pin_net(instance, "CLK"))
+                or self.net_unknown(graph.pin_net(instance, "SE")))
+
+
+# OUTPUT
+
+def write_files(out_dir, chains, masks):
+    os.makedirs(out_dir, exist_ok=True)
+    with open(os.path.join(out_dir, "chains.f"), "w") as f:
+        for number, (order, parity) in enumerate(chains):
+            f.write("+chain_length%d=%d\n+chain_invert%d=%d\n" % (number, len(order), number, parity))
+        f.write("+capture_known=%s\n" % os.path.join(out_dir, "capture_known.bin"))
+    # One line a shift cycle after capture, bit n for chain n: 1 where scan_out must be known.
+    longest = max(len(order) for order, _ in chains)
+    with open(os.path.join(out_dir, "capture_known.bin"), "w") as f:
+        for cycle in range(longest):
+            bits = 0
+            for number, (order, _) in enumerate(chains):
+                position = len(order) - 1 - cycle
+                if position >= 0 and masks[number][position]:
+                    bits |= 1 << number
+            f.write("%s\n" % format(bits, "08b"))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Trace the scan chains of a stitched netlist.")
+    parser.add_argument("netlist")
+    parser.add_argument("--cells", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                        "platforms/asap7/verilog/stdcell"))
+    parser.add_argument("--out", help="folder for chains.f and capture_known.bin")
+    parser.add_argument("--order", help="write every chain's flops in shift order to this file")
+    args = parser.parse_args()
+
+    if not os.path.isfile(args.netlist):
+        print("FAIL: no netlist %s" % args.netlist)
+        return 1
+    outputs = cell_outputs(args.cells)
+    if not outputs:
+        print("FAIL: no cell models in %s" % args.cells)
+        return 1
+    graph = Graph(Netlist(args.netlist), outputs)
+    errors = []
+    if graph.unknown_cells:
+        errors.append("cells without a model: %s" % ", ".join(sorted(graph.unknown_cells)))
+
+    flops = sorted(name for name in graph.netlist.instances if graph.is_flop(name))
+    chains = []
+    for number in range(CHAINS):
+        order, parity, chain_errors = trace(graph, number)
+        chains.append((order, parity))
+        errors += chain_errors
+
+    # every flop exactly once
+    seen = {}
+    for number, (order, _) in enumerate(chains):
+        for name in order:
+            if name in seen:
+                errors.append("%s is on chains %d and %d" % (name, seen[name], number))
+            seen[name] = number
+    missing = [name for name in flops if name not in seen]
+    for name in missing:
+        errors.append("not on a chain: %s (%s)" % (name, graph.cell(name)))
+
+    # scan enables
+    for name, (cell, _) in sorted(graph.netlist.instances.items()):
+        if cell.startswith(("SDF", "ICG")) and graph.source_port(graph.pin_net(name, "SE")) != ("scan_en", 0):
+            errors.append("%s: SE is not driven from scan_en" % name)
+
+    lengths = [len(order) for order, _ in chains]
+    if max(lengths) - min(lengths) > 1:
+        errors.append("chains differ by %d flops" % (max(lengths) - min(lengths)))
+
+    cones = Cones(graph, set(seen))
+    masks = [[not cones.flop_unknown(name) for name in order] for order, _ in chains]
+
+    print("%-6s %7s %9s %10s  %-40s %s" % ("chain", "flops", "inverts", "capture X", "first", "last"))
+    for number, (order, parity) in enumerate(chains):
+        print("%-6d %7d %9s %10d  %-40s %s" % (number, len(order), "yes" if parity else "no",
+                                               masks[number].count(False),
+                                               order[0] if order else "-", order[-1] if order else "-"))
+    print("%d flops, %d on chains, %d not on a chain" % (len(flops), len(seen), len(missing)))
+
+    if args.order:
+        with open(args.order, "w") as f:
+            for number, (order, _) in enumerate(chains):
+                for position, name in enumerate(order):
+                    f.write("%d %d %s\n" % (number, position, name))
+
+    if errors:
+        for line in errors[:50]:
+            print("ERROR: %s" % line)
+        if len(errors) > 50:
+            print("ERROR: %d more" % (len(errors) - 50))
+        print("FAIL: %d errors" % len(errors))
+        return 1
+    if args.out:
+        write_files(args.out, chains, masks)
+    print("PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    # The cone walk recurses once a gate level.
+    sys.setrecursionlimit(200000)
+    threading.stack_size(512 * 1024 * 1024)
+    result = []
+    worker = threading.Thread(target=lambda: result.append(main()))
+    worker.start()
+    worker.join()
+    sys.exit(result[0] if result else 1)

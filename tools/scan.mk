@@ -1,6 +1,6 @@
 # SCAN
-# Gate-level scan test of a stitched netlist: the routed one is given as NETLIST=build/pnr/12_final.v.
-NETLIST      ?= build/pnr/8_placed.v
+# Gate-level scan test of a stitched netlist: the routed one is given as SCAN_NETLIST=build/pnr/12_final.v.
+SCAN_NETLIST      ?= build/pnr/8_placed.v
 SCAN_DIR     ?= build/scan
 SCAN_THREADS ?= 4
 SCAN_TIMEOUT ?= 1800
@@ -28,19 +28,19 @@ $(SCAN_DIR)/cells/%_SL.v: $(CELL_DIR)/%.v
 	@mkdir -p $(@D)
 	@$(call rename_vt,SL)
 
-# NETLIST STAMP
-# Moves only when NETLIST names another file, so the chains are traced again.
+# SCAN_NETLIST STAMP
+# Moves only when SCAN_NETLIST names another file, so the chains are traced again.
 $(SCAN_DIR)/netlist.txt: scan-force
 	@mkdir -p $(@D)
-	@echo '$(abspath $(NETLIST))' | cmp -s - $@ || echo '$(abspath $(NETLIST))' > $@
+	@echo '$(abspath $(SCAN_NETLIST))' | cmp -s - $@ || echo '$(abspath $(SCAN_NETLIST))' > $@
 
 .PHONY: scan-force
 scan-force:
 
 # CHAINS AND VECTORS
-$(SCAN_DIR)/chains.f: $(NETLIST) $(SCAN_DIR)/netlist.txt scripts/scan_chains.py
-	@test -f $(NETLIST) || { echo "scan: no netlist $(NETLIST)"; exit 1; }
-	@status=0; python3 scripts/scan_chains.py $(NETLIST) --cells $(CELL_DIR) --out $(SCAN_DIR) \
+$(SCAN_DIR)/chains.f: $(SCAN_NETLIST) $(SCAN_DIR)/netlist.txt scripts/scan_chains.py
+	@test -f $(SCAN_NETLIST) || { echo "scan: no netlist $(SCAN_NETLIST)"; exit 1; }
+	@status=0; python3 scripts/scan_chains.py $(SCAN_NETLIST) --cells $(CELL_DIR) --out $(SCAN_DIR) \
 	    --order $(SCAN_DIR)/order.txt > $(SCAN_DIR)/chains.txt || status=$$?; \
 	cat $(SCAN_DIR)/chains.txt; \
 	if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
@@ -49,7 +49,7 @@ $(SCAN_DIR)/vectors/vectors.f: scripts/scan_vectors.py tests/gen_cases.py model/
 	python3 scripts/scan_vectors.py --out $(SCAN_DIR)/vectors
 
 $(SCAN_DIR)/files.f: $(SCAN_DIR)/netlist.txt $(SCAN_CELL_COPIES)
-	@printf '%s\n' $(SCAN_CELL_NAMES:%=$(CELL_DIR)/%.v) $(SCAN_CELL_COPIES) $(NETLIST) \
+	@printf '%s\n' $(SCAN_CELL_NAMES:%=$(CELL_DIR)/%.v) $(SCAN_CELL_COPIES) $(SCAN_NETLIST) \
 	    $(sort $(wildcard tb/models/*.sv)) tb/sloc_scan_tb.sv > $@
 
 # SIMULATION

@@ -22,6 +22,7 @@ $(BUILD)/stamps/%.sum: FORCE
 FORCE:
 
 include tools/tools.mk
+include tools/scan.mk
 include flow/flow.mk
 
 include flow/back.mk

@@ -38,11 +38,15 @@ SCAN_ENABLE_FANOUT   ?= 64
 # 0.4 on M3 and 0.25 above, 3 at 0.25 everywhere and none at 0.15, which the
 # detailed route then finished without violations.
 ROUTING_LAYER_ADJUSTMENTS ?= M2-M7 0.15
+# Timing-driven global routing left one track of overflow on M6 of the block
+# at every adjustment tried; routed without timing it left none, and the
+# repair that follows brought setup at SS from -5.2 to +13.4 ps.
+GRT_CRITICAL_NETS         ?= 0
 MAX_OVERFLOW              ?= 0
 GRT_REPAIR                ?= 1
 
 CTS_SETTINGS   = $(CTS_MAX_SKEW) $(CTS_CLUSTER_DIAMETER) $(CTS_MACRO_BUFFER) $(CTS_MACRO_LEAD) $(CTS_MACRO_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SCAN_ENABLE_FANOUT)
-ROUTE_SETTINGS = $(ROUTING_LAYER_ADJUSTMENTS) $(MAX_OVERFLOW) $(GRT_REPAIR) $(SETUP_MARGIN) $(HOLD_MARGIN)
+ROUTE_SETTINGS = $(ROUTING_LAYER_ADJUSTMENTS) $(GRT_CRITICAL_NETS) $(MAX_OVERFLOW) $(GRT_REPAIR) $(SETUP_MARGIN) $(HOLD_MARGIN)
 BACK_SCRIPTS  = flow/common.tcl flow/settings.tcl $(SDC_FILES)
 FUNC_SDC     ?= constraints/func.sdc
 SHIFT_SDC    ?= constraints/shift.sdc
@@ -53,7 +57,7 @@ BACK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR
            CTS_MAX_SKEW=$(CTS_MAX_SKEW) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) CTS_MACRO_BUFFER=$(CTS_MACRO_BUFFER) CTS_MACRO_LEAD=$(CTS_MACRO_LEAD) CTS_MACRO_SLEW=$(CTS_MACRO_SLEW) \
            SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
            SCAN_ENABLE=$(SCAN_ENABLE) SCAN_ENABLE_FANOUT=$(SCAN_ENABLE_FANOUT) \
-           ROUTING_LAYER_ADJUSTMENTS='$(ROUTING_LAYER_ADJUSTMENTS)' MAX_OVERFLOW=$(MAX_OVERFLOW) GRT_REPAIR=$(GRT_REPAIR)
+           ROUTING_LAYER_ADJUSTMENTS='$(ROUTING_LAYER_ADJUSTMENTS)' GRT_CRITICAL_NETS=$(GRT_CRITICAL_NETS) MAX_OVERFLOW=$(MAX_OVERFLOW) GRT_REPAIR=$(GRT_REPAIR)
 
 # A stage's log keeps the router's whole output; the last lines are shown on failure.
 back_run = @mkdir -p $(PNR_DIR)/reports; echo "layout stage $(3)"; \

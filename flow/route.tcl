@@ -33,30 +33,38 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Overflow of a global route, in tracks and gcells, from its congestion report,
+# which is written only when some is left.
+proc overflow {report} {
+  set tracks 0
+  set gcells 0
+  if {[file exists $report]} {
+    set file [open $report]
+    foreach {match count} [regexp -all -inline {congestion:(\d+)} [read $file]] {
+      incr tracks $count
+      incr gcells
+    }
+    close $file
+  }
+  return [list $tracks $gcells]
+}
+
 if {$step eq "global"} {
   # GLOBAL ROUTE
   # A congested route is kept so that it can be reported and looked at, and
   # the stage then stops on the overflow count.
-  file delete -force $reports/10_grt_congestion.rpt
+  file delete -force $reports/10_grt_congestion.rpt $reports/10_grt_congestion_repair.rpt
   global_route -allow_congestion -congestion_iterations 100 \
+    -critical_nets_percentage $::env(GRT_CRITICAL_NETS) \
     -congestion_report_file $reports/10_grt_congestion.rpt -verbose
-  set overflow 0
-  set gcells 0
-  if {[file exists $reports/10_grt_congestion.rpt]} {
-    set report [open $reports/10_grt_congestion.rpt]
-    foreach {match tracks} [regexp -all -inline {congestion:(\d+)} [read $report]] {
-      incr overflow $tracks
-      incr gcells
-    }
-    close $report
-  }
-  puts "global route: overflow of $overflow tracks on $gcells gcells"
+  lassign [overflow $reports/10_grt_congestion.rpt] tracks gcells
+  puts "global route: overflow of $tracks tracks on $gcells gcells"
 
   estimate_parasitics -global_routing
   report_corners "After global route"
 
   # Repair with global route parasitics, then reroute what moved.
-  if {$overflow <= $::env(MAX_OVERFLOW) && $::env(GRT_REPAIR)} {
+  if {$tracks <= $::env(MAX_OVERFLOW) && $::env(GRT_REPAIR)} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
@@ -64,6 +72,9 @@ if {$step eq "global"} {
     detailed_placement
     global_route -end_incremental -allow_congestion \
       -congestion_report_file $reports/10_grt_congestion_repair.rpt
+    lassign [overflow $reports/10_grt_congestion_repair.rpt] repair_tracks repair_gcells
+    puts "global route after repair: overflow of $repair_tracks tracks on $repair_gcells gcells"
+    set tracks [expr {max($tracks, $repair_tracks)}]
     estimate_parasitics -global_routing
     report_corners "After repair at global route"
   }
@@ -76,8 +87,8 @@ if {$step eq "global"} {
   puts "global route run time: [expr {[clock seconds] - $start}] s"
   save_stage 10_grt
   write_sdc $results_dir/10_grt.sdc
-  if {$overflow > $::env(MAX_OVERFLOW)} {
-    error "global route overflow of $overflow tracks, more than $::env(MAX_OVERFLOW)"
+  if {$tracks > $::env(MAX_OVERFLOW)} {
+    error "global route overflow of $tracks tracks, more than $::env(MAX_OVERFLOW)"
   }
   exit
 }

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/synth/sloc.v"
-def = "build/pnr/6_final.def"
-gds = "build/pnr/6_final.gds"
+def = "build/pnr/12_final.def"
+gds = "build/pnr/12_final.gds"
 
 [[mode]]
 name = "func"

@@ -30,23 +30,30 @@ CTS_MACRO_LEAD       ?= 30
 CTS_MACRO_SLEW       ?= 55
 SETUP_MARGIN         ?= 0
 HOLD_MARGIN          ?= 10
+PORT_BUFFER          ?= BUFx2_ASAP7_75t_L
 SCAN_ENABLE          ?= scan_en
 SCAN_ENABLE_FANOUT   ?= 64
 
 # ROUTING
-# On the placed trial, global routing left 6 overflowing gcells at 0.5 on M2,
-# 0.4 on M3 and 0.25 above, 3 at 0.25 everywhere and none at 0.15, which the
-# detailed route then finished without violations.
-ROUTING_LAYER_ADJUSTMENTS ?= M2-M7 0.15
+# Sets of layer adjustments, each tried in a fresh session until global
+# routing leaves no overflow; a second route in the same session starts from
+# the first. On the placed trial, 0.5 on M2, 0.4 on M3 and 0.25 above left 6
+# gcells over, 0.25 everywhere 3 and 0.15 none. On the block, one track of
+# overflow on M6 came and went between 0.1, 0.15 and 0.2 with small changes of
+# the netlist.
+ROUTING_LAYER_ADJUSTMENTS ?= M2-M7 0.15; M2-M7 0.2; M2-M7 0.1
 # Timing-driven global routing left one track of overflow on M6 of the block
 # at every adjustment tried; routed without timing it left none, and the
 # repair that follows brought setup at SS from -5.2 to +13.4 ps.
 GRT_CRITICAL_NETS         ?= 0
 MAX_OVERFLOW              ?= 0
 GRT_REPAIR                ?= 1
+# The block's hold slack at FF fell by about 10 ps from the repair at global
+# route to the extracted detailed route, and sign-off read 1 ps less again.
+ROUTE_HOLD_MARGIN         ?= 15
 
-CTS_SETTINGS   = $(CTS_MAX_SKEW) $(CTS_CLUSTER_DIAMETER) $(CTS_MACRO_BUFFER) $(CTS_MACRO_LEAD) $(CTS_MACRO_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SCAN_ENABLE_FANOUT)
-ROUTE_SETTINGS = $(ROUTING_LAYER_ADJUSTMENTS) $(GRT_CRITICAL_NETS) $(MAX_OVERFLOW) $(GRT_REPAIR) $(SETUP_MARGIN) $(HOLD_MARGIN)
+CTS_SETTINGS   = $(CTS_MAX_SKEW) $(CTS_CLUSTER_DIAMETER) $(CTS_MACRO_BUFFER) $(CTS_MACRO_LEAD) $(CTS_MACRO_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(PORT_BUFFER) $(SCAN_ENABLE_FANOUT)
+ROUTE_SETTINGS = $(ROUTING_LAYER_ADJUSTMENTS) $(GRT_CRITICAL_NETS) $(MAX_OVERFLOW) $(GRT_REPAIR) $(SETUP_MARGIN) $(ROUTE_HOLD_MARGIN)
 BACK_SCRIPTS  = flow/common.tcl flow/settings.tcl $(SDC_FILES)
 FUNC_SDC     ?= constraints/func.sdc
 SHIFT_SDC    ?= constraints/shift.sdc
@@ -55,7 +62,7 @@ BACK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR
            LIB_FILES_SS='$(call corner_libs,SS)' LIB_FILES_FF='$(call corner_libs,FF)' \
            SDC_FILE=$(PNR_SDC) FILL_CELLS='$(FILL_CELLS)' \
            CTS_MAX_SKEW=$(CTS_MAX_SKEW) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) CTS_MACRO_BUFFER=$(CTS_MACRO_BUFFER) CTS_MACRO_LEAD=$(CTS_MACRO_LEAD) CTS_MACRO_SLEW=$(CTS_MACRO_SLEW) \
-           SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
+           SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) PORT_BUFFER=$(PORT_BUFFER) \
            SCAN_ENABLE=$(SCAN_ENABLE) SCAN_ENABLE_FANOUT=$(SCAN_ENABLE_FANOUT) \
            ROUTING_LAYER_ADJUSTMENTS='$(ROUTING_LAYER_ADJUSTMENTS)' GRT_CRITICAL_NETS=$(GRT_CRITICAL_NETS) MAX_OVERFLOW=$(MAX_OVERFLOW) GRT_REPAIR=$(GRT_REPAIR)
 
@@ -69,7 +76,12 @@ $(PNR_DIR)/9_cts.odb: $(PNR_DIR)/8_placed.odb $(call content_stamp,back-cts,flow
 	@grep -h 'CTS-0901\|^  ss\|^  ff\|hold buffers\|run time' $(PNR_DIR)/9_cts.log
 
 $(PNR_DIR)/10_grt.odb: $(PNR_DIR)/9_cts.odb $(call content_stamp,back-grt,flow/route.tcl $(BACK_SCRIPTS),$(ROUTE_SETTINGS))
-	$(call back_run,flow/route.tcl,ROUTE_STEP=global,10_grt)
+	@mkdir -p $(PNR_DIR)/reports; echo "layout stage 10_grt"
+	@echo '$(ROUTING_LAYER_ADJUSTMENTS)' | tr ';' '\n' | { while read -r adjustments; do \
+	    $(BACK_ENV) ROUTE_STEP=global ROUTING_LAYER_ADJUSTMENTS="$$adjustments" \
+	        $(PNR_RUN) flow/route.tcl > $(PNR_DIR)/10_grt.log 2>&1 && exit 0; \
+	    grep -h 'global route at' $(PNR_DIR)/10_grt.log; \
+	done; exit 1; } || { tail -30 $(PNR_DIR)/10_grt.log; rm -f $@; exit 1; }
 	@grep -h 'global route\|^  ss\|^  ff' $(PNR_DIR)/10_grt.log
 
 $(PNR_DIR)/11_route.odb: $(PNR_DIR)/10_grt.odb $(call content_stamp,back-route,flow/route.tcl $(BACK_SCRIPTS),$(ROUTE_SETTINGS))

@@ -206,6 +206,29 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_corners "After the tree, before repair"
 
+# PORT BUFFERS
+# An input that reaches combinational logic directly gets a buffer of its own.
+set port_buffers 0
+foreach port [all_inputs -no_clocks] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set net [$bterm getNet]
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set cell [lindex [get_lib_cells -of_objects [get_cells [[$iterm getInst] getName]]] 0]
+    if {$cell ne "" && ![get_property $cell is_sequential] &&
+        ![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+      set bare 1
+    }
+  }
+  if {!$bare} continue
+  lassign [$bterm getFirstPinLocation] found x y
+  insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [$net getName]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name port_buffer -net_name port_net
+  incr port_buffers
+}
+puts "input ports buffered: $port_buffers"
+
 # SCAN ENABLE TREE
 proc enable_fanout {net} {
   set widest 0

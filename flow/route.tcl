@@ -26,12 +26,8 @@ proc report_corners {title} {
   }
 }
 
-# ROUTING LAYERS
 # The shared settings hold signals to M2 to M7. M8 and M9 carry the power mesh,
 # and the reserved M7 tracks are covered by obstructions from the floorplan.
-foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 
 # Overflow of a global route, in tracks and gcells, from its congestion report,
 # which is written only when some is left.
@@ -53,12 +49,15 @@ if {$step eq "global"} {
   # GLOBAL ROUTE
   # A congested route is kept so that it can be reported and looked at, and
   # the stage then stops on the overflow count.
+  foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
   file delete -force $reports/10_grt_congestion.rpt $reports/10_grt_congestion_repair.rpt
   global_route -allow_congestion -congestion_iterations 100 \
     -critical_nets_percentage $::env(GRT_CRITICAL_NETS) \
     -congestion_report_file $reports/10_grt_congestion.rpt -verbose
   lassign [overflow $reports/10_grt_congestion.rpt] tracks gcells
-  puts "global route: overflow of $tracks tracks on $gcells gcells"
+  puts "global route at $::env(ROUTING_LAYER_ADJUSTMENTS): overflow of $tracks tracks on $gcells gcells"
 
   estimate_parasitics -global_routing
   report_corners "After global route"
@@ -68,7 +67,7 @@ if {$step eq "global"} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
     detailed_placement
     global_route -end_incremental -allow_congestion \
       -congestion_report_file $reports/10_grt_congestion_repair.rpt

@@ -49,8 +49,11 @@ GRT_CRITICAL_NETS         ?= 0
 MAX_OVERFLOW              ?= 0
 GRT_REPAIR                ?= 1
 # The block's hold slack at FF fell by about 10 ps from the repair at global
-# route to the extracted detailed route, and sign-off read 1 ps less again.
+# route to the extracted detailed route, once by 16 ps on one scan input, and
+# sign-off read about 1 ps less than the flow's extraction. The routed block
+# is therefore repaired again with a small margin.
 ROUTE_HOLD_MARGIN         ?= 15
+ROUTED_HOLD_MARGIN        ?= 5
 
 CTS_SETTINGS   = $(CTS_MAX_SKEW) $(CTS_CLUSTER_DIAMETER) $(CTS_MACRO_BUFFER) $(CTS_MACRO_LEAD) $(CTS_MACRO_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(PORT_BUFFER) $(SCAN_ENABLE_FANOUT)
 ROUTE_SETTINGS = $(ROUTING_LAYER_ADJUSTMENTS) $(GRT_CRITICAL_NETS) $(MAX_OVERFLOW) $(GRT_REPAIR) $(SETUP_MARGIN) $(ROUTE_HOLD_MARGIN)
@@ -88,7 +91,13 @@ $(PNR_DIR)/11_route.odb: $(PNR_DIR)/10_grt.odb $(call content_stamp,back-route,f
 	$(call back_run,flow/route.tcl,ROUTE_STEP=detailed,11_route)
 	@grep -h 'detailed route\|reserved M7\|^  ss\|^  ff' $(PNR_DIR)/11_route.log
 
-$(PNR_DIR)/12_final.odb: $(PNR_DIR)/11_route.odb $(call content_stamp,back-finish,flow/finish.tcl $(BACK_SCRIPTS),$(FILL_CELLS))
+# Repair of the routed block on extracted parasitics, by the ECO round's script.
+$(PNR_DIR)/11_repair.odb: $(PNR_DIR)/11_route.odb $(call content_stamp,back-repair,flow/eco.tcl $(BACK_SCRIPTS),$(ROUTED_HOLD_MARGIN))
+	$(call back_run,flow/eco.tcl,ECO_INPUT=$< ECO_OUTPUT=11_repair ECO_FILL=0 ECO_SPEF_SS= ECO_SPEF_FF= \
+	    SETUP_MARGIN=0 HOLD_MARGIN=$(ROUTED_HOLD_MARGIN),11_repair)
+	@grep -h 'cells added\|nets routed\|detailed route\|^  ss\|^  ff' $(PNR_DIR)/11_repair.log
+
+$(PNR_DIR)/12_final.odb: $(PNR_DIR)/11_repair.odb $(call content_stamp,back-finish,flow/finish.tcl $(BACK_SCRIPTS),$(FILL_CELLS))
 	$(call back_run,flow/finish.tcl,,12_final)
 	@grep -h 'empty sites\|router check\|utilization\|^cells\|^ss\|^ff' $(PNR_DIR)/12_final.log
 
@@ -134,16 +143,17 @@ $(VIEWS_DIR)/$(DESIGN)_ff.spef: $(VIEWS_DIR)/$(DESIGN)_func_ff.lib ;
 
 $(ECO_DIR)/12_final.odb: $(PNR_DIR)/12_final.odb $(ECO_SPEF_SS) $(ECO_SPEF_FF) flow/eco.tcl
 	@mkdir -p $(ECO_DIR)
-	$(call back_run,flow/eco.tcl,ECO_INPUT=$< RESULTS_DIR=$(ECO_DIR) ECO_SPEF_SS=$(ECO_SPEF_SS) ECO_SPEF_FF=$(ECO_SPEF_FF) \
-	    SETUP_MARGIN=$(ECO_SETUP_MARGIN) HOLD_MARGIN=$(ECO_HOLD_MARGIN),eco)
+	$(call back_run,flow/eco.tcl,ECO_INPUT=$< ECO_OUTPUT=12_final ECO_FILL=1 RESULTS_DIR=$(ECO_DIR) \
+	    ECO_SPEF_SS=$(ECO_SPEF_SS) ECO_SPEF_FF=$(ECO_SPEF_FF) SETUP_MARGIN=$(ECO_SETUP_MARGIN) HOLD_MARGIN=$(ECO_HOLD_MARGIN),eco)
 	@grep -h 'cells added\|nets routed\|detailed route\|^  ss\|^  ff\|run time' $(PNR_DIR)/eco.log
 
 $(ECO_DIR)/12_final.def: $(ECO_DIR)/12_final.odb ;
 
-.PHONY: cts global-route route finish gds views eco
+.PHONY: cts global-route route repair finish gds views eco
 cts: $(PNR_DIR)/9_cts.odb
 global-route: $(PNR_DIR)/10_grt.odb
 route: $(PNR_DIR)/11_route.odb
+repair: $(PNR_DIR)/11_repair.odb
 finish: $(PNR_DIR)/12_final.odb
 gds: $(PNR_DIR)/12_final.gds
 views: $(VIEWS_DIR)/$(DESIGN)_func_ss.lib $(VIEWS_DIR)/$(DESIGN)_func_ff.lib $(VIEWS_DIR)/$(DESIGN)_shift_ss.lib $(VIEWS_DIR)/$(DESIGN)_shift_ff.lib

@@ -24,14 +24,17 @@ proc report_corners {title} {
 }
 
 # PARASITICS
-# Read from SPEF, not extracted here: extraction would drop the router's
-# patches from the database that the round writes back.
-read_spef -corner ss $::env(ECO_SPEF_SS)
-read_spef -corner ff $::env(ECO_SPEF_FF)
-report_corners "Before the ECO"
+# Sign-off's SPEF when given, so that the round repairs what sign-off saw.
+if {$::env(ECO_SPEF_SS) ne ""} {
+  read_spef -corner ss $::env(ECO_SPEF_SS)
+  read_spef -corner ff $::env(ECO_SPEF_FF)
+} else {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+}
+report_corners "Before the repair"
 
 # EDITS
-remove_fillers
+if {$::env(ECO_FILL)} { remove_fillers }
 set placed {}
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
@@ -85,29 +88,32 @@ puts "nets routed again: $touched"
 global_route -end_incremental
 
 # ROUTE AND FILL
-file delete -force $reports/eco_drc.rpt
-detailed_route -output_drc $reports/eco_drc.rpt \
+file delete -force $reports/$::env(ECO_OUTPUT)_drc.rpt
+detailed_route -output_drc $reports/$::env(ECO_OUTPUT)_drc.rpt \
   -bottom_routing_layer $min_routing_layer \
   -top_routing_layer $max_routing_layer \
   -verbose 1
 set violations 0
-if {[file exists $reports/eco_drc.rpt]} {
-  set report [open $reports/eco_drc.rpt]
+if {[file exists $reports/$::env(ECO_OUTPUT)_drc.rpt]} {
+  set report [open $reports/$::env(ECO_OUTPUT)_drc.rpt]
   set violations [regexp -all -line {^\s*violation type} [read $report]]
   close $report
 }
 puts "detailed route: $violations violations"
 
-filler_placement $::env(FILL_CELLS)
-global_connect
+if {$::env(ECO_FILL)} {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+}
 check_placement -verbose
 
-# The database is written before extraction, which drops the router's patches.
-save_stage 12_final
-write_verilog $results_dir/12_final.v
+# The database is written before extraction, which in OpenROAD drops the
+# router's patches.
+save_stage $::env(ECO_OUTPUT)
+write_verilog $results_dir/$::env(ECO_OUTPUT).v
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
-report_corners "After the ECO"
-puts "ECO run time: [expr {[clock seconds] - $start}] s"
+report_corners "After the repair"
+puts "repair run time: [expr {[clock seconds] - $start}] s"
 if {$violations > 0} {
-  error "ECO route left $violations violations"
+  error "repair route left $violations violations"
 }

@@ -4,7 +4,7 @@ define_corners ss ff
 foreach file $::env(LIB_FILES_SS) { read_liberty -corner ss $file }
 foreach file $::env(LIB_FILES_FF) { read_liberty -corner ff $file }
 set ::clock_tree_built 1
-read_db $results_dir/11_route.odb
+read_db $results_dir/11_repair.odb
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
@@ -67,7 +67,8 @@ set core_area [expr {[$core dx] * [$core dy] / pow([$block getDbUnitsPerMicron],
 puts [format "utilization %.1f%% (cells %.0f um2, core %.0f um2, macros %.0f um2)" \
   [expr {100 * $cell_area / ($core_area - $macro_area)}] $cell_area $core_area $macro_area]
 
-# The database is written before extraction, which drops the router's patches.
+# The database is written before extraction, which in OpenROAD drops the
+# router's patches.
 save_stage 12_final
 write_verilog $results_dir/12_final.v
 write_sdc $results_dir/12_final.sdc

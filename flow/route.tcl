@@ -149,7 +149,8 @@ foreach net [$block getNets] {
 }
 puts "reserved M7 tracks: [llength $reserved] obstructions, $intruders shapes on them"
 
-# The database is written before extraction, which drops the router's patches.
+# The database is written before extraction, which in OpenROAD drops the
+# router's patches.
 save_stage 11_route
 write_sdc $results_dir/11_route.sdc
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing

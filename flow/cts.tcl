@@ -129,12 +129,13 @@ set target [expr {$mean - $::env(CTS_MACRO_LEAD)}]
 puts [format "register clock arrival: mean %.1f ps, latest %.1f ps; macro target %.1f ps" $mean $ceiling $target]
 
 set dbu [$block getDbUnitsPerMicron]
+set macro_buffers {}
 foreach {iterm root} $macro_clocks {
   lassign [$iterm getAvgXY] found x y
   set ranked {}
   foreach net [tree_nets $root] {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
+    if {$driver eq "NULL" || [[$driver getInst] getName] in $macro_buffers} continue
     lassign [$driver getAvgXY] found dx dy
     lappend ranked [list [expr {abs($dx - $x) + abs($dy - $y)}] $net $dx $dy]
   }
@@ -146,6 +147,7 @@ foreach {iterm root} $macro_clocks {
     -buffer_name clkbuf_macro -net_name clknet_macro]
   set buffer [$block findInst [get_full_name $buffer]]
   set input [$buffer findITerm A]
+  lappend macro_buffers [$buffer getName]
 
   # The nearest nets, the nets above the three nearest, and for each the
   # buffer at the net's driver or at the macro pin.
@@ -207,7 +209,8 @@ estimate_parasitics -placement
 report_corners "After the tree, before repair"
 
 # PORT BUFFERS
-# An input that reaches combinational logic directly gets a buffer of its own.
+# An input that reaches combinational logic directly gets a buffer of its own,
+# kept out of the repairs, which would otherwise take it out again.
 set port_buffers 0
 foreach port [all_inputs -no_clocks] {
   set bterm [$block findBTerm [get_full_name $port]]
@@ -222,9 +225,10 @@ foreach port [all_inputs -no_clocks] {
   }
   if {!$bare} continue
   lassign [$bterm getFirstPinLocation] found x y
-  insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [$net getName]] \
+  set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [$net getName]] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name port_buffer -net_name port_net
+    -buffer_name port_buffer -net_name port_net]
+  set_dont_touch $buffer
   incr port_buffers
 }
 puts "input ports buffered: $port_buffers"

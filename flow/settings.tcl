@@ -12,12 +12,17 @@
 #   core height = (6756 / 0.51 + 13127) / 174.798 = 150.9 um
 # The macro pins sit on M4 tracks (0.048 um from 0.012) only when the core
 # starts on 4 rows and spans 4 rows more than a multiple of 8, so the core
-# takes 556 rows (150.12 um, 50.7% with the first placement's 6,649 um2).
+# took 556 rows (150.12 um) for the first full pass.
+# That pass routed at 53.8% (7,057 um2 after the tree, hold repair and port
+# buffers).  The frozen outline puts the routed base at 51%:
+#   core height = (7057 / 0.51 + 13128) / 174.798 = 154.3 um
+# and the nearest row count of the same pin-track rule is 572 (154.44 um).
+# The final revision's 8% more logic then routes near 55%.
 set site_name        asap7sc7p5t
 set site_width       0.054
 set row_height       0.27
 set core_sites       3237
-set core_rows        556
+set core_rows        572
 set core_x0          1.08
 set core_y0          1.08
 set core_margin_top  1.08

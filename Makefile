@@ -23,6 +23,7 @@ FORCE:
 
 include tools/tools.mk
 include tools/scan.mk
+include tools/xprop.mk
 include flow/flow.mk
 
 include flow/back.mk
@@ -53,3 +54,19 @@ ci-early: $(PNR_DIR)/8_placed.odb
 ci-floorplan: $(PNR_DIR)/floorplan_check.txt
 
 ci: ci-model ci-bench ci-flow ci-equiv ci-early ci-floorplan
+
+# OWN CHECKS OF THE ROUTED LAYOUT
+FINAL_DEF = $(PNR_DIR)/12_final.def
+
+.PHONY: check-pins check-vt check-routed own-checks
+check-pins: $(FINAL_DEF)
+	python3 scripts/check_pins.py --def $(FINAL_DEF) --reference signoff/sloc.pins
+
+check-vt: $(FINAL_DEF)
+	python3 scripts/check_vt.py --def $(FINAL_DEF)
+
+check-routed: $(FINAL_DEF)
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef
+
+own-checks: check-pins check-vt check-routed xprop
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(PNR_DIR)/12_final.v

@@ -272,7 +272,27 @@ A row is 9 x 16.72 = 150.5 um of macro and five pin channels, so the core is abo
 The macros take 13,127 um2.
 
 Utilization is standard-cell area, fill, decap and tap cells aside, over core area less macro area, on the routed database.
-The outline is sized at RTL freeze so that the routed base lands at 51% and the final revision near 55%.
+The outline was sized at RTL freeze so that the routed base lands at 51% and the final revision near 55%.
+The first full pass, on a core of 174.80 um by 150.12 um, routed 7,057 um2 of standard cells (53.8%).
+At 51% that area needs 13,837 um2 beside the macros, so the core is (13,837 + 13,128) / 174.80 = 154.3 um tall.
+Rows are 0.27 um, and the macros' M4 pins sit on M4 tracks only when the core spans four rows more than a multiple of eight, which gives 572 rows.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 176.958 um x 156.600 um (27,712 um2), origin at (0, 0)
+   * - Core
+     - (1.080, 1.080) to (175.878, 155.520), 174.798 um x 154.440 um (26,996 um2)
+   * - Rows
+     - 572 rows of 3,237 sites
+   * - Macro area
+     - 13,128 um2
+
+The final revision adds about 8% of logic, about 560 um2, which routes near 55% in the same outline.
+Pin positions are fixed in ``signoff/sloc.pins``, which the pin check compares with every layout.
 
 Power and routing
 ~~~~~~~~~~~~~~~~~

@@ -70,3 +70,13 @@ check-routed: $(FINAL_DEF)
 
 own-checks: check-pins check-vt check-routed xprop
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(PNR_DIR)/12_final.v
+
+# PICTURE OF THE ROUTED LAYOUT
+$(PNR_DIR)/12_final.png: $(PNR_DIR)/12_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PNR_DIR) PICTURE_STAGE=12_final \
+	    $(OPENROAD) -exit -no_splash flow/picture.tcl > $(PNR_DIR)/picture_final.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/picture_final.log; exit 1; }
+
+# The README's picture is a reduced copy of the routed layout, made by this rule.
+doc/layout.png: $(PNR_DIR)/12_final.png scripts/shrink_png.py
+	python3 scripts/shrink_png.py $< $@ 533

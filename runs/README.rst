@@ -64,5 +64,29 @@ Utilization follows the specification (standard-cell area over core less macro a
      - 51.3%
      - `place`_
 
+   * - signoff-1
+     - a9fe30e
+     - sign-off, whole
+     - +3.1
+     - 0
+     - -0.9 (FF)
+     - 1 track
+     - 0
+     - 48,399
+     - 53.8%
+     - `fullpass`_
+   * - signoff-2
+     - b609d0b
+     - sign-off, whole, frozen outline
+     - +25.8
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 48,696
+     - 50.9%
+     - `fullpass`_
+
 .. _ntaps: ntaps.rst
 .. _place: place.rst
+.. _fullpass: fullpass.rst

@@ -451,3 +451,55 @@ In functional operation ``scan_en`` and ``test_mode`` are low.
 To leave scan test, ``rst_n`` goes low before ``test_mode`` falls and stays low for at least two cycles after it; the peer and sine tables then keep their contents.
 There are eight scan chains, from ``scan_in[n]`` to ``scan_out[n]``, balanced within one flip-flop.
 Their flip-flops have only an inverting output, so each chain may invert the data that it shifts.
+
+Received power (final revision)
+-------------------------------
+
+The final revision adds a per-peer received-power measurement (SL-RSRP) on the corrected DMRS bins.
+It has the same ports.
+In the base revision the two commands below are refused with reason 1, as reserved opcodes.
+
+.. list-table:: Commands of the final revision
+   :header-rows: 1
+
+   * - Opcode
+     - Name
+     - Address
+     - Data
+     - Action
+   * - 0xB
+     - ``RSRP_CFG``
+     -
+     - [13:0] DMRS symbol mask, [15:14] comb
+     - set which symbols and bins are measured; a comb of 3 is refused with reason 2
+   * - 0xC
+     - ``RSRP_READ``
+     - [3:0] peer
+     -
+     - send the peer's accumulator in an ``RSRP_DATA`` response and clear it
+
+A bin is measured when it leaves the lanes, live or drained, before the output queues, so a live bin dropped at the east edge is still measured.
+It is measured when bit ``out_sym`` of the symbol mask is set (symbols 14 and 15 never are), its resource block has a peer, and its index suits the comb: 0 every bin, 1 even indices, 2 odd indices.
+Its energy is I0² + Q0² + I1² + Q1² of the corrected 16-bit output values, after saturation.
+Each of the 16 peers has an accumulator with a 40-bit energy sum and a 16-bit bin count; both stop at their largest value.
+The measurement does not look at the page, so the controller reads the accumulators between slots that use one peer number for different vehicles.
+
+.. list-table:: Response of the final revision
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - ``out_idx``
+     - ``out_sym``
+     - Data
+   * - 0x4
+     - ``RSRP_DATA``
+     - peer
+     - 0
+     - [39:0] energy sum, [55:40] bin count
+
+``RSRP_DATA`` waits in the response queue and counts as an unanswered command, like ``READ_DATA``.
+``RSRP_READ`` returns the accumulator as it stands when the command reaches the command stage, and clears it; bins that leave the lanes in the same cycle or later go into the next measurement.
+A bin reaches the accumulator 3 cycles after it leaves the lanes, so the controller leaves 20 cycles between a symbol's last bin and the read that must include it.
+Reset clears the accumulators and the symbol mask (no symbol is measured).
+``ID`` reads 0x534C0002 in the final revision.

@@ -156,6 +156,16 @@ A live bin sampled at edge 1 is offered at edge 13 and, with ``out_ready`` high,
 The limit is 16; three cycles remain for timing closure.
 A 1,272-bin live symbol clears in 1,284 cycles from its first bin in to its last bin out.
 
+Received power (final revision)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final revision measures each peer's received power on the corrected DMRS bins, as the Interface document describes.
+The unit ``u_rsrp`` (``sloc_rsrp``) sits next to egress and takes the ``lane_*`` beats at edge 12.
+Edge 13 registers the four squares of the corrected components (each 16 x 16 bits), edge 14 their sum (33 bits), and edge 15 adds it to the peer's accumulator.
+The sixteen accumulators (16 x 56 flip-flops) and the read multiplexer make most of the unit, about 8% of the base's logic.
+The read path takes the accumulator at the command stage and clears it in the same cycle; an update in that cycle starts the new sum.
+The unit is placed in the room that the base leaves beside egress, within the frozen outline.
+
 Memories
 --------
 

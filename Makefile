@@ -80,3 +80,58 @@ $(PNR_DIR)/12_final.png: $(PNR_DIR)/12_final.def flow/picture.tcl
 # The README's picture is a reduced copy of the routed layout, made by this rule.
 doc/layout.png: $(PNR_DIR)/12_final.png scripts/shrink_png.py
 	python3 scripts/shrink_png.py $< $@ 533
+
+# FINAL REVISION
+# The frozen base RTL plus eco/rsrp.patch, in a copy, through the same flow
+# and the same frozen outline and pins, into build/final.
+FINAL_DIR := $(BUILD)/final
+FINAL_MAKE = $(MAKE) --no-print-directory BUILD=$(FINAL_DIR) \
+             RTL_FILES="$(sort $(wildcard $(FINAL_DIR)/rtl/*.sv))" \
+             SYNTH_DIR=$(FINAL_DIR)/synth PNR_DIR=$(FINAL_DIR)/pnr ECO_DIR=$(FINAL_DIR)/pnr-eco \
+             SCAN_DIR=$(FINAL_DIR)/scan XPROP_DIR=$(FINAL_DIR)/xprop
+
+$(FINAL_DIR)/rtl.done: $(call content_stamp,final-rtl,$(RTL) eco/rsrp.patch scripts/design_json.py)
+	rm -rf $(FINAL_DIR)/rtl
+	mkdir -p $(FINAL_DIR)
+	cp -r rtl $(FINAL_DIR)/rtl
+	patch -p1 -s -d $(FINAL_DIR) < eco/rsrp.patch
+	python3 scripts/design_json.py --revision final --root $(FINAL_DIR) --out $(FINAL_DIR)/design.json
+	touch $@
+
+.PHONY: final-rtl final-place final final-own-checks final-views
+final-rtl: $(FINAL_DIR)/rtl.done
+
+final-place: final-rtl
+	$(FINAL_MAKE) $(FINAL_DIR)/pnr/8_placed.odb
+
+final: final-rtl
+	$(FINAL_MAKE) $(FINAL_DIR)/pnr/12_final.gds
+
+final-views: final
+	$(FINAL_MAKE) views
+
+final-own-checks: final
+	python3 scripts/check_pins.py --def $(FINAL_DIR)/pnr/12_final.def --reference signoff/sloc.pins
+	$(FINAL_MAKE) FINAL_DEF=$(FINAL_DIR)/pnr/12_final.def check-vt check-routed xprop
+	$(FINAL_MAKE) scan-sim SCAN_NETLIST=$(FINAL_DIR)/pnr/12_final.v
+
+# WHOLE SIGN-OFF
+# Both revisions from this checkout to GDS, the command on each, then the own checks.
+signoff: gds final
+	signoff run signoff/sloc.toml -j 8
+	$(MAKE) --no-print-directory own-checks
+	signoff run signoff/sloc_final.toml -j 8
+	$(MAKE) --no-print-directory final-own-checks
+
+# HAND-OFF
+HANDOFF_DIR := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: gds views final-views
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/base $(HANDOFF_DIR)/final
+	cp $(PNR_DIR)/12_final.gds $(HANDOFF_DIR)/base/sloc.gds
+	cp $(PNR_DIR)/views/sloc* $(HANDOFF_DIR)/base/
+	cp $(FINAL_DIR)/pnr/12_final.gds $(HANDOFF_DIR)/final/sloc.gds
+	cp $(FINAL_DIR)/pnr/views/sloc* $(HANDOFF_DIR)/final/
+	@ls $(HANDOFF_DIR)/base $(HANDOFF_DIR)/final

@@ -263,6 +263,10 @@ set cells_before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
 
+# Hold buffers can land at the head of long nets, such as the store macros'
+# shared inputs, and are then too weak for them.
+repair_design
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

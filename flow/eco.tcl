@@ -48,6 +48,7 @@ global_route -start_incremental
 set cells_before [llength [$block getInsts]]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_design
 puts "cells added by the repair: [expr {[llength [$block getInsts]] - $cells_before}]"
 
 # Only new and resized cells may move: the rest are locked while the rows are

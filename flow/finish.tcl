@@ -80,6 +80,7 @@ foreach scene [sta::scenes] {
     [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
     [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
 }
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 puts "finish run time: [expr {[clock seconds] - $start}] s"
 if {$empty > 0 || $violations > 0} {
   error "final checks: $empty empty sites, $violations router violations"

@@ -68,6 +68,7 @@ if {$step eq "global"} {
     repair_design
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
     repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+    repair_design
     detailed_placement
     global_route -end_incremental -allow_congestion \
       -congestion_report_file $reports/10_grt_congestion_repair.rpt

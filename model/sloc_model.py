@@ -1,14 +1,19 @@
+import bisect
+
 NBINS = 1272
 NRB = 106
 BIN_MASK = (1 << 11) - 1
+REVISIONS = ("base", "final")
 
 # OPCODES
 OP_NOP, OP_WR_PEER_LO, OP_WR_PEER_HI, OP_WR_SINE = 0x0, 0x1, 0x2, 0x3
 OP_WR_MAP, OP_SET_EXP, OP_SLOT_START, OP_EST_READY = 0x4, 0x5, 0x6, 0x7
 OP_DRAIN, OP_DISCARD, OP_READ = 0x8, 0x9, 0xA
+OP_RSRP_CFG, OP_RSRP_READ = 0xB, 0xC
 
 # RESPONSE CODES
 RESP_READ_DATA, RESP_DRAIN_DONE, RESP_ERROR = 0x1, 0x2, 0xE
+RESP_RSRP_DATA = 0x4
 REASON_OPCODE, REASON_ADDRESS, REASON_DRAIN = 1, 2, 3
 
 # REGISTERS
@@ -18,6 +23,12 @@ REG_SATURATED_A0, REG_SATURATED_A1 = 0x6, 0x7
 REG_LIVE_LATE, REG_LIVE_DROPPED, REG_RESPONSES_DROPPED = 0x8, 0x9, 0xA
 REG_LAST_STORE_SYMBOL = 0xB
 ID_VALUE = 0x534C0001
+ID_VALUES = {"base": ID_VALUE, "final": 0x534C0002}
+
+# RECEIVED POWER
+DMRS_SYMBOLS = 14
+ENERGY_MAX = (1 << 40) - 1
+COUNT_MAX = 0xFFFF
 
 # EVENT BITS
 EV_SYMBOL_DROPPED, EV_BUFFERS_DISCARDED, EV_CAPTURE_ABORTED = 0, 1, 2
@@ -37,6 +48,8 @@ DRAIN_PAUSE_COST = 24
 INFLIGHT = 16
 TABLE_SETTLE = 12
 STORE_SETTLE = 8
+RSRP_SETTLE = 20
+RSRP_AHEAD = 8
 
 
 class ModelError(Exception):
@@ -58,6 +71,39 @@ def split_bin(word):
 
 def join_bin(i, q):
     return (i & 0xFFFF) | ((q & 0xFFFF) << 16)
+
+
+# RECEIVED POWER
+
+def bin_energy(word0, word1):
+    i0, q0 = split_bin(word0)
+    i1, q1 = split_bin(word1)
+    return i0 * i0 + q0 * q0 + i1 * i1 + q1 * q1
+
+
+def rsrp_selects(mask, comb, sym, idx):
+    if sym >= DMRS_SYMBOLS or not (mask >> sym) & 1:
+        return False
+    return comb == 0 or idx % 2 == comb - 1
+
+
+def rsrp_word(energy, count):
+    return min(energy, ENERGY_MAX) | (min(count, COUNT_MAX) << 40)
+
+
+class Measured:
+    """A bin that may reach a peer's accumulator.
+
+    earliest and latest bound the cycle, counted like a live arrival, in
+    which the bin leaves the lanes; latest is None while a drain runs.
+    split is set once a read may already have taken the bin.
+    """
+    __slots__ = ("sym", "idx", "energy", "earliest", "latest", "split")
+
+    def __init__(self, sym, idx, energy, earliest, latest):
+        self.sym, self.idx, self.energy = sym, idx, energy
+        self.earliest, self.latest = earliest, latest
+        self.split = False
 
 
 # ARITHMETIC
@@ -204,6 +250,7 @@ class Drain:
         self.buffer, self.page, self.stamp = buffer, page, stamp
         self.beats = beats
         self.saturated = saturated
+        self.measured = []
         self.idle = 0         # cycles without a beat since the command
         self.eligible = 0     # cycles in which the drain surely advanced
         self.pauses = 0
@@ -211,10 +258,13 @@ class Drain:
 
 
 class SlocModel:
-    def __init__(self, ntaps=2):
+    def __init__(self, ntaps=2, revision="base"):
         if ntaps not in (1, 2):
             raise ValueError("NTAPS must be 1 or 2")
+        if revision not in REVISIONS:
+            raise ValueError("revision must be base or final")
         self.ntaps = ntaps
+        self.revision = revision
         self.cycle = 0
         self.sine = [None] * 256
         self.peers = [[[None, None] for _ in range(16)] for _ in range(2)]
@@ -248,6 +298,8 @@ class SlocModel:
         self.drain_page = 0
         self.changed = {}
         self.saturated_at = [-10 ** 9, -10 ** 9]
+        self.rsrp_history = [(-10 ** 9, 0, 0)]     # (cycle, mask, comb)
+        self.rsrp_pending = [[] for _ in range(16)]
 
     # STATE QUERIES
 
@@ -415,6 +467,7 @@ class SlocModel:
         for k, w0, w1, peer, s0, s1 in bins:
             arrival = sym.start + k
             self.live.append(Beat(w0, w1, k, peer, sym.number, arrival))
+            self._measure(peer, sym.number, k, w0, w1, arrival, arrival)
             for lane, flag in enumerate((s0, s1)):
                 if flag:
                     self._count(REG_SATURATED_A0 + lane, ingress=False)
@@ -478,6 +531,16 @@ class SlocModel:
                 return
             value, dont_care = self._register(reg)
             self._respond(response(RESP_READ_DATA, reg, 0, value, self.cycle, dont_care))
+        elif op == OP_RSRP_CFG and self.revision == "final":
+            comb = (data >> 14) & 3
+            if comb == 3:
+                self._error(op, addr, REASON_ADDRESS)
+                return
+            self.rsrp_history.append((self.cycle, data & 0x3FFF, comb))
+        elif op == OP_RSRP_READ and self.revision == "final":
+            peer = addr & 0xF
+            value, dont_care = self._rsrp_read(peer)
+            self._respond(response(RESP_RSRP_DATA, peer, 0, value, self.cycle, dont_care))
         else:
             self._error(op, addr, REASON_OPCODE)
 
@@ -509,13 +572,16 @@ class SlocModel:
                               self.peers[page], self.slot_exp[page], self.sine, self.ntaps)
         beats = []
         saturated = [0, 0]
+        measured = []
         for k, w0, w1, peer, s0, s1 in bins:
             beat = Beat(w0, w1, k, peer, buf["number"], self.cycle)
             beats.append(beat)
             self.drained.append(beat)
             saturated[0] += s0
             saturated[1] += s1
+            measured.append(self._measure(peer, buf["number"], k, w0, w1, self.cycle + 1 + k, None))
         self.drain = Drain(b, page, self.cycle, beats, saturated)
+        self.drain.measured = [rec for rec in measured if rec is not None]
 
     def _finish_drain(self, interrupted=False):
         d, self.drain = self.drain, None
@@ -530,13 +596,15 @@ class SlocModel:
         else:
             self._count(REG_SATURATED_A0, d.saturated[0], ingress=False)
             self._count(REG_SATURATED_A1, d.saturated[1], ingress=False)
+            for rec in d.measured:
+                rec.latest = self.cycle
         self.responses.append(done)
 
     def _register(self, reg):
         t = self.cycle
         recent = t - self.changed.get(reg, -10 ** 9) < REG_SETTLE
         if reg == REG_ID:
-            return ID_VALUE, False
+            return ID_VALUES[self.revision], False
         if reg == REG_STATUS:
             state = self.drain_state()
             value = self.estimates_ready | (self.live_page << 1)
@@ -559,6 +627,56 @@ class SlocModel:
         if reg == REG_LAST_STORE_SYMBOL:
             return self.last_store_symbol, recent
         return self.counters[reg], recent
+
+    # RECEIVED POWER
+
+    def _measure(self, peer, sym, idx, word0, word1, earliest, latest):
+        if self.revision != "final" or peer == 0x10:
+            return None
+        rec = Measured(sym, idx, bin_energy(word0, word1), earliest, latest)
+        self.rsrp_pending[peer].append(rec)
+        return rec
+
+    def _rsrp_choices(self, rec, end, cycles):
+        """Whether the bin is measured, under every setting it may meet.
+
+        A setting that arrives within RSRP_SETTLE cycles after the bin may
+        or may not reach it, because the command acts ahead of the lanes.
+        """
+        first = bisect.bisect_left(cycles, rec.earliest) - 1
+        last = bisect.bisect_left(cycles, end) - 1
+        return {rsrp_selects(mask, comb, rec.sym, rec.idx)
+                for _, mask, comb in self.rsrp_history[first:last + 1]}
+
+    def _rsrp_read(self, peer):
+        """Value of the peer's accumulator at a read in this cycle, and whether it is uncertain."""
+        t = self.cycle
+        energy = count = 0
+        dont_care = False
+        keep = []
+        cycles = [entry[0] for entry in self.rsrp_history]
+        for rec in self.rsrp_pending[peer]:
+            # A live bin leaves the lanes 11 cycles after it arrives, so one that
+            # arrived within RSRP_AHEAD cycles of the read surely misses it.
+            if rec.earliest > t - RSRP_AHEAD:
+                keep.append(rec)
+                continue
+            settled = rec.latest is not None and rec.latest + RSRP_SETTLE <= t
+            end = rec.latest + RSRP_SETTLE if settled else t
+            choices = self._rsrp_choices(rec, end, cycles)
+            if settled:
+                if choices == {True} and not rec.split:
+                    energy += rec.energy
+                    count += 1
+                elif True in choices:
+                    dont_care = True
+                continue
+            if True in choices:
+                dont_care = True
+                rec.split = True
+            keep.append(rec)
+        self.rsrp_pending[peer] = keep
+        return rsrp_word(energy, count), dont_care
 
     # RESET
 

@@ -91,8 +91,8 @@ def test_unmapped_block():
 
 # TRANSACTIONS
 
-def model_with_tables():
-    m = sm.SlocModel()
+def model_with_tables(revision="base"):
+    m = sm.SlocModel(revision=revision)
     for _ in range(4):
         m.step(rst_n=0)
 
@@ -123,8 +123,10 @@ def test_commands_and_errors():
     command(0xB, 0x21)
     command(sm.OP_WR_MAP, 106, 0x10)
     command(sm.OP_DRAIN, 3)
+    command(0xC, 0x5)
     words = [(b.a1 >> 28, b.idx, b.a0) for b in m.responses]
-    assert words == [(1, 0, 0x534C0001), (0xE, 0xC, 0x2A), (0xE, 0x21, 0x1B), (0xE, 106, 0x24), (0xE, 3, 0x38)]
+    assert words == [(1, 0, 0x534C0001), (0xE, 0xC, 0x2A), (0xE, 0x21, 0x1B), (0xE, 106, 0x24), (0xE, 3, 0x38),
+                     (0xE, 5, 0x1C)]
 
 
 def test_capture_drop_and_drain():
@@ -211,6 +213,171 @@ def test_test_mode_needs_a_quiet_store():
     except sm.ModelError:
         return
     raise AssertionError("test_mode rose during a capture")
+
+# RECEIVED POWER
+# With zero taps, no rotation and equal exponents every output equals its input,
+# so bin k of send_symbol has energy k squared.
+
+EVEN_SQUARES = 342204040     # sum of k^2 over even k below 1272
+ODD_SQUARES = 343012396
+
+
+def idle(m, n=sm.RSRP_SETTLE):
+    for _ in range(n):
+        m.step()
+
+
+def rsrp_results(m, first=0):
+    out = []
+    for b in m.responses[first:]:
+        data = b.a0 | ((b.a1 & 0xFFFFFFF) << 32)
+        out.append((b.a1 >> 28, b.idx, data & sm.ENERGY_MAX, data >> 40, b.dont_care))
+    return out
+
+
+def test_id_by_revision():
+    for revision, value in (("base", 0x534C0001), ("final", 0x534C0002)):
+        m, command = model_with_tables(revision)
+        command(sm.OP_READ, sm.REG_ID)
+        assert m.responses[-1].a0 == value
+
+
+def test_unknown_revision_is_refused():
+    try:
+        sm.SlocModel(revision="draft")
+    except ValueError:
+        return
+    raise AssertionError("revision draft accepted")
+
+
+def test_rsrp_even_comb_peers_and_unmapped():
+    m, command = model_with_tables("final")
+    command(sm.OP_WR_MAP, 1, 0x13)
+    command(sm.OP_WR_MAP, 2, 0)
+    command(sm.OP_RSRP_CFG, 0, (1 << 0) | (1 << 14))
+    command(sm.OP_EST_READY, 0)
+    send_symbol(m)
+    idle(m)
+    command(sm.OP_RSRP_READ, 3)
+    command(sm.OP_RSRP_READ, 0x7F0)
+    command(sm.OP_RSRP_READ, 3)
+    # Peer 3 has even bins 12 to 22; bins 12 to 35 are not peer 0's.
+    assert rsrp_results(m) == [(4, 3, 1804, 6, False),
+                               (4, 0, EVEN_SQUARES - 1804 - 5116, 624, False),
+                               (4, 3, 0, 0, False)]
+
+
+def test_rsrp_odd_comb_and_symbol_mask():
+    m, command = model_with_tables("final")
+    command(sm.OP_RSRP_CFG, 0, (1 << 1) | (2 << 14))
+    command(sm.OP_EST_READY, 0)
+    send_symbol(m)
+    send_symbol(m)
+    idle(m)
+    command(sm.OP_RSRP_READ, 0)
+    assert rsrp_results(m) == [(4, 0, ODD_SQUARES, 636, False)]
+
+
+def test_rsrp_comb_3_is_refused():
+    m, command = model_with_tables("final")
+    command(sm.OP_RSRP_CFG, 0, 1 | (2 << 14))
+    command(sm.OP_RSRP_CFG, 0x55, 0x3FFF | (3 << 14))
+    command(sm.OP_EST_READY, 0)
+    send_symbol(m)
+    idle(m)
+    command(sm.OP_RSRP_READ, 0)
+    assert rsrp_results(m) == [(0xE, 0x55, 0x2B, 0, False), (4, 0, ODD_SQUARES, 636, False)]
+
+
+def test_rsrp_settle_window():
+    m, command = model_with_tables("final")
+    command(sm.OP_RSRP_CFG, 0, 1)
+    command(sm.OP_EST_READY, 0)
+    send_symbol(m)
+    idle(m, sm.RSRP_SETTLE - 2)
+    command(sm.OP_RSRP_READ, 0)
+    idle(m)
+    command(sm.OP_RSRP_READ, 0)
+    command(sm.OP_RSRP_READ, 0)
+    # The first read may miss the last bins, so neither it nor the next is known.
+    assert [r[4] for r in rsrp_results(m)] == [True, True, False]
+    assert rsrp_results(m)[2][2:4] == (0, 0)
+
+
+def test_rsrp_setting_changed_behind_a_symbol():
+    m, command = model_with_tables("final")
+    command(sm.OP_RSRP_CFG, 0, 1)
+    command(sm.OP_EST_READY, 0)
+    send_symbol(m)
+    command(sm.OP_RSRP_CFG, 0, 1 | (1 << 14))
+    idle(m)
+    command(sm.OP_RSRP_READ, 0)
+    assert rsrp_results(m)[0][4]
+
+
+def test_rsrp_saturation():
+    m, command = model_with_tables("final")
+    command(sm.OP_RSRP_CFG, 0, 1)
+    command(sm.OP_EST_READY, 0)
+    full = join_bin(-32768, -32768)
+    for k in range(NBINS):
+        m.step(valid=1, sos=int(k == 0), idx=k, a0=full, a1=full)
+    idle(m)
+    command(sm.OP_RSRP_READ, 0)
+    assert rsrp_results(m) == [(4, 0, sm.ENERGY_MAX, 1272, False)]
+    assert sm.rsrp_word(sm.ENERGY_MAX - 1, 65534) == (sm.ENERGY_MAX - 1) | (0xFFFE << 40)
+    assert sm.rsrp_word(256 << 32, 65536) == sm.ENERGY_MAX | (0xFFFF << 40)
+
+
+def test_rsrp_drained_symbol():
+    m, command = model_with_tables("final")
+    command(sm.OP_RSRP_CFG, 0, 1 << 1)
+    command(sm.OP_SLOT_START)
+    send_symbol(m)
+    send_symbol(m)
+    command(sm.OP_EST_READY, 0)
+    command(sm.OP_DRAIN, 1)
+    command(sm.OP_RSRP_READ, 0)
+    idle(m, 200)
+    command(sm.OP_RSRP_READ, 5)
+    command(sm.OP_RSRP_READ, 0)
+    while m.drain is not None:
+        m.step()
+    idle(m)
+    command(sm.OP_RSRP_READ, 0)
+    # The read as the drain starts sees none of it; one during the drain splits it.
+    results = [r for r in rsrp_results(m) if r[0] == 4]
+    assert [r[:2] + r[4:] for r in results] == [(4, 0, False), (4, 5, False), (4, 0, True), (4, 0, True)]
+    assert results[0][2:4] == (0, 0) and results[1][2:4] == (0, 0)
+    m, command = model_with_tables("final")
+    command(sm.OP_RSRP_CFG, 0, 1 << 1)
+    command(sm.OP_SLOT_START)
+    send_symbol(m)
+    send_symbol(m)
+    command(sm.OP_EST_READY, 0)
+    command(sm.OP_DRAIN, 1)
+    while m.drain is not None:
+        m.step()
+    idle(m)
+    command(sm.OP_RSRP_READ, 0)
+    assert rsrp_results(m)[-1] == (4, 0, EVEN_SQUARES + ODD_SQUARES, 1272, False)
+
+
+def test_rsrp_reset_clears_sums_and_mask():
+    m, command = model_with_tables("final")
+    command(sm.OP_RSRP_CFG, 0, 1)
+    command(sm.OP_EST_READY, 0)
+    send_symbol(m)
+    idle(m)
+    m.step(rst_n=0)
+    m.step(rst_n=0)
+    command(sm.OP_RSRP_READ, 0)
+    command(sm.OP_EST_READY, 0)
+    send_symbol(m)
+    idle(m)
+    command(sm.OP_RSRP_READ, 0)
+    assert rsrp_results(m) == [(4, 0, 0, 0, False), (4, 0, 0, 0, False)]
+
 
 if __name__ == "__main__":
     failed = 0

@@ -1,13 +1,38 @@
 #!/usr/bin/env python3
 """Write design.json from the RTL folder, so that the file list follows rtl/."""
+import argparse
 import json
 import pathlib
 import sys
 
 root = pathlib.Path(__file__).resolve().parent.parent
-rtl = sorted(str(p.relative_to(root)) for p in (root / "rtl").glob("*.sv"))
 tests = ["workload", "boundary", "saturation", "store", "tables",
          "backpressure", "responses", "protocol", "reset", "random", "testmode"]
+
+parser = argparse.ArgumentParser(description=__doc__)
+parser.add_argument("--check", action="store_true", help="fail when design.json differs from what would be written")
+parser.add_argument("--revision", choices=("base", "final"), default="base")
+parser.add_argument("--root", help="folder whose rtl/ holds the final revision's sources, relative to the project")
+parser.add_argument("--out", help="file to write (default: design.json)")
+args = parser.parse_args()
+
+# RUNS OF THE REVISION
+if args.revision == "final":
+    if not args.root:
+        sys.exit("--revision final needs --root, the folder that holds the patched rtl/")
+    sources = root / args.root / "rtl"
+    if not sources.is_relative_to(root):
+        sys.exit("--root must lie inside the project")
+    cases = "tests/cases_final"
+    plusargs = [f"+test={name} +cases={cases}" for name in tests + ["rsrp"]]
+else:
+    sources = root / "rtl"
+    cases = "tests/cases"
+    plusargs = [f"+test={name}" for name in tests]
+
+rtl = sorted(str(p.relative_to(root)) for p in sources.glob("*.sv"))
+if not rtl:
+    sys.exit(f"no RTL in {sources}")
 
 design = {
     "top": "sloc",
@@ -19,9 +44,9 @@ design = {
         "top": "sloc_tb",
         "files": sorted(str(p.relative_to(root)) for p in (root / "tb").glob("sloc_tb*.sv")),
         "inc": [],
-        "data": ["tests/cases"],
+        "data": [cases],
         "seconds": 40,
-        "plusargs": [f"+test={name}" for name in tests],
+        "plusargs": plusargs,
     },
     "spec": "doc/spec.rst",
     "model": "model/sloc_model.py",
@@ -33,8 +58,8 @@ design = {
 }
 
 text = json.dumps(design, indent=2) + "\n"
-target = root / "design.json"
-if "--check" in sys.argv:
+target = pathlib.Path(args.out) if args.out else root / "design.json"
+if args.check:
     if not target.exists() or target.read_text() != text:
         sys.exit("design.json is out of date: run scripts/design_json.py")
 else:

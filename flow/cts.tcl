@@ -209,29 +209,63 @@ estimate_parasitics -placement
 report_corners "After the tree, before repair"
 
 # PORT BUFFERS
-# An input that reaches combinational logic directly gets a buffer of its own,
-# kept out of the repairs, which would otherwise take it out again.
+# A port whose net also reaches logic gets a buffer of its own. The buffer and
+# the port's net are then kept out of the repairs, which would otherwise take
+# the buffer out again or hang gates on the port's net. Inputs that reach
+# registers alone stay open to hold repair.
+proc cell_kind {iterm} {
+  set cell [lindex [get_lib_cells -of_objects [get_cells [[$iterm getInst] getName]]] 0]
+  if {$cell eq ""} { return other }
+  if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} { return buffer }
+  if {[get_property $cell is_sequential]} { return register }
+  return logic
+}
+
 set port_buffers 0
-foreach port [all_inputs -no_clocks] {
+set port_nets 0
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
   set bterm [$block findBTerm [get_full_name $port]]
   set net [$bterm getNet]
-  set bare 0
+  if {$net eq "NULL"} continue
+  set loads {}
   foreach iterm [$net getITerms] {
-    set cell [lindex [get_lib_cells -of_objects [get_cells [[$iterm getInst] getName]]] 0]
-    if {$cell ne "" && ![get_property $cell is_sequential] &&
-        ![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
-      set bare 1
+    if {[$iterm isInputSignal]} { lappend loads [cell_kind $iterm] }
+  }
+  set location [lrange [$bterm getFirstPinLocation] 1 2]
+  if {[$bterm getIoType] eq "INPUT"} {
+    if {[llength $loads] == 0 || [lsort -unique $loads] eq "register"} continue
+    if {$loads eq "buffer"} {
+      set buffer [[lindex [$net getITerms] 0] getInst]
+    } else {
+      set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [$net getName]] \
+        -location [lmap value $location { expr {double($value) / $dbu} }] \
+        -buffer_name port_buffer -net_name port_net]
+      set buffer [$block findInst [get_full_name $buffer]]
+      incr port_buffers
+    }
+  } else {
+    set driver [$net getFirstOutput]
+    if {[llength $loads] == 0 && $driver ne "NULL" && [cell_kind $driver] eq "buffer"} {
+      set buffer [$driver getInst]
+    } else {
+      # The output gets a buffer that drives it alone, on a net of its own.
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_BUFFER)] port_buffer_out$port_buffers]
+      set port_net [odb::dbNet_create $block port_net_out$port_buffers]
+      $buffer setLocation {*}$location
+      $buffer setPlacementStatus PLACED
+      $bterm disconnect
+      $bterm connect $port_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $port_net
+      set net $port_net
+      incr port_buffers
     }
   }
-  if {!$bare} continue
-  lassign [$bterm getFirstPinLocation] found x y
-  set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [$net getName]] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name port_buffer -net_name port_net]
-  set_dont_touch $buffer
-  incr port_buffers
+  $buffer setDoNotTouch 1
+  $net setDoNotTouch 1
+  incr port_nets
 }
-puts "input ports buffered: $port_buffers"
+puts "port buffers added: $port_buffers, port nets kept: $port_nets"
 
 # SCAN ENABLE TREE
 proc enable_fanout {net} {

@@ -1,0 +1,88 @@
+Final revision patch
+====================
+
+The final revision is the frozen base RTL with ``rsrp.patch`` applied.
+It adds the per-peer received-power measurement (SL-RSRP) that the Interface document and the Specification describe in their sections "Received power (final revision)".
+The base RTL in ``rtl/`` is never edited, so the base can still be rebuilt as it was routed.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change
+   * - ``sloc_rsrp.sv``
+     - new unit ``u_rsrp``: squares at edge 13, energy at edge 14, accumulate at edge 15, read and clear of the sixteen accumulators
+   * - ``sloc_cfg.sv``
+     - ``RSRP_CFG`` and ``RSRP_READ`` executed, a comb of 3 refused with reason 2, ``RSRP_DATA`` through the response queue, ``ID`` 0x534C0002
+   * - ``sloc_ingress.sv``
+     - the comb bits of a command at the command stage
+   * - ``sloc_peer.sv``
+     - symbol mask and comb, and the verdict for each bin at the map lookup
+   * - ``sloc_taps.sv``, ``sloc_datapath.sv``
+     - the verdict carried with the bin to edge 12
+   * - ``sloc_egress.sv``
+     - response data widened from 32 to 56 bits
+   * - ``sloc.sv``
+     - the ``u_rsrp`` instance and its wiring, with the same ports
+
+Design notes
+------------
+
+* The mask and comb are applied at the map lookup, where ``WR_MAP`` acts, and the verdict travels with the bin as one bit per stage.
+  ``RSRP_CFG`` therefore acts in stream order like every other command.
+  Judged at the lanes, it would also have reached up to ten earlier bins still in the pipeline.
+* The accumulate is split over two edges, because a 16:1 select of 57 bits and a 40-bit add missed the cycle in synthesis.
+  Edge 14 loads the peer's accumulator into a holding register next to the energy, with an update of the same peer at that edge forwarded into it.
+  Edge 15 adds and writes.
+  A read of the peer while its bin sits between the two edges makes that update start the new sum, as the Specification asks for a read in the cycle of an update.
+* A read or a reset only marks the peer's accumulator empty, and an empty accumulator reads as zero.
+  The accumulators are written by updates alone, so they hold no reset and share one write bus.
+* The sum keeps its carry as a sticky overflow bit and is clipped to 2^40 - 1 when read, which keeps the saturation out of the adder.
+  The count stops at 0xFFFF.
+* Each accumulator has its own clock gate, enabled by its update.
+  The empty marks and the mask are reset groups, gated with ``~rst_n``.
+
+Build
+-----
+
+``make final-rtl`` copies the committed ``rtl/`` to ``build/final/rtl`` and applies the patch there with ``patch -p1``.
+Every final-revision target starts from that copy.
+
+To change the final revision, we edit a patched copy of the base (a git worktree of the base commit is the easiest) and write the patch again with ``git diff`` against the base commit.
+New files must be in the diff (``git add -N``), and the paths stay ``a/rtl/...`` and ``b/rtl/...``.
+
+Size and timing
+---------------
+
+Synthesis of the patched copy, with the same script and constraints as the base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Final
+   * - Cells
+     - 42,257
+     - 47,506 (+12.4%)
+   * - Flip-flops
+     - 7,019
+     - 8,293
+   * - Cell area
+     - 5,950.9 um2
+     - 6,749.3 um2 (+13.4%)
+   * - Worst slack, unbuffered
+     - -81.8 ps
+     - -81.7 ps
+
+The worst path is the rotator's product stage in both.
+The new unit's worst is -72.7 ps, from the held count through its increment into the holding register.
+The new value fans out to the sixteen accumulators and the forward, and synthesis leaves that buffering to layout.
+The synthesis estimate of the layout meets the clock with 2 ps to spare, as for the base.
+
+The increase is above the 8% that the Specification plans.
+Most of it is flip-flops: 912 in the accumulators, 225 in the unit's pipeline (squares, energy, holding register, peer numbers and valid bits), 41 for the empty marks, the mask and the verdict, and 96 in the wider response queue.
+With the base's ratio of routed to synthesized cell area (1.19), the final revision routes near 58% utilization in the frozen outline, against the 55% planned.

@@ -3,6 +3,8 @@ source [file join [file dirname [info script]] common.tcl]
 read_stage 5_scan
 read_constraints
 
-global_placement -timing_driven -density $place_density
+# Routability-driven as well: with the final revision's logic the lanes'
+# multipliers beside the sine table overflowed one M6 track at global route.
+global_placement -timing_driven -routability_driven -density $place_density
 
 save_stage 6_global

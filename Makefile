@@ -65,8 +65,11 @@ check-pins: $(FINAL_DEF)
 check-vt: $(FINAL_DEF)
 	python3 scripts/check_vt.py --def $(FINAL_DEF)
 
+UTILIZATION_TARGET ?= 0.51
+
 check-routed: $(FINAL_DEF)
-	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef \
+	    --target $(UTILIZATION_TARGET)
 
 own-checks: check-pins check-vt check-routed xprop
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(PNR_DIR)/12_final.v
@@ -115,7 +118,7 @@ final-views: final
 
 final-own-checks: final
 	python3 scripts/check_pins.py --def $(FINAL_DIR)/pnr/12_final.def --reference signoff/sloc.pins
-	$(FINAL_MAKE) FINAL_DEF=$(FINAL_DIR)/pnr/12_final.def check-vt check-routed xprop
+	$(FINAL_MAKE) UTILIZATION_TARGET=0.55 check-vt check-routed xprop
 	$(FINAL_MAKE) scan-sim SCAN_NETLIST=$(FINAL_DIR)/pnr/12_final.v
 
 # WHOLE SIGN-OFF

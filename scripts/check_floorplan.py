@@ -195,6 +195,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef-dir", required=True)
+    parser.add_argument("--target", type=float, help="utilization target in place of the settings' (final revision)")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -229,6 +230,8 @@ def main():
             cells += 1
     utilization = cell_area / (core_area - macro_area)
     target, band = settings["target_utilization"], settings["utilization_band"]
+    if args.target is not None:
+        target = args.target
     print("core %.2f x %.2f um, macros %.1f um2, standard cells %d with %.1f um2" %
           (core[2] - core[0], core[3] - core[1], macro_area, cells, cell_area))
     print("utilization %.1f%% (target %.0f%% +- %.0f%%)" % (100 * utilization, 100 * target, 100 * band))

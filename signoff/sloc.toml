@@ -2,10 +2,13 @@ include = "signoff/sloc.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/pnr"
+
 [files]
 synth = "build/synth/sloc.v"
-def = "build/pnr/12_final.def"
-gds = "build/pnr/12_final.gds"
+def = "$layout/12_final.def"
+gds = "$layout/12_final.gds"
 
 [[mode]]
 name = "func"

@@ -3,13 +3,17 @@ name = "sloc-final"
 design = "build/final/design.json"
 patience = 3
 
+[vars]
+layout = "build/final/pnr"
+base_layout = "build/pnr"
+
 [files]
 synth = "build/final/synth/sloc.v"
-def = "build/final/pnr/12_final.def"
-gds = "build/final/pnr/12_final.gds"
+def = "$layout/12_final.def"
+gds = "$layout/12_final.gds"
 
 [frozen]
-start = "build/pnr/12_final.def"
+start = "$base_layout/12_final.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "the final revision keeps the base's outline and every pin shape; macros are placed by the same script"
 

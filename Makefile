@@ -29,7 +29,7 @@ include flow/flow.mk
 include flow/back.mk
 
 # CHECKS
-.PHONY: help ci-model ci-bench ci-flow ci-equiv ci-early ci-floorplan ci xprop signoff
+.PHONY: help ci-model ci-bench ci-final-bench ci-flow ci-equiv ci-early ci-floorplan ci xprop signoff
 
 help:
 	@echo "make ci         what CI runs (see .ci/run): model tests, bench checks, flow to placement, equivalence, early sign-off, floorplan check"
@@ -43,6 +43,9 @@ ci-bench:
 	python3 scripts/design_json.py --check
 	signoff run signoff/sloc.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff-ci
 
+ci-final-bench: final-rtl
+	signoff run signoff/sloc_final.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff-ci-final
+
 ci-flow: $(PNR_DIR)/8_placed.odb
 
 ci-equiv: $(PNR_DIR)/8_placed.odb
@@ -53,7 +56,7 @@ ci-early: $(PNR_DIR)/8_placed.odb
 
 ci-floorplan: $(PNR_DIR)/floorplan_check.txt
 
-ci: ci-model ci-bench ci-flow ci-equiv ci-early ci-floorplan
+ci: ci-model ci-bench ci-final-bench ci-flow ci-equiv ci-early ci-floorplan
 
 # OWN CHECKS OF THE ROUTED LAYOUT
 FINAL_DEF = $(PNR_DIR)/12_final.def

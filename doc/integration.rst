@@ -8,7 +8,7 @@ Two instances serve the modem, one for each sidelink carrier.
 Views
 -----
 
-``make views`` writes the hand-off views of the current revision into ``build/views/``.
+``make handoff`` builds both revisions and collects their views in ``build/handoff/base/`` and ``build/handoff/final/``.
 
 .. list-table::
    :header-rows: 1
@@ -20,14 +20,15 @@ Views
    * - Abstract
      - ``sloc.lef``
    * - Timing models
-     - ``sloc_SS.lib``, ``sloc_FF.lib``
+     - ``sloc_func_ss.lib``, ``sloc_func_ff.lib``, ``sloc_shift_ss.lib``, ``sloc_shift_ff.lib``
    * - Netlist
      - ``sloc.v``
    * - Parasitics
-     - ``sloc_SS.spef``, ``sloc_FF.spef``
+     - ``sloc_ss.spef``, ``sloc_ff.spef``
    * - Constraints
      - ``sloc_func.sdc``, ``sloc_shift.sdc``
 
+The GDS holds the standard cells' layouts; the 21 memories are black boxes that the top must fill from its memory library.
 Timing views are written in one session for each corner, from an SDC without driving cells, so that the fast view keeps the fast clock-to-output delay.
 Figures that rest on the macros' typical-only timing carry a 10% derate and are estimates.
 

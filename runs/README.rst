@@ -87,6 +87,19 @@ Utilization follows the specification (standard-cell area over core less macro a
      - 50.9%
      - `fullpass`_
 
+   * - signoff-3
+     - 8b7075d
+     - sign-off, whole: SIGNOFF PASS
+     - +51.3
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 48,926
+     - 51.2%
+     - `closure`_
+
 .. _ntaps: ntaps.rst
 .. _place: place.rst
 .. _fullpass: fullpass.rst
+.. _closure: closure.rst

@@ -1,15 +1,15 @@
 name,figure,value
 sloc,bench_live_latency_cycles,13
 sloc,bench_symbol_cycles,1284
-sloc,cell_area_um2,7062.25
+sloc,cell_area_um2,7096.8
 sloc,core_area_um2,26995.8
 sloc,die_area_um2,27711.6
 sloc,excepted_endpoints,0
 sloc,exceptions,4
-sloc,hold_slack_ns,0.012499
+sloc,hold_slack_ns,0.012329
 sloc,period_ns,0.941
-sloc,power_mw,190.5
-sloc,setup_slack_ns,0.02575
+sloc,power_mw,190.622
+sloc,setup_slack_ns,0.051308
 sloc,synth_cells,42257
 sloc,timed_endpoints,31280
-sloc,wire_length_um,349245
+sloc,wire_length_um,354363

@@ -45,12 +45,6 @@ Sign-off ran on a copy of that layout (``-D layout=build/snap/base``), so that n
    * - Utilization
      - 50.9%
      - 51.2%
-   * - Clock latency, skew (ps)
-     - 250, 24
-     - 241, 35
-   * - Clock slew at TT (ps)
-     - 25.9
-     - 26.7
    * - Static IR drop
      - 1.22%
      - 1.22% (7.7 mV)
@@ -60,6 +54,8 @@ Sign-off ran on a copy of that layout (``-D layout=build/snap/base``), so that n
    * - Slew and port-buffer misses
      - 4
      - 0
+
+The clock reaches the registers 241 ps after the port with 35 ps of skew and 26.7 ps of slew at TT (signoff-3).
 
 Not checked by sign-off and covered by the project's own checks on the same layout: pin positions against the reference, the Vt mix (9.3% SLVT), the floorplan rules and the M7 reservation, the four-state reset check and the scan shift simulation through all eight chains.
 Not checked at all: the timing views and abstract in a top-level run, and DRC on the die's other 230 windows (the deck runs on 58 of 288).

@@ -74,7 +74,7 @@ check-routed: $(FINAL_DEF)
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef \
 	    --target $(UTILIZATION_TARGET)
 
-own-checks: check-pins check-vt check-routed xprop
+own-checks: check-pins check-vt check-routed check-clock xprop
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(PNR_DIR)/12_final.v
 
 # PICTURE OF THE ROUTED LAYOUT
@@ -119,9 +119,9 @@ final: final-rtl
 final-views: final
 	$(FINAL_MAKE) views
 
-final-own-checks: final
+final-own-checks: final-views
 	python3 scripts/check_pins.py --def $(FINAL_DIR)/pnr/12_final.def --reference signoff/sloc.pins
-	$(FINAL_MAKE) UTILIZATION_TARGET=0.55 check-vt check-routed xprop
+	$(FINAL_MAKE) UTILIZATION_TARGET=0.55 check-vt check-routed check-clock xprop
 	$(FINAL_MAKE) scan-sim SCAN_NETLIST=$(FINAL_DIR)/pnr/12_final.v
 
 # WHOLE SIGN-OFF
@@ -144,3 +144,22 @@ handoff: gds views final-views
 	cp $(FINAL_DIR)/pnr/12_final.gds $(HANDOFF_DIR)/final/sloc.gds
 	cp $(FINAL_DIR)/pnr/views/sloc* $(HANDOFF_DIR)/final/
 	@ls $(HANDOFF_DIR)/base $(HANDOFF_DIR)/final
+
+# CLOCK CHECK
+# Limits: registers within 5% of the period of each other, macros within 10%,
+# and no clock pin later than the 350 ps that the port budgets leave the tree.
+REGISTER_SPREAD_PS ?= 47
+MACRO_SPREAD_PS    ?= 94
+CLOCK_LATENCY_PS   ?= 350
+
+.PHONY: check-clock
+clock_check = PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(1) LIB_FILES="$(call corner_libs,$(1))" DEF_FILE=$(FINAL_DEF) \
+              SDC_FILE=$(FUNC_SDC) SPEF_FILE=$(VIEWS_DIR)/$(DESIGN)_$(2).spef \
+              REGISTER_SPREAD_PS=$(REGISTER_SPREAD_PS) REGISTER_LATENCY_PS=$(CLOCK_LATENCY_PS) \
+              MACRO_SPREAD_PS=$(MACRO_SPREAD_PS) MACRO_LATENCY_PS=$(CLOCK_LATENCY_PS) \
+              $(OPENROAD) -exit -no_splash scripts/check_clock.tcl > $(PNR_DIR)/clock_check_$(2).log 2>&1; \
+              status=$$?; grep -v '^\[\|^Warning' $(PNR_DIR)/clock_check_$(2).log; test $$status -eq 0
+
+check-clock: $(FINAL_DEF) $(VIEWS_DIR)/$(DESIGN)_func_ss.lib $(VIEWS_DIR)/$(DESIGN)_func_ff.lib
+	@$(call clock_check,SS,ss)
+	@$(call clock_check,FF,ff)

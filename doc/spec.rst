@@ -263,6 +263,8 @@ There are no asynchronous inputs.
 Every pipeline stage group, the store's write and read registers, the tap window and the configuration registers sit behind an integrated clock gate.
 Its enable is the group's valid or ``~rst_n`` where the group holds reset registers, and its test enable is ``scan_en``.
 The macros' clock pins come off the register tree.
+At SS and at FF the clock reaches every register within 47 ps (5% of the period) of every other, every macro within 94 ps of every other, and no clock pin later than 350 ps after the port.
+The project's clock check measures this on the routed design with extracted parasitics.
 
 Every flip-flop is a scan flip-flop in one of eight chains, stitched by placement after the first global placement.
 

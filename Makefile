@@ -75,6 +75,7 @@ check-routed: $(FINAL_DEF)
 	    --target $(UTILIZATION_TARGET)
 
 own-checks: check-pins check-vt check-routed check-clock xprop
+	$(MAKE) --no-print-directory equiv-placed NETLIST=$(PNR_DIR)/12_final.v
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(PNR_DIR)/12_final.v
 
 # PICTURE OF THE ROUTED LAYOUT
@@ -123,6 +124,7 @@ final-own-checks: final-views
 	python3 scripts/check_pins.py --def $(FINAL_DIR)/pnr/12_final.def --reference signoff/sloc.pins
 	$(FINAL_MAKE) UTILIZATION_TARGET=0.55 check-vt check-routed check-clock xprop
 	$(FINAL_MAKE) scan-sim SCAN_NETLIST=$(FINAL_DIR)/pnr/12_final.v
+	$(FINAL_MAKE) equiv-placed NETLIST=$(FINAL_DIR)/pnr/12_final.v
 
 # WHOLE SIGN-OFF
 # Both revisions from this checkout to GDS, the command on each, then the own checks.

@@ -99,7 +99,20 @@ Utilization follows the specification (standard-cell area over core less macro a
      - 51.2%
      - `closure`_
 
+   * - final-1
+     - 8b7075d
+     - final revision, sign-off, whole: SIGNOFF PASS
+     - +35.1
+     - 0
+     - +10.9
+     - 0 (1 track at global route)
+     - 0
+     - 55,045
+     - 58.4%
+     - `final`_
+
 .. _ntaps: ntaps.rst
 .. _place: place.rst
 .. _fullpass: fullpass.rst
 .. _closure: closure.rst
+.. _final: final.rst

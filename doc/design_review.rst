@@ -34,7 +34,7 @@ A testbench run is named by its ``+test`` value.
      - S
      - A synchronous reset behind a clock gate: a register in a gated group keeps its old value (or X from power-up) through reset, so the first symbol after reset takes the wrong path.
      - Every clock gate whose group holds reset registers is enabled while ``rst_n`` is low; the minimum reset length is derived in the specification.
-     - ``reset``: 2-cycle resets in mid-traffic and a beat in the first cycle after each; the four-state simulation with no control output unknown after reset; gate-level runs from random start states.
+     - ``reset``: 2-cycle resets in mid-traffic and a beat in the first cycle after each; the four-state check, in which no control output is unknown after a 2-cycle reset (it fails without the reset); gate-level runs from random start states; ``testmode``: table writes in test mode have no effect.
    * - R5
      - S
      - The north macro row with the sine table does not fit the core width, and the pins of the west-end macro and of the sine table face a wall.
@@ -64,7 +64,7 @@ A testbench run is named by its ``+test`` value.
      - M
      - Leaving scan: the last shift leaves a macro write enable high, and the first functional edge writes scan data into a table.
      - Macro chip and write enables are forced low while ``test_mode`` is high or ``rst_n`` is low; the exit order is in the specification.
-     - Gate-level scan shift through every chain, then the exit sequence with the tables' contents checked (not run yet).
+     - The scan testbench on the routed netlist of each revision: every chain shifted bit by bit, a capture, the exit sequence, and a live symbol checked against the model with the tables loaded before scan; it fails on a netlist whose sine table is written in test mode.
    * - R11
      - M
      - Default power via-stack pads on M7 break spacing to the top's buses on the reserved tracks.

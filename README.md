@@ -3,7 +3,7 @@
 `sloc` sits after the FFT of a two-antenna NR-V2X sidelink receiver (40 MHz carrier, 30 kHz spacing, 1,272 bins).
 For each transmitting vehicle it cancels the leakage that the peer's frequency error spreads into neighbouring bins, removes the peer's timing offset (a linear phase ramp across the bins), and aligns every symbol's block exponent to the slot's.
 Symbols that arrive before the slot's peer estimates are held in an 18-macro store and drained through the same lanes later.
-It is one flat hard macro in ASAP7 at 1.0625 GHz, with 21 SRAM macros and about 48,700 placed standard cells.
+It is one flat hard macro in ASAP7 at 1.0625 GHz, with 21 SRAM macros and about 49,000 placed standard cells. The final revision adds a per-peer received-power measurement (SL-RSRP) in the same outline and pins, as a patch in `eco/`.
 
 ![Routed layout](doc/layout.png)
 
@@ -11,31 +11,35 @@ The routed base layout: antenna 0's store macros along the north edge, antenna 1
 
 ## Targets and results
 
-Figures are from the whole sign-off run `signoff-2` on the layout of commit b609d0b (runs/fullpass.rst), unless a row names another source.
+Both revisions pass the whole sign-off (SIGNOFF PASS).
+Figures are from the layouts of commit 8b7075d, rebuilt from a clean clone: `signoff-3` for the base revision and `final-1` for the final revision with SL-RSRP (runs/closure.rst, runs/final.rst).
 
-| Target (specification) | Limit | Measured | Status |
+| Target (specification) | Limit | Base | Final (SL-RSRP) |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps | setup slack +25.8 ps | met |
-| Hold at SS, TT and FF, 8 ps uncertainty | 0 ps | +12.5 ps (worst corner) | met |
-| Scan shift mode, 5 ns | 5 ns | setup +2.5 ns, hold +12.5 ps | met |
-| Live latency (bench figure `live_latency_cycles`) | 16 cycles | 13 cycles | met |
-| Live symbol throughput (`symbol_cycles`) | 1,300 cycles | 1,284 cycles | met |
-| Standard cells (estimate) | about 50,000 | 48,696 placed, 42,257 synthesized (NTAPS = 2) | near |
-| Utilization of the routed base (cells over core less macros) | 51% | 50.9% | met |
-| SLVT share of cells | 25% | 8.6% | met |
-| Static IR drop per rail, SS, every macro active | 2% | 1.22% | met |
-| Signal layers / supply layers | M1-M7 / M8-M9 | M2-M7 / M8-M9 | met |
-| Every third M7 track free | 0 shapes | 0 shapes on 922 reserved tracks | met |
-| Slew, capacitance, port buffers | Liberty and SDC | 2 slews and 2 ports over | open |
-| DRC, LVS, routing, antennas | clean | clean | met |
-| Equivalence, RTL and synthesized netlist against the final netlist | proved | proved | met |
-| Testbench, coverage, mutants, gate-level runs | sign-off bars | pass (99.7% lines, 93% of mutants) | met |
+| Clock, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps | setup slack +51.3 ps | +35.1 ps |
+| Hold at SS, TT and FF, 8 ps uncertainty | 0 ps | +12.3 ps | +10.9 ps |
+| Scan shift mode | 5 ns | setup slack +2.55 ns | +2.54 ns |
+| Live latency (bench figure `live_latency_cycles`) | 16 cycles | 13 | 13 |
+| Live symbol throughput (`symbol_cycles`) | 1,300 cycles | 1,284 | 1,284 |
+| Standard cells (estimate) | about 50,000 | 48,926 placed (42,257 synthesized, NTAPS = 2) | 55,045 placed |
+| Utilization, routed (cells over core less macros) | 51% base, about 55% final | 51.2% | 58.4% (open) |
+| SLVT share of cells | 25% | 9.3% | 10.5% |
+| Static IR drop per rail, SS, every macro active | 2% | 1.22% | 1.23% |
+| Signal and supply layers | M1-M7, M8-M9 | M2-M7, M8-M9 | same |
+| Every third M7 track free | no shape | 0 shapes on 922 tracks | same |
+| Outline and pins | frozen at the base | 176.958 um x 156.600 um die | identical (frozen check and pin check pass) |
+| DRC, LVS, routing, slew, capacitance, port buffers | clean | clean | clean |
+| Equivalence of the routed netlist with the RTL | proved | proved | proved |
+| Testbench runs, coverage, mutants, gate-level runs | sign-off bars | pass (99.7% lines, 93% of mutants) | pass (99.6% lines, 97% of mutants) |
+
+Macro timing and power rest on typical-only SRAM views with a 10% derate, so every figure at a macro pin is an estimate.
 
 ## Status
 
-- Not signed off: `signoff run signoff/sloc.toml` ends in SIGNOFF FAIL on the `electrical` check alone (two hold buffers over the slew limit, two ports without a buffer). Both items stand in `signoff/pending`.
-- The final revision with SL-RSRP is not built yet.
-- The project's own checks pass on the routed layout: pin positions against `signoff/sloc.pins`, Vt mix, floorplan rules and the M7 reservation, the four-state reset check and the scan shift simulation through all eight chains.
+- Closed: both revisions sign off, and the project's own checks pass on both routed layouts (pin positions against `signoff/sloc.pins`, Vt mix, floorplan rules and the M7 reservation, clock spread and insertion delay, the four-state reset check, the scan shift simulation through all eight chains, and equivalence of the routed netlist).
+- Open: the final revision routes at 58.4% against the planned 55%, because its accumulators added 12% of logic rather than 8% (`signoff/pending`). It routes clean and meets timing in the frozen outline.
+- Open: the final revision's global route leaves one track over capacity at one gcell, which detailed routing clears (runs/final.rst).
+- Not checked: the views in a top-level run, and DRC beyond the 58 of 288 windows that the deck samples.
 
 ## Use
 
@@ -45,8 +49,11 @@ Figures are from the whole sign-off run `signoff-2` on the layout of commit b609
 | `make place` | synthesis and the layout through detailed placement |
 | `make gds` | the layout to the merged GDS |
 | `make views` | hand-off views: LEF, Liberty at SS and FF for each mode, netlist, SPEF, SDC |
+| `make final` | the final revision: the RTL patched in a copy, through the same flow to GDS |
+| `make handoff` | GDS and views of both revisions in `build/handoff/` |
+| `make signoff` | both revisions to GDS, the whole sign-off of each, and the own checks |
 | `make own-checks` | the project's own checks of the routed layout |
-| `signoff run signoff/sloc.toml` | the whole sign-off |
+| `signoff run signoff/sloc.toml` | the whole sign-off of the base (`signoff/sloc_final.toml` for the final revision) |
 
 Needed tools: the `signoff` command, which is the project's sign-off, and the tools listed in `tools/README.rst` (synthesis, placement and routing, simulation, equivalence). OpenROAD draws the pictures, KLayout merges the GDS, and the ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 The build folder `build/` is not part of the repository; every result is rebuilt from committed files, and a stage runs again only when the content of its inputs changes.
@@ -64,4 +71,5 @@ The build folder `build/` is not part of the repository; every result is rebuilt
 | `tools/` | everything that names the team's EDA tools |
 | `scripts/` | own checks and small generators (`design.json` is written by `scripts/design_json.py`) |
 | `signoff/` | sign-off configuration, locked limits, pin reference, open items |
+| `eco/` | the final revision's RTL patch |
 | `runs/` | run table and records |

@@ -4,6 +4,9 @@ Runs
 Each row is one run of the flow that decided something.
 Slacks are at SS in the functional mode unless a row says otherwise; hold is the worst of SS and FF.
 Utilization follows the specification (standard-cell area over core less macro area).
+The mutation runs and the tests they called for are in `mutants`_.
+
+.. _mutants: mutants.rst
 
 .. list-table::
    :header-rows: 1

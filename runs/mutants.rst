@@ -1,0 +1,33 @@
+Mutants
+=======
+
+The first mutation run (sign-off ``mutants``, draw of seed 0) passed its bars with five survivors.
+Three of them showed real gaps in the cases, and each got a better test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Gap
+     - New test
+   * - ``u_cfg.u_count_live_dropped.count[6]`` stuck at 0
+     - no run dropped 64 live bins before reading ``LIVE_DROPPED``
+     - ``backpressure``: a 120-cycle stall drops 125 live bins, then the counter is read
+   * - ``u_lane1.u_norm_re.fmask[10]`` stuck at 0
+     - not every shift was used on antenna 1
+     - ``saturation``: every shift from 7 to 37 on both antennas, both signs, live and drained
+   * - ``block`` stuck at 0 (macro enables not forced low)
+     - no run raised ``test_mode``
+     - ``testmode``: table writes in test mode must have no effect after the exit sequence
+
+Each new test was seen to catch its mutant by rerunning the mutant's command.
+
+Survivors of the base run signoff-3 (93% of the general draw and 90% of the control draw caught):
+
+* ``sloc_clock_gate`` test enable stuck at 1 on one gate: the gate then passes every edge, and its registers load what they already hold, so only power changes.
+* ``u_cfg.buf_state[0]`` stuck at 0 in the drain's state select: it would change only the draining state, and a drain command in that state is refused anyway, so no input reaches it.
+* ``u_taps.valid9`` stuck at 1: an earlier run proved that it changes no output.
+* ``u_taps.busy`` without three of its valid terms: ``busy`` only enables a clock gate, and the registers behind it hold values that no output uses while idle.
+
+None of these is a functional gap that a stimulus can show, so they stay as survivors; the RTL was not changed for them.
+The final revision's run (final-1) caught 97% and 95%.

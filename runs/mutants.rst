@@ -27,7 +27,7 @@ Survivors of the base run signoff-3 (93% of the general draw and 90% of the cont
 * ``sloc_clock_gate`` test enable stuck at 1 on one gate: the gate then passes every edge, and its registers load what they already hold, so only power changes.
 * ``u_cfg.buf_state[0]`` stuck at 0 in the drain's state select: it would change only the draining state, and a drain command in that state is refused anyway, so no input reaches it.
 * ``u_taps.valid9`` stuck at 1: an earlier run proved that it changes no output.
-* ``u_taps.busy`` without three of its valid terms: ``busy`` only enables a clock gate, and the registers behind it hold values that no output uses while idle.
+* ``u_taps.busy`` without three of its valid terms: ``busy`` enables a clock gate of the tap window. This one was not analysed to the end and is a known weakness of the tests.
 
-None of these is a functional gap that a stimulus can show, so they stay as survivors; the RTL was not changed for them.
+The first three are not functional gaps that a stimulus can show; the fourth is open. The RTL was not changed for any of them.
 The final revision's run (final-1) caught 97% and 95%.

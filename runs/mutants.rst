@@ -27,7 +27,7 @@ Survivors of the base run signoff-3 (93% of the general draw and 90% of the cont
 * ``sloc_clock_gate`` test enable stuck at 1 on one gate: the gate then passes every edge, and its registers load what they already hold, so only power changes.
 * ``u_cfg.buf_state[0]`` stuck at 0 in the drain's state select: it would change only the draining state, and a drain command in that state is refused anyway, so no input reaches it.
 * ``u_taps.valid9`` stuck at 1: an earlier run proved that it changes no output.
-* ``u_taps.busy`` without three of its valid terms: ``busy`` enables a clock gate of the tap window. This one was not analysed to the end and is a known weakness of the tests.
+* ``u_taps.busy`` without three of its valid terms: ``busy`` enables the clock gate of the window's valid bits, so without those terms a burst of one or two bins stops in the window until the next bin arrives. Every run had longer bursts. ``protocol`` now cuts a live symbol after one bin and another after two, each followed by 40 idle cycles; on a copy of the RTL with this mutant the lone bin leaves 52 cycles after it arrived and the run fails, while the RTL passes.
 
-The first three are not functional gaps that a stimulus can show; the fourth is open. The RTL was not changed for any of them.
+The first three are not functional gaps that a stimulus can show. The RTL was not changed for any of them.
 The final revision's run (final-1) caught 97% and 95%.

@@ -554,6 +554,12 @@ def case_protocol(c):
     c.symbol(exp0=5, exp1=3)
     c.idle(5)
 
+    # Symbols cut after one and after two bins; the lone bins still leave in time
+    c.symbol(count=1)
+    c.idle(40)
+    c.symbol(count=2)
+    c.idle(40)
+
     # Broken capture frees its buffer for the next symbol
     c.slot_start()
     c.symbol()

@@ -63,6 +63,13 @@ All budgets count from the mean clock arrival at the block's registers.
 
 The equalizer must raise ``out_ready`` by the third cycle after ``out_live`` rises and hold it until ``out_live`` falls; otherwise live bins can be late or dropped.
 
+Clock
+-----
+
+The block's clock tree starts at the ``clk`` pin on the north edge.
+In the signed-off base layout the clock reaches the registers 249 ps to 285 ps after the pin at SS and 142 ps to 167 ps at FF, and the macros 188 ps to 253 ps at SS; the final revision's registers see 278 ps to 308 ps at SS.
+The top should balance its other sinks against these latencies, which the timing models carry.
+
 Reset and scan
 --------------
 

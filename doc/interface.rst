@@ -427,6 +427,8 @@ After ``EST_READY``, every symbol passes through the lanes with the live page.
 Their beats carry the stored symbol number, and their exponents are the stored ones.
 The drain runs only in cycles when no beat arrives and no symbol is open, so live bins and configuration beats take precedence; the drain pauses and resumes on its own.
 When the last drained bin has been transferred, the buffer is empty and ``DRAIN_DONE`` is sent.
+Each pause costs the drain NTAPS bins that must be sent again and NTAPS bins of context, so a run of q quiet cycles advances it by about q - 2 NTAPS bins.
+A controller that sends a beat every two or three cycles stops the drain's progress; configuration should come in bursts.
 
 ``SLOT_START`` and ``DISCARD`` free every full buffer, not the one being drained; ``BUFFERS_DISCARDED`` counts them.
 A running drain continues across ``SLOT_START`` with its own page, whose map and slot exponent are its own.

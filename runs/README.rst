@@ -114,6 +114,29 @@ The mutation runs and the tests they called for are in `mutants`_.
      - 58.4%
      - `final`_
 
+   * - signoff-4
+     - dd42cda
+     - sign-off, whole: SIGNOFF PASS, same layout, new protocol case
+     - +51.3
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 48,926
+     - 51.2%
+     - `mutants`_
+   * - final-2
+     - dd42cda
+     - final revision, sign-off, whole: SIGNOFF PASS
+     - +35.1
+     - 0
+     - +10.9
+     - 0 (1 track at global route)
+     - 0
+     - 55,045
+     - 58.4%
+     - `final`_
+
 .. _ntaps: ntaps.rst
 .. _place: place.rst
 .. _fullpass: fullpass.rst

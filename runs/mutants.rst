@@ -31,3 +31,6 @@ Survivors of the base run signoff-3 (93% of the general draw and 90% of the cont
 
 The first three are not functional gaps that a stimulus can show. The RTL was not changed for any of them.
 The final revision's run (final-1) caught 97% and 95%.
+
+After the new ``protocol`` case, the base run signoff-4 (commit dd42cda) caught 93% of the general draw and 95% of the control draw; the ``busy`` mutant is caught, and the first three survivors remain.
+The final revision's run final-2 caught 97% and 100%.

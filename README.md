@@ -12,7 +12,7 @@ The routed base layout: antenna 0's store macros along the north edge, antenna 1
 ## Targets and results
 
 Both revisions pass the whole sign-off (SIGNOFF PASS).
-Figures are from the layouts of commit 8b7075d, rebuilt from a clean clone: `signoff-3` for the base revision and `final-1` for the final revision with SL-RSRP (runs/closure.rst, runs/final.rst).
+Figures are from the whole sign-off runs at commit dd42cda, on layouts rebuilt from a clean clone (their DEFs equal byte for byte): `signoff-4` for the base revision and `final-2` for the final revision with SL-RSRP (runs/README.rst, runs/closure.rst, runs/final.rst).
 
 | Target (specification) | Limit | Base | Final (SL-RSRP) |
 |---|---|---|---|
@@ -30,7 +30,7 @@ Figures are from the layouts of commit 8b7075d, rebuilt from a clean clone: `sig
 | Outline and pins | frozen at the base | 176.958 um x 156.600 um die | identical (frozen check and pin check pass) |
 | DRC, LVS, routing, slew, capacitance, port buffers | clean | clean | clean |
 | Equivalence of the routed netlist with the RTL | proved | proved | proved |
-| Testbench runs, coverage, mutants, gate-level runs | sign-off bars | pass (99.7% lines, 93% of mutants) | pass (99.6% lines, 97% of mutants) |
+| Testbench runs, coverage, mutants, gate-level runs | sign-off bars | pass (99.7% lines, 93% and 95% of mutants) | pass (99.6% lines, 97% and 100% of mutants) |
 
 Macro timing and power rest on typical-only SRAM views with a 10% derate, so every figure at a macro pin is an estimate.
 

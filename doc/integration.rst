@@ -82,4 +82,6 @@ Routing and power
 
 The block routes signals on M1 to M7.
 One M7 track in three across the whole outline is left free for the top's sample buses, and the abstract leaves those tracks open.
-M8 and M9 carry the block's power mesh, and its VDD and VSS pins are on M9.
+The reserved tracks are the vertical M7 tracks at x = 0.016 + 0.192 k um from the die's lower-left corner, k = 0 to 921; the block draws no M7 shape on them, and the abstract's M7 obstructions stop short of each.
+M8 and M9 carry the block's power mesh, and its VDD and VSS pins are the M9 straps, 0.48 um wide at a 4.8 um pitch for each net with VDD and VSS 2.4 um apart, over the height of the core.
+The die is 176.958 um by 156.600 um for both revisions; ``signoff/sloc.pins`` lists every pin shape.

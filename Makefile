@@ -92,10 +92,7 @@ doc/layout.png: $(PNR_DIR)/12_final.png scripts/shrink_png.py
 # The frozen base RTL plus eco/rsrp.patch, in a copy, through the same flow
 # and the same frozen outline and pins, into build/final.
 FINAL_DIR := $(BUILD)/final
-# The final revision's global route leaves one track over at one gcell, over
-# the sine table's pin strip (M6), at every layer adjustment tried; detailed
-# routing clears it, so that one track is allowed there.
-FINAL_MAKE = $(MAKE) --no-print-directory BUILD=$(FINAL_DIR) MAX_OVERFLOW=1 \
+FINAL_MAKE = $(MAKE) --no-print-directory BUILD=$(FINAL_DIR) \
              RTL_FILES="$(sort $(wildcard $(FINAL_DIR)/rtl/*.sv))" \
              SYNTH_DIR=$(FINAL_DIR)/synth PNR_DIR=$(FINAL_DIR)/pnr ECO_DIR=$(FINAL_DIR)/pnr-eco \
              SCAN_DIR=$(FINAL_DIR)/scan XPROP_DIR=$(FINAL_DIR)/xprop

@@ -43,7 +43,10 @@ SCAN_ENABLE_FANOUT   ?= 64
 # gcells over, 0.25 everywhere 3 and 0.15 none. On the block, one track of
 # overflow on M6 came and went between 0.1, 0.15 and 0.2 with small changes of
 # the netlist.
-ROUTING_LAYER_ADJUSTMENTS ?= M2-M7 0.15; M2-M7 0.2; M2-M7 0.1
+# The last set keeps M6 at full capacity: over the sine table the supply
+# via stacks already take M6 tracks, and the final revision's lanes left one
+# gcell there one track short under any uniform derating.
+ROUTING_LAYER_ADJUSTMENTS ?= M2-M7 0.15; M2-M7 0.2; M2-M7 0.1; M2-M5 0.15 M6 0 M7 0.15
 # Timing-driven global routing left one track of overflow on M6 of the block
 # at every adjustment tried; routed without timing it left none, and the
 # repair that follows brought setup at SS from -5.2 to +13.4 ps.

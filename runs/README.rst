@@ -137,6 +137,18 @@ The mutation runs and the tests they called for are in `mutants`_.
      - 58.4%
      - `final`_
 
+   * - final-3
+     - f1048b9
+     - final revision, sign-off, whole: SIGNOFF PASS, no global-route overflow
+     - +34.1
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 55,194
+     - 58.3%
+     - `final`_
+
 .. _ntaps: ntaps.rst
 .. _place: place.rst
 .. _fullpass: fullpass.rst

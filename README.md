@@ -12,18 +12,18 @@ The routed base layout: antenna 0's store macros along the north edge, antenna 1
 ## Targets and results
 
 Both revisions pass the whole sign-off (SIGNOFF PASS).
-Figures are from the whole sign-off runs at commit dd42cda, on layouts rebuilt from a clean clone (their DEFs equal byte for byte): `signoff-4` for the base revision and `final-2` for the final revision with SL-RSRP (runs/README.rst, runs/closure.rst, runs/final.rst).
+Figures are from the whole sign-off runs at commit dd42cda, on layouts rebuilt from a clean clone (their DEFs equal byte for byte): `signoff-4` for the base revision and `final-3` (commit f1048b9, base layout unchanged) for the final revision with SL-RSRP (runs/README.rst, runs/closure.rst, runs/final.rst).
 
 | Target (specification) | Limit | Base | Final (SL-RSRP) |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps | setup slack +51.3 ps | +35.1 ps |
-| Hold at SS, TT and FF, 8 ps uncertainty | 0 ps | +12.3 ps | +10.9 ps |
-| Scan shift mode | 5 ns | setup slack +2.55 ns | +2.54 ns |
+| Clock, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps | setup slack +51.3 ps | +34.1 ps |
+| Hold at SS, TT and FF, 8 ps uncertainty | 0 ps | +12.3 ps | +10.8 ps |
+| Scan shift mode | 5 ns | setup slack +2.55 ns | +2.53 ns |
 | Live latency (bench figure `live_latency_cycles`) | 16 cycles | 13 | 13 |
 | Live symbol throughput (`symbol_cycles`) | 1,300 cycles | 1,284 | 1,284 |
-| Standard cells (estimate) | about 50,000 | 48,926 placed (42,257 synthesized, NTAPS = 2) | 55,045 placed |
-| Utilization, routed (cells over core less macros) | 51% base, about 55% final | 51.2% | 58.4% (open) |
-| SLVT share of cells | 25% | 9.3% | 10.5% |
+| Standard cells (estimate) | about 50,000 | 48,926 placed (42,257 synthesized, NTAPS = 2) | 55,194 placed |
+| Utilization, routed (cells over core less macros) | 51% base, about 55% final | 51.2% | 58.3% (open) |
+| SLVT share of cells | 25% | 9.3% | 10.7% |
 | Static IR drop per rail, SS, every macro active | 2% | 1.22% | 1.23% |
 | Signal and supply layers | M1-M7, M8-M9 | M2-M7, M8-M9 | same |
 | Every third M7 track free | no shape | 0 shapes on 922 tracks | same |
@@ -37,8 +37,7 @@ Macro timing and power rest on typical-only SRAM views with a 10% derate, so eve
 ## Status
 
 - Closed: both revisions sign off, and the project's own checks pass on both routed layouts (pin positions against `signoff/sloc.pins`, Vt mix, floorplan rules and the M7 reservation, clock spread and insertion delay, the four-state reset check, the scan shift simulation through all eight chains, and equivalence of the routed netlist).
-- Open: the final revision routes at 58.4% against the planned 55%, because its accumulators added 12% of logic rather than 8% (`signoff/pending`). It routes clean and meets timing in the frozen outline.
-- Open: the final revision's global route leaves one track over capacity at one gcell, which detailed routing clears (runs/final.rst).
+- Open: the final revision routes at 58.3% against the planned 55%, because its accumulators added 12% of logic rather than 8% (`signoff/pending`). It routes clean and meets timing in the frozen outline.
 - Not checked: the views in a top-level run, and DRC beyond the 58 of 288 windows that the deck samples.
 
 ## Use

@@ -6,6 +6,8 @@ Slacks are at SS in the functional mode unless a row says otherwise; hold is the
 Utilization follows the specification (standard-cell area over core less macro area).
 The mutation runs and the tests they called for are in `mutants`_.
 
+At commit 6b80044, ``make signoff`` ran both revisions' whole sign-off and every own check in one go: SIGNOFF PASS for ``sloc`` (29 checks, the recorded figures included) and for ``sloc-final`` (30 checks), and every own check passed.
+
 .. _mutants: mutants.rst
 
 .. list-table::

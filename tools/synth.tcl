@@ -1,5 +1,5 @@
 # ARGUMENTS
-set options [dict create -top sloc -ntaps 2 -threads 8 -slvt 1]
+set options [dict create -top sloc -ntaps 2 -threads 8 -slvt 1 -effort medium -goal balanced -tries 1]
 foreach {key value} $argv {
     if {![dict exists $options $key] && $key ni {-files -sdc -out}} {
         error "synth.tcl: unknown option $key"
@@ -88,7 +88,8 @@ if {[llength $gates]} { set_dont_touch $gates }
 # SYNTHESIS
 set_thread_count [dict get $options -threads]
 file delete -force $out/stages
-synthesize -stages $out/stages
+synthesize -effort [dict get $options -effort] -goal [dict get $options -goal] -tries [dict get $options -tries] \
+    -stages $out/stages
 
 # RESULTS
 write_netlist $out/$top.v

@@ -20,16 +20,19 @@ SDC_FILES  := $(sort $(wildcard constraints/*.sdc))
 SYNTH_SDC  ?= constraints/func.sdc
 NTAPS      ?= 2
 SYNTH_SLVT ?= 1
+SYNTH_EFFORT ?= medium
+SYNTH_GOAL   ?= balanced
+SYNTH_TRIES  ?= 1
 
 # SYNTHESIS
 # build/synth holds the design's NTAPS of 2; other values go to build/synth/ntapsN.
 SYNTH_DIR     = build/synth$(if $(filter 2,$(NTAPS)),,/ntaps$(NTAPS))
 SYNTH_NETLIST = $(SYNTH_DIR)/sloc.v
 
-$(SYNTH_NETLIST): $(call content_stamp,synth-ntaps$(NTAPS),$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,slvt=$(SYNTH_SLVT))
+$(SYNTH_NETLIST): $(call content_stamp,synth-ntaps$(NTAPS),$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,slvt=$(SYNTH_SLVT)$(if $(filter-out medium,$(SYNTH_EFFORT)), effort=$(SYNTH_EFFORT))$(if $(filter-out balanced,$(SYNTH_GOAL)), goal=$(SYNTH_GOAL))$(if $(filter-out 1,$(SYNTH_TRIES)), tries=$(SYNTH_TRIES)))
 	@mkdir -p $(@D)
 	@printf '%s\n' $(RTL_FILES) > $(@D)/sloc.f
-	$(GATESYN) tools/synth.tcl -ntaps $(NTAPS) -threads $(SYNTH_THREADS) -slvt $(SYNTH_SLVT) \
+	$(GATESYN) tools/synth.tcl -ntaps $(NTAPS) -threads $(SYNTH_THREADS) -slvt $(SYNTH_SLVT) -effort $(SYNTH_EFFORT) -goal $(SYNTH_GOAL) -tries $(SYNTH_TRIES) \
 	    -files $(@D)/sloc.f -sdc $(SYNTH_SDC) -out $(@D) > $(@D)/synth.log 2>&1 \
 	    || { tail -20 $(@D)/synth.log; rm -f $@; exit 1; }
 	@grep -h 'FLOW-04[0-2]\|SDC-00' $(@D)/synth.log || true

@@ -71,7 +71,10 @@ def main():
             print(f"gds: via {name} of the DEF has no layout")
             errors += 1
 
-    merged.write(args.output)
+    # Without timestamps the same DEF always streams to the same bytes.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    merged.write(args.output, save)
     print(f"gds: wrote {args.output} with {sum(1 for _ in merged.each_cell())} cells")
     return 1 if errors else 0
 

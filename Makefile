@@ -92,10 +92,15 @@ doc/layout.png: $(PNR_DIR)/12_final.png scripts/shrink_png.py
 # The frozen base RTL plus eco/rsrp.patch, in a copy, through the same flow
 # and the same frozen outline and pins, into build/final.
 FINAL_DIR := $(BUILD)/final
+# Settings that only the final revision reads (runs/final_area.rst)
+FINAL_SETTINGS = SCAN_ORDER=clock
+
+# The patched sources are listed when the command runs, since the copy may not
+# exist yet when make reads a recipe.
 FINAL_MAKE = $(MAKE) --no-print-directory BUILD=$(FINAL_DIR) \
-             RTL_FILES="$(sort $(wildcard $(FINAL_DIR)/rtl/*.sv))" \
+             RTL_FILES="$$(ls $(FINAL_DIR)/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" \
              SYNTH_DIR=$(FINAL_DIR)/synth PNR_DIR=$(FINAL_DIR)/pnr ECO_DIR=$(FINAL_DIR)/pnr-eco \
-             SCAN_DIR=$(FINAL_DIR)/scan XPROP_DIR=$(FINAL_DIR)/xprop
+             SCAN_DIR=$(FINAL_DIR)/scan XPROP_DIR=$(FINAL_DIR)/xprop $(FINAL_SETTINGS)
 
 $(FINAL_DIR)/rtl.done: $(call content_stamp,final-rtl,$(RTL) eco/rsrp.patch scripts/design_json.py)
 	rm -rf $(FINAL_DIR)/rtl

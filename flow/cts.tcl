@@ -199,6 +199,15 @@ report_cts
 estimate_parasitics -placement
 detailed_placement
 
+# SCAN ORDER
+# With SCAN_ORDER of clock, each chain keeps its flops and ends, but the flops
+# on one clock net are made to follow each other. A shift step then sees only
+# the skew inside one leaf, where location order needed hold buffers at every
+# step from one leaf to another.
+if {$::env(SCAN_ORDER) eq "clock"} {
+  source [file join [file dirname [info script]] scan_reorder.tcl]
+}
+
 # PORT BUDGETS AFTER THE TREE
 # The constraints measure the port budgets from the mean register latency,
 # which only exists once the tree is built.

@@ -71,7 +71,7 @@ check-vt: $(FINAL_DEF)
 UTILIZATION_TARGET ?= 0.51
 
 check-routed: $(FINAL_DEF)
-	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef \
+	python3 scripts/check_floorplan.py --stage routed --def $(FINAL_DEF) --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef \
 	    --target $(UTILIZATION_TARGET)
 
 own-checks: check-pins check-vt check-routed check-clock xprop

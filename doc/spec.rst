@@ -289,6 +289,12 @@ The first full pass, on a core of 174.80 um by 150.12 um, routed 7,057 um2 of st
 At 51% that area needs 13,837 um2 beside the macros, so the core is (13,837 + 13,128) / 174.80 = 154.3 um tall.
 Rows are 0.27 um, and the macros' M4 pins sit on M4 tracks only when the core spans four rows more than a multiple of eight, which gives 572 rows.
 
+The floorplan check holds each revision to its target, 51% for the base and 55% for the final revision.
+A routed layout passes from 3 points under its target to 0.5 points over it.
+The targets are whole percents, and the base moved by 0.3 points between its signed-off layouts, so half a point over still meets the target.
+Three points under it would mean some 420 um2 of cells gone, more than any flow setting moved in our runs, so such a layout points at a lost unit or stage.
+A placed layout in CI is held to the same band moved down by the growth from placement to routing, 2.7 points on the base (48.5% placed, 51.2% routed).
+
 .. list-table:: Frozen outline
    :header-rows: 1
 

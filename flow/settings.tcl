@@ -35,9 +35,11 @@ set core_y1     [expr {$core_y0 + $core_height}]
 set die_width   [expr {$core_x1 + $core_margin_east}]
 set die_height  [expr {$core_y1 + $core_margin_top}]
 
-# Utilization band held by the floorplan check
+# Utilization limits held by the floorplan check (Specification, Physical plan)
 set target_utilization 0.51
-set utilization_band   0.05
+set utilization_over   0.005
+set utilization_under  0.03
+set placed_growth      0.027
 
 # MACROS
 set channel_width    4.86

@@ -196,6 +196,8 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--target", type=float, help="utilization target in place of the settings' (final revision)")
+    parser.add_argument("--stage", choices=("placed", "routed"), default="placed",
+                        help="placed layouts are held to the target less the growth to routing")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -229,14 +231,16 @@ def main():
             cell_area += width * height
             cells += 1
     utilization = cell_area / (core_area - macro_area)
-    target, band = settings["target_utilization"], settings["utilization_band"]
-    if args.target is not None:
-        target = args.target
+    target = settings["target_utilization"] if args.target is None else args.target
+    if args.stage == "placed":
+        target -= settings["placed_growth"]
+    low = target - settings["utilization_under"]
+    high = target + settings["utilization_over"]
     print("core %.2f x %.2f um, macros %.1f um2, standard cells %d with %.1f um2" %
           (core[2] - core[0], core[3] - core[1], macro_area, cells, cell_area))
-    print("utilization %.1f%% (target %.0f%% +- %.0f%%)" % (100 * utilization, 100 * target, 100 * band))
-    failures.check(abs(utilization - target) <= band,
-                   "utilization %.1f%% outside %.0f%% +- %.0f%%" % (100 * utilization, 100 * target, 100 * band))
+    print("utilization %.1f%% (%s, %.1f%% to %.1f%%)" % (100 * utilization, args.stage, 100 * low, 100 * high))
+    failures.check(low <= utilization <= high,
+                   "utilization %.1f%% outside %.1f%% to %.1f%% when %s" % (100 * utilization, 100 * low, 100 * high, args.stage))
 
     # MACROS
     macros = {name: c for name, c in design["components"].items()

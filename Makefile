@@ -129,12 +129,34 @@ final-own-checks: final-views
 	$(FINAL_MAKE) equiv-placed NETLIST=$(FINAL_DIR)/pnr/12_final.v
 
 # WHOLE SIGN-OFF
-# Both revisions from this checkout to GDS, the command on each, then the own checks.
-signoff: gds final
-	signoff run signoff/sloc.toml -j 8
-	$(MAKE) --no-print-directory own-checks
-	signoff run signoff/sloc_final.toml -j 8
-	$(MAKE) --no-print-directory final-own-checks
+# Both revisions from this checkout to GDS, the command on each, then every own
+# check. Every step runs even when an earlier one failed, and the failed steps
+# are named at the end.
+SIGNOFF_FLAGS ?=
+
+signoff:
+	@failed=; \
+	step() { local name=$$1; shift; echo "== step $$name"; "$$@" || failed="$$failed $$name"; }; \
+	step base-layout $(MAKE) --no-print-directory gds views; \
+	step final-layout $(MAKE) --no-print-directory final-views; \
+	step base-signoff signoff run signoff/sloc.toml -j 8 $(SIGNOFF_FLAGS); \
+	step base-pins $(MAKE) --no-print-directory check-pins; \
+	step base-vt $(MAKE) --no-print-directory check-vt; \
+	step base-floorplan $(MAKE) --no-print-directory check-routed; \
+	step base-clock $(MAKE) --no-print-directory check-clock; \
+	step base-xprop $(MAKE) --no-print-directory xprop; \
+	step base-equivalence $(MAKE) --no-print-directory equiv-placed NETLIST=$(PNR_DIR)/12_final.v; \
+	step base-scan $(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(PNR_DIR)/12_final.v; \
+	step final-signoff signoff run signoff/sloc_final.toml -j 8 $(SIGNOFF_FLAGS); \
+	step final-pins python3 scripts/check_pins.py --def $(FINAL_DIR)/pnr/12_final.def --reference signoff/sloc.pins; \
+	step final-vt $(FINAL_MAKE) check-vt; \
+	step final-floorplan $(FINAL_MAKE) UTILIZATION_TARGET=0.55 check-routed; \
+	step final-clock $(FINAL_MAKE) check-clock; \
+	step final-xprop $(FINAL_MAKE) xprop; \
+	step final-equivalence $(FINAL_MAKE) equiv-placed NETLIST=$(FINAL_DIR)/pnr/12_final.v; \
+	step final-scan $(FINAL_MAKE) scan-sim SCAN_NETLIST=$(FINAL_DIR)/pnr/12_final.v; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed steps:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 # HAND-OFF
 HANDOFF_DIR := $(BUILD)/handoff

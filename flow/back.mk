@@ -82,7 +82,7 @@ back_run = @mkdir -p $(PNR_DIR)/reports; echo "layout stage $(3)"; \
            $(BACK_ENV) $(2) $(PNR_RUN) $(1) > $(PNR_DIR)/$(3).log 2>&1 \
            || { tail -30 $(PNR_DIR)/$(3).log; rm -f $@; exit 1; }
 
-$(PNR_DIR)/9_cts.odb: $(PNR_DIR)/8_placed.odb $(call content_stamp,back-cts,flow/cts.tcl $(BACK_SCRIPTS),$(CTS_SETTINGS))
+$(PNR_DIR)/9_cts.odb: $(PNR_DIR)/8_placed.odb $(call content_stamp,back-cts,flow/cts.tcl flow/scan_reorder.tcl $(BACK_SCRIPTS),$(CTS_SETTINGS))
 	$(call back_run,flow/cts.tcl,,9_cts)
 	@grep -h 'CTS-0901\|^  ss\|^  ff\|hold buffers\|run time' $(PNR_DIR)/9_cts.log
 

@@ -24,14 +24,16 @@ proc chain_next {net} {
   return {}
 }
 
-# The pin on a net that leads to a port, directly or through buffers and inverters
-proc tail_pin {net port} {
-  if {[$port getNet] eq $net} { return $port }
+# Whether a port hangs on a net, directly or through buffers and inverters
+proc leads_to {net port} {
+  if {[$port getNet] eq $net} { return 1 }
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || ![passes_signal [$iterm getInst]]} continue
-    if {[tail_pin [[[$iterm getInst] getFirstOutput] getNet] $port] ne ""} { return $iterm }
+    if {[$iterm isInputSignal] && [passes_signal [$iterm getInst]] &&
+        [leads_to [[[$iterm getInst] getFirstOutput] getNet] $port]} {
+      return 1
+    }
   }
-  return ""
+  return 0
 }
 
 set block [ord::get_db_block]
@@ -39,6 +41,7 @@ set moved 0
 set steps_before 0
 set steps_after 0
 set chain_buffers {}
+set chain_nets {}
 for {set n 0} {$n < $scan_chains} {incr n} {
 
   # TRACE
@@ -48,12 +51,11 @@ for {set n 0} {$n < $scan_chains} {incr n} {
   while {[llength [set next [chain_next $net]]]} {
     lassign $next flop buffers
     lappend chain $flop
-    lappend chain_buffers {*}$buffers
+    foreach buffer $buffers { lappend chain_buffers [$buffer getName] }
     set net [[$flop findITerm QN] getNet]
   }
   set port [$block findBTerm "scan_out\[$n\]"]
-  set tail [tail_pin $net $port]
-  if {$tail eq ""} {
+  if {![leads_to $net $port]} {
     error "chain $n: traced [llength $chain] flops, and the last does not lead to scan_out\[$n\]"
   }
 
@@ -92,19 +94,37 @@ for {set n 0} {$n < $scan_chains} {incr n} {
     $si connect $previous
     set previous [[$flop findITerm QN] getNet]
   }
-  $tail disconnect
-  $tail connect $previous
+  # The port is moved alone. Cells between the old last flop and the port may
+  # also drive logic, and the port buffer comes later in this stage.
+  set old_net [$port getNet]
+  $port disconnect
+  $port connect $previous
+  lappend chain_nets [$old_net getName]
   puts "chain $n: [llength $order] flops in [dict size $groups] clock groups"
 }
 
-# Buffers that served only the old order
-set removed 0
-foreach inst $chain_buffers {
-  set output [[$inst getFirstOutput] getNet]
-  if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-    incr removed
+# Buffers and inverters that served only the old order, back from their ends
+proc remove_dead {net} {
+  if {[llength [$net getBTerms]] > 0} { return 0 }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { return 0 }
+    set driver [$iterm getInst]
   }
+  if {$driver eq "" || ![passes_signal $driver]} { return 0 }
+  set input [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  expr {1 + [remove_dead $input]}
+}
+
+set removed 0
+foreach name $chain_buffers {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} { incr removed [remove_dead [[$inst getFirstOutput] getNet]] }
+}
+foreach name $chain_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { incr removed [remove_dead $net] }
 }
 puts "scan order by clock: $moved flops moved, steps between clock nets $steps_before before and $steps_after after, $removed buffers removed"

@@ -78,6 +78,28 @@ own-checks: check-pins check-vt check-routed check-clock xprop
 	$(MAKE) --no-print-directory equiv-placed NETLIST=$(PNR_DIR)/12_final.v
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(PNR_DIR)/12_final.v
 
+# AREA BY CLASS
+# The layouts are read as they stand in the build folder. Their files are
+# checked in the recipe rather than named as prerequisites, so that this
+# report never sets off a layout or synthesis stage.
+AREA_DIR := $(BUILD)/area
+
+area_report = rm -f $(AREA_DIR)/$(1).txt $(AREA_DIR)/$(1).csv; \
+              for file in $(2) $(3)/12_final.def $(3)/12_final.v; do \
+                  test -f $$file || { echo "area-report: $$file is missing, build the $(1) layout first"; exit 1; }; \
+              done; \
+              python3 scripts/area_classes.py --revision $(1) --synth $(2) --def $(3)/12_final.def \
+                  --netlist $(3)/12_final.v --lef-dir $(PLATFORM_DIR)/lef --csv $(AREA_DIR)/$(1).csv \
+                  > $(AREA_DIR)/$(1).txt.new || { rm -f $(AREA_DIR)/$(1).txt.new; exit 1; }; \
+              mv $(AREA_DIR)/$(1).txt.new $(AREA_DIR)/$(1).txt; \
+              grep -H '^Total' $(AREA_DIR)/$(1).txt
+
+.PHONY: area-report
+area-report:
+	@mkdir -p $(AREA_DIR)
+	@$(call area_report,base,$(SYNTH_NETLIST),$(PNR_DIR))
+	@$(call area_report,final,$(FINAL_DIR)/synth/sloc.v,$(FINAL_DIR)/pnr)
+
 # PICTURE OF THE ROUTED LAYOUT
 $(PNR_DIR)/12_final.png: $(PNR_DIR)/12_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PNR_DIR) PICTURE_STAGE=12_final \

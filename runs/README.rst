@@ -151,8 +151,83 @@ At commit 6b80044, ``make signoff`` ran both revisions' whole sign-off and every
      - 58.3%
      - `final`_
 
+   * - a1
+     - 81723eb
+     - final revision, routed (flow): scan order by clock, first version
+     - +32.4
+     - 0
+     - +15.0 (FF)
+     - 0
+     - 0
+     - 52,866
+     - 57.0%
+     - `final_area`_
+
+   * - a2
+     - 81723eb
+     - final revision, routed (flow): energy summed ahead of edge 13, on a1
+     - +34.1
+     - 0
+     - +14.5 (FF)
+     - 0
+     - 0
+     - 53,486
+     - 57.4%
+     - `final_area`_
+
+   * - a3g, a3t
+     - 81723eb
+     - final revision, routed (flow): synthesis for area, goal area and four tries, on a2
+     - +19.6, +12.8
+     - 0
+     - +15.4, +9.2 (FF)
+     - 0
+     - 0
+     - 52,902, 53,224
+     - 57.1%, 57.5%
+     - `final_area`_
+
+   * - final-4
+     - 81723eb
+     - final revision, sign-off, whole: SIGNOFF FAIL (equivalence, gate-level, RTL, power and IR runs, and record: the first scan reorder moved an inverter that drove logic)
+     - +41.6
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - 52,866
+     - 57.0%
+     - `final_area`_
+
+   * - final-5
+     - 0f5c435
+     - final revision, sign-off, whole: every check passes but record (cell area 7,884.1 um2 against the recorded 8,086.9)
+     - +34.2
+     - 0
+     - +14.9
+     - 0
+     - 0
+     - 52,664
+     - 56.8%
+     - `final_area`_
+
+   * - views-1, views-2
+     - 6b80044
+     - views of both revisions in a top: models within 10 ps of the block, bus over the block not routed on the reserved M7 tracks (0 of 32)
+     - +226.2 (wrapper, base)
+     - 0
+     - +25.0 (wrapper, base)
+     - -
+     - 0
+     - 255 flops and the block
+     - -
+     - `views`_
+
 .. _ntaps: ntaps.rst
 .. _place: place.rst
 .. _fullpass: fullpass.rst
 .. _closure: closure.rst
 .. _final: final.rst
+.. _views: views.rst
+.. _final_area: final_area.rst
+.. _area: area.rst

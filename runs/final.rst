@@ -90,3 +90,21 @@ Sign-off
      - 97% / 100%
 
 The project's own checks pass on the final layout: the pin positions equal the base's reference, SLVT is 10.7%, the floorplan rules and M7 reservation hold against a 55% target, the clock spreads are 30.9 ps at the registers and 79.8 ps at the macros (SS), the four-state reset check and the scan shift simulation pass, and the routed netlist is proved equal to the patched RTL.
+
+Scan order by clock (final-5)
+-----------------------------
+
+From commit 0f5c435 the final revision reorders its scan chains by clock net once the tree is built, which took its hold buffers from 3,691 to 1,162 and its routed utilization from 58.3% to 56.8% (Final revision utilization, attempt 1).
+The whole sign-off of that layout (final-5) passed every check but ``record``, whose cell area moved by more than its 2% from the recorded figure:
+
+::
+
+    PASS  gatesim      24 of 24 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  goals        3 of 3 items passed
+    FAIL  record       15 of 16 items passed
+            fail cell_area_um2: 7884.1, recorded as 8086.9 (within 162)
+    figures: setup_slack_ns=0.034151 hold_slack_ns=0.014853 cell_area_um2=7884.1 power_mw=191.62
+
+The figures are recorded anew by the release run.
+The own checks pass on it (pin positions, SLVT 7.7%, clock spreads of 29.2 ps at the registers and 81.1 ps at the macros at SS, routed-netlist equivalence), except the floorplan check, which holds it to 55% and fails at 56.8%.

@@ -27,6 +27,7 @@ include tools/xprop.mk
 include flow/flow.mk
 
 include flow/back.mk
+include flow/harness.mk
 
 # CHECKS
 .PHONY: help ci-model ci-bench ci-final-bench ci-flow ci-equiv ci-early ci-floorplan ci xprop signoff

@@ -9,28 +9,64 @@ Views
 -----
 
 ``make handoff`` builds both revisions and collects their views in ``build/handoff/base/`` and ``build/handoff/final/``.
+Each folder holds the same file names, and a file belongs to its revision only.
+SS is the kit's slow corner (0.63 V, 100 C) and FF its fast corner (0.77 V, 0 C).
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-   * - Layout
-     - ``sloc.gds``
-   * - Abstract
-     - ``sloc.lef``
-   * - Timing models
-     - ``sloc_func_ss.lib``, ``sloc_func_ff.lib``, ``sloc_shift_ss.lib``, ``sloc_shift_ff.lib``
-   * - Netlist
-     - ``sloc.v``
-   * - Parasitics
-     - ``sloc_ss.spef``, ``sloc_ff.spef``
-   * - Constraints
-     - ``sloc_func.sdc``, ``sloc_shift.sdc``
+   * - File
+     - View
+     - Corner
+     - Mode
+   * - ``sloc.gds``
+     - layout, memories as black boxes
+     - any
+     - any
+   * - ``sloc.lef``
+     - abstract
+     - any
+     - any
+   * - ``sloc.v``
+     - routed netlist, without fill and decap cells
+     - any
+     - any
+   * - ``sloc_func_ss.lib``
+     - timing model
+     - SS
+     - ``func``
+   * - ``sloc_func_ff.lib``
+     - timing model
+     - FF
+     - ``func``
+   * - ``sloc_shift_ss.lib``
+     - timing model
+     - SS
+     - ``shift``
+   * - ``sloc_shift_ff.lib``
+     - timing model
+     - FF
+     - ``shift``
+   * - ``sloc_ss.spef``
+     - parasitics
+     - SS
+     - any
+   * - ``sloc_ff.spef``
+     - parasitics
+     - FF
+     - any
+   * - ``sloc_func.sdc``
+     - constraints
+     - any
+     - ``func``
+   * - ``sloc_shift.sdc``
+     - constraints
+     - any
+     - ``shift``
 
-The GDS holds the standard cells' layouts; the 21 memories are black boxes that the top must fill from its memory library.
-Timing views are written in one session for each corner, from an SDC without driving cells, so that the fast view keeps the fast clock-to-output delay.
-Figures that rest on the macros' typical-only timing carry a 10% derate and are estimates.
+The 21 memories are black boxes in the GDS, which the top fills from its memory library.
+Each timing model is written in a session of its own corner, from the mode's SDC without driving cells, so that the fast model keeps the fast clock-to-output delay.
+The models carry the block's 5% derate in their setup and hold values, but not in their clock-to-output delays, which take the top's derate.
 
 Ports and budgets
 -----------------
@@ -61,21 +97,52 @@ All budgets count from the mean clock arrival at the block's registers.
      - shift
      - 2.0 ns
 
-The equalizer must raise ``out_ready`` by the third cycle after ``out_live`` rises and hold it until ``out_live`` falls; otherwise live bins can be late or dropped.
-
 Clock
 -----
 
-The block's clock tree starts at the ``clk`` pin on the north edge.
-In the signed-off base layout the clock reaches the registers 249 ps to 285 ps after the pin at SS and 142 ps to 167 ps at FF, and the macros 188 ps to 253 ps at SS; the final revision's registers see 278 ps to 308 ps at SS.
-The top should balance its other sinks against these latencies, which the timing models carry.
+The block's clock tree starts at the ``clk`` pin on the north edge, and each model carries its insertion delay as an earliest and a latest clock tree path.
+The table gives the models' values at the smallest clock slew, and the latencies that the clock check measures on the routed layout with a BUFx2 driving the pin.
 
-Reset and scan
---------------
+.. list-table::
+   :header-rows: 1
 
-``rst_n`` is a synchronous input and must be low for at least two cycles.
-To leave scan test, drive ``rst_n`` low before ``test_mode`` falls and hold it low for two cycles after; the peer and sine tables keep their contents.
-The sine table, peer table, subchannel maps and slot exponents must be loaded after power-up.
+   * - Revision
+     - Corner
+     - Model, earliest and latest (ps)
+     - Registers, measured (ps)
+     - Macros, measured (ps)
+   * - base
+     - SS
+     - 147.7, 250.8
+     - 248.9 to 285.3, mean 265.7
+     - 188.2 to 252.8
+   * - base
+     - FF
+     - 98.0, 149.6
+     - 141.6 to 166.6, mean 152.9
+     - 117.9 to 152.2
+   * - final
+     - SS
+     - 155.3, 268.1
+     - 279.6 to 308.7, mean 293.6
+     - 197.3 to 278.3
+   * - final
+     - FF
+     - 99.3, 160.8
+     - 158.5 to 180.1, mean 168.7
+     - 119.3 to 169.4
+
+The port budgets count from the mean register latency, so the top should balance the ``clk`` pin as a sink whose insertion delay is the model's latest value at the slew that the top delivers, and time its interface paths with the models rather than with an ideal clock.
+The final revision's tree is about 28 ps later at SS than the base's, so a top that takes one revision for the other must balance again.
+
+Rules for the top
+-----------------
+
+* ``rst_n`` is a synchronous input and must be low for at least two cycles of ``clk``.
+* The equalizer must raise ``out_ready`` by the third cycle after ``out_live`` rises and hold it until ``out_live`` falls; otherwise live bins can be late or dropped.
+* To leave scan test, drive ``rst_n`` low before ``test_mode`` falls and hold it low for two cycles after; the peer and sine tables keep their contents.
+* The sine table, peer table, subchannel maps and slot exponents must be loaded after power-up.
+* ``scan_en`` and ``test_mode`` are held at 0 in functional operation; the ``shift`` models assume ``scan_en`` at 1 and ``test_mode`` at 1.
 
 Routing and power
 -----------------
@@ -85,3 +152,76 @@ One M7 track in three across the whole outline is left free for the top's sample
 The reserved tracks are the vertical M7 tracks at x = 0.016 + 0.192 k um from the die's lower-left corner, k = 0 to 921; the block draws no M7 shape on them, and the abstract's M7 obstructions stop short of each.
 M8 and M9 carry the block's power mesh, and its VDD and VSS pins are the M9 straps, 0.48 um wide at a 4.8 um pitch for each net with VDD and VSS 2.4 um apart, over the height of the core.
 The die is 176.958 um by 156.600 um for both revisions; ``signoff/sloc.pins`` lists every pin shape.
+
+The block's own static drop, at SS with every memory active and the supply taken at the M9 pins, is 1.22% of the rail in the base and 1.23% in the final revision, against the Specification's 2% for the block.
+The top budgets its own drop to the M9 pins apart and adds the block's figure to it.
+At the workload of the testbench the block takes 190.6 mW (base) and 191.6 mW (final revision) at the sign-off's power corner.
+
+Memory views
+------------
+
+The three memory types have Liberty views at the typical corner only (0.7 V, 25 C).
+Sign-off and the flow use that view at SS and FF alike, with a 10% derate on the memories' cell delays (late 1.10, early 0.90).
+So every figure at a memory pin is an estimate: setup and hold into the memories, their clock-to-output on read paths, the memory clock arrivals in the table above, and the memories' power (6 mW for each 256x64 and 2 mW for each smaller memory in the IR-drop run).
+No port of the block reaches a memory without a register between, so the timing models' arcs do not rest on the memory views, but the block's internal slack does, and the top's memory library must be checked against these margins once it has corner views.
+
+Views in a top
+--------------
+
+``make check-views`` reads each revision's views in a small top, ``sloc_harness``, and checks them against the routed block.
+The top holds one instance of ``sloc`` and a plain flop (``DFFHQNx1_ASAP7_75t_R``) on every data port: a toggling flop drives each input (``in_*``, ``out_ready``, ``rst_n`` and ``scan_in``), and a flop samples each output (``out_*`` and ``scan_out``).
+``clk``, ``scan_en`` and ``test_mode`` come from top ports, since the last two are held constant in each mode.
+Thirty-two more flop pairs, one below and one above the block in each column, form a bus that must cross the block on M7.
+
+Floorplan
+~~~~~~~~~
+
+The block is placed as a fixed macro at (10.368, 10.8) um, a point common to the site grid (0.054 um), the M4 and M5 tracks (0.048 um) and the M7 tracks (0.064 um) in x, and to the rows (0.27 um) and the M4 tracks in y.
+Its pins and its reserved tracks then lie on the top's own tracks.
+The same margin on the far sides gives a die of 197.694 um by 178.2 um.
+With a 1.08 um core margin and the block's halo of 1.08 um in x and 0.54 um in y, 8.2 um of rows remain west and east of the block and 9.2 um (34 rows) south and north, far more than the 255 flops need (74 um2).
+The bus pairs stand 4.9 um apart, so the short way between the two flops of a pair lies straight over the block.
+
+Timing
+~~~~~~
+
+The top is timed with the models in one session for each mode and corner, with its routed wires extracted and an ideal clock.
+A second session reads the routed block with its own parasitics and propagated clock, sets port delays of zero from ``clk``, and gives each input the slew and each output the load that it has in the top.
+We then compare, for every pin and edge:
+
+* at an input, the setup and hold time against ``clk`` that the model gives, with the period less the slack and the negative hold slack of the block's own paths from that port;
+* at an output, the model's late and early clock-to-output delay with the block's arrival at that port.
+
+Both sides count from the block's clock pin with no clock slew, so the block's clock latency enters each figure exactly as the block has it.
+A figure that one side has and the other lacks fails the check, and so does a port group with no figure of a kind it must have.
+``scan_en`` and ``test_mode`` are constant in both modes and have neither arcs nor paths.
+
+Two properties of the models matter to the top:
+
+* The setup and hold values carry the block's 5% derates, but the clock-to-output arcs do not: they take the top's derates like any cell. A top with other derates reads the two kinds differently.
+* The model's setup time at an input takes up less of the input slew than the block's paths do. At 80 ps of slew, a table point, the base model's setup at ``in_a0[8]`` is 4.6 ps earlier than the block's, and at the harness's slews of up to 286 ps it is up to 6.5 ps earlier. The top should keep that much more setup margin at ``in_*`` and ``scan_in`` where its slews are large.
+
+Tolerance
+~~~~~~~~~
+
+We allow 10 ps between a model figure and the block's, made of what a model of this kind can't reproduce:
+
+* Interpolation, 3 ps. The setup and hold tables hold eight slews from 0 to 318 ps, and are linear between them. From the tables' own curvature, the error of linear interpolation over an interval of width h (h squared times the second derivative, over 8) is at most 3.1 ps on the widest interval (160 to 318 ps) and 1.5 ps below 160 ps. The clock-to-output tables, read under 1.44 fF in the top, add less than 1 ps.
+* The setup response to input slew, 7 ps, from the largest shortfall seen in both revisions (6.5 ps).
+
+Hold and clock-to-output figures agree within 1 ps.
+The limit is well under the faults that the check is there to catch, such as a clock port driver counted into every arc (25 ps) or a fast view that carries the slow clock-to-output (480 ps at SS against 257 ps at FF for the base).
+
+The model carries the block's clock latency as a single earliest and latest value (148 ps and 251 ps at SS with no clock slew), which the top's ideal clock balances against.
+The wrapper's own slacks rest on those values and are reported, not compared.
+
+Routing
+~~~~~~~
+
+The top is placed and routed on M2 to M7 with the abstract in place of the block, and the bus held to M7.
+It passes with no violation after routing and at the router's check, no wiring fault, no top shape overlapping an obstruction of the abstract on its own layer, and every bus net crossing the whole block on one M7 wire centred on a reserved track.
+The pins on the north edge lie inside an M5 obstruction of the abstract, so an overlap that stays within the pin of the net's own block terminal is not counted.
+
+The abstract's M7 obstructions are 0.096 um wide, from merging the block's wires on the two tracks between reserved ones.
+Under the M7 spacing table a shape of 0.033 um or wider needs 0.072 um of space, while the abstract leaves 0.032 um each side of a reserved track, so they are marked ``DESIGNRULEWIDTH 0.032``, the width of the block's own wires there.
+The abstract's shapes are merged by growing them three spacings, not the writer's default of ten, which closed up to an east pin of the final revision and broke the top's M4 spacing there.

@@ -56,7 +56,7 @@ write_verilog -remove_cells $::env(FILL_CELLS) $views/$design.v
 # ABSTRACT
 # The top routes its sample buses on the reserved M7 tracks, so the abstract's
 # obstructions on that layer are cut back from them by one spacing each side.
-write_abstract_lef $work/$design.lef
+write_abstract_lef -bloat_factor $::env(ABSTRACT_BLOAT) $work/$design.lef
 set layer [[ord::get_db_tech] findLayer M7]
 set dbu [$block getDbUnitsPerMicron]
 set spacing [expr {double([$layer getSpacing]) / $dbu}]
@@ -98,7 +98,14 @@ set cut 0
 foreach line [split [read $in] "\n"] {
   if {[regexp {^\s*OBS\s*$} $line]} { set section obs }
   if {[regexp {^\s*PIN\s} $line]} { set section pin }
-  if {[regexp {^\s*LAYER\s+(\S+)} $line -> current]} {}
+  # Beside a wide obstruction the spacing table asks for 0.072 um, more than
+  # the cut-back leaves, so the top's router would keep off the reserved
+  # tracks. The M7 obstructions are therefore spaced as minimum-width wires.
+  if {[regexp {^(\s*)LAYER\s+(\S+)} $line -> indent current]} {
+    if {$section eq "obs" && $current eq "M7"} {
+      set line [format "%sLAYER M7 DESIGNRULEWIDTH %.3f ;" $indent $m7_min_width]
+    }
+  }
   if {$section eq "obs" && $current eq "M7" &&
       [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
     set pieces [list [list $x0 $y0 $x1 $y1]]

@@ -178,6 +178,8 @@ signoff:
 	step final-xprop $(FINAL_MAKE) xprop; \
 	step final-equivalence $(FINAL_MAKE) equiv-placed NETLIST=$(FINAL_DIR)/pnr/12_final.v; \
 	step final-scan $(FINAL_MAKE) scan-sim SCAN_NETLIST=$(FINAL_DIR)/pnr/12_final.v; \
+	step base-views-in-top $(MAKE) --no-print-directory check-views-base; \
+	step final-views-in-top $(MAKE) --no-print-directory check-views-final; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed steps:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 

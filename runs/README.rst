@@ -7,6 +7,7 @@ Utilization follows the specification (standard-cell area over core less macro a
 The mutation runs and the tests they called for are in `mutants`_.
 
 At commit 6b80044, ``make signoff`` ran both revisions' whole sign-off and every own check in one go: SIGNOFF PASS for ``sloc`` (29 checks, the recorded figures included) and for ``sloc-final`` (30 checks), and every own check passed.
+Release 1.0 was built and signed off from a clean clone of commit 00cf5c2 (`release`_): SIGNOFF PASS for both revisions, and every own check passed but the final revision's utilization.
 
 .. _mutants: mutants.rst
 
@@ -208,8 +209,32 @@ At commit 6b80044, ``make signoff`` ran both revisions' whole sign-off and every
      - 0
      - 0
      - 52,664
-     - 56.8%
+     - 56.9%
      - `final_area`_
+
+   * - release-1, base
+     - 00cf5c2
+     - sign-off, whole, from a clean clone, recorded: SIGNOFF PASS
+     - +51.3
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 48,926
+     - 51.2%
+     - `release`_
+
+   * - release-1, final
+     - 00cf5c2
+     - final revision, sign-off, whole, from a clean clone, recorded: SIGNOFF PASS; floorplan check fails at 56.9% against 55%
+     - +34.2
+     - 0
+     - +14.9
+     - 0
+     - 0
+     - 52,664
+     - 56.9%
+     - `release`_
 
    * - views-1, views-2
      - 6b80044
@@ -223,6 +248,18 @@ At commit 6b80044, ``make signoff`` ran both revisions' whole sign-off and every
      - -
      - `views`_
 
+   * - views-6, views-7
+     - a54dac3
+     - views of both revisions in a top, abstract with the M7 rule and merged at three spacings: models within 6.4 ps of the block, 32 of 32 bus nets on reserved M7 tracks, route clean
+     - +479.4 (wrapper, base)
+     - 0
+     - +24.9 (wrapper, base)
+     - -
+     - 0
+     - 255 flops and the block
+     - -
+     - `views`_
+
 .. _ntaps: ntaps.rst
 .. _place: place.rst
 .. _fullpass: fullpass.rst
@@ -230,4 +267,5 @@ At commit 6b80044, ``make signoff`` ran both revisions' whole sign-off and every
 .. _final: final.rst
 .. _views: views.rst
 .. _final_area: final_area.rst
+.. _release: release.rst
 .. _area: area.rst

@@ -94,7 +94,7 @@ The project's own checks pass on the final layout: the pin positions equal the b
 Scan order by clock (final-5)
 -----------------------------
 
-From commit 0f5c435 the final revision reorders its scan chains by clock net once the tree is built, which took its hold buffers from 3,691 to 1,162 and its routed utilization from 58.3% to 56.8% (Final revision utilization, attempt 1).
+From commit 0f5c435 the final revision reorders its scan chains by clock net once the tree is built, which took its hold buffers from 3,691 to 1,162 and its routed utilization from 58.3% to 56.9% (Final revision utilization, attempt 1).
 The whole sign-off of that layout (final-5) passed every check but ``record``, whose cell area moved by more than its 2% from the recorded figure:
 
 ::
@@ -107,4 +107,4 @@ The whole sign-off of that layout (final-5) passed every check but ``record``, w
     figures: setup_slack_ns=0.034151 hold_slack_ns=0.014853 cell_area_um2=7884.1 power_mw=191.62
 
 The figures are recorded anew by the release run.
-The own checks pass on it (pin positions, SLVT 7.7%, clock spreads of 29.2 ps at the registers and 81.1 ps at the macros at SS, routed-netlist equivalence), except the floorplan check, which holds it to 55% and fails at 56.8%.
+The own checks pass on it (pin positions, SLVT 7.7%, clock spreads of 29.2 ps at the registers and 81.1 ps at the macros at SS, routed-netlist equivalence), except the floorplan check, which holds it to 55% and fails at 56.9%.

@@ -5,7 +5,7 @@ The final revision routed at 58.3% in final-3, against the 55% that the Specific
 We made three attempts to bring it down, each judged at global route and then routed.
 The base RTL, outline, pins and the base's routed layout were left as they were, and every change sits in ``eco/`` or in settings that only the final revision reads (``FINAL_SETTINGS`` in the Makefile).
 
-The best routed layout came from the first attempt, 56.8%, and it is now the final revision (final-5).
+The best routed layout came from the first attempt, 56.9% (7,884.1 um2 of 13,868.2 um2, 56.85%), and it is now the final revision (final-5).
 55% is still missed, and signoff/pending keeps the row with that figure.
 
 Where the area goes
@@ -55,10 +55,10 @@ The scan shift simulation and the routed-netlist equivalence check trace the cha
      - 139
    * - Utilization at global route
      - 58.2%
-     - 56.8%
+     - 56.9%
    * - Utilization, routed
      - 58.3%
-     - 56.8%
+     - 56.9%
    * - Setup at SS, routed (flow)
      - +29.7 ps
      - +27.8 ps

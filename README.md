@@ -9,36 +9,43 @@ It is one flat hard macro in ASAP7 at 1.0625 GHz, with 21 SRAM macros and about 
 
 The routed base layout: antenna 0's store macros along the north edge, antenna 1's along the south edge, the peer and sine tables at the west end of the central band, and the two lanes between them.
 
-## Targets and results
+## Release 1.0
 
-Both revisions pass the whole sign-off (SIGNOFF PASS).
-Figures are from the whole sign-off runs at commit dd42cda, on layouts rebuilt from a clean clone (their DEFs equal byte for byte): `signoff-4` for the base revision and `final-3` (commit f1048b9, base layout unchanged) for the final revision with SL-RSRP (runs/README.rst, runs/closure.rst, runs/final.rst).
+Release 1.0 hands both revisions to chip integration: GDS, LEF abstract, Liberty timing models at SS and FF for the `func` and `shift` modes, routed netlist, SPEF and SDC (`make handoff`; doc/integration.rst describes each file and the rules for the top).
+Every figure below comes from run `release-1`, in which `make signoff` and `make handoff` ran from a clean clone of commit 00cf5c2 (runs/release.rst).
+The tagged commit adds only that run's records to it.
+
+## Targets and results
 
 | Target (specification) | Limit | Base | Final (SL-RSRP) |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps | setup slack +51.3 ps | +34.1 ps |
-| Hold at SS, TT and FF, 8 ps uncertainty | 0 ps | +12.3 ps | +10.8 ps |
-| Scan shift mode | 5 ns | setup slack +2.55 ns | +2.53 ns |
+| Whole sign-off (release-1) | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Clock, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps | setup slack +51.3 ps | +34.2 ps |
+| Hold at SS, TT and FF, 8 ps uncertainty | 0 ps | +12.3 ps | +14.9 ps |
 | Live latency (bench figure `live_latency_cycles`) | 16 cycles | 13 | 13 |
 | Live symbol throughput (`symbol_cycles`) | 1,300 cycles | 1,284 | 1,284 |
-| Standard cells (estimate) | about 50,000 | 48,926 placed (42,257 synthesized, NTAPS = 2) | 55,194 placed |
-| Utilization, routed (cells over core less macros) | 51% base, about 55% final | 51.2% | 58.3% (open) |
-| SLVT share of cells | 25% | 9.3% | 10.7% |
+| Standard cells (estimate) | about 50,000 | 48,926 placed (42,257 synthesized, NTAPS = 2) | 52,664 placed (47,506 synthesized) |
+| Die area (locked goal) | 27,712 um2 | 27,711.6 um2 | same (frozen) |
+| Utilization, routed (cells over core less macros) | 51% base, 55% final | 51.2% | 56.9% (open) |
+| SLVT share of cells | 25% | 9.3% | 7.7% |
 | Static IR drop per rail, SS, every macro active | 2% | 1.22% | 1.23% |
+| Power at the workload | none | 190.6 mW | 191.6 mW |
 | Signal and supply layers | M1-M7, M8-M9 | M2-M7, M8-M9 | same |
 | Every third M7 track free | no shape | 0 shapes on 922 tracks | same |
 | Outline and pins | frozen at the base | 176.958 um x 156.600 um die | identical (frozen check and pin check pass) |
 | DRC, LVS, routing, slew, capacitance, port buffers | clean | clean | clean |
 | Equivalence of the routed netlist with the RTL | proved | proved | proved |
-| Testbench runs, coverage, mutants, gate-level runs | sign-off bars | pass (99.7% lines, 93% and 95% of mutants) | pass (99.6% lines, 97% and 100% of mutants) |
+| Testbench runs, coverage, mutants, gate-level runs | sign-off bars | pass (3 mutant survivors) | pass (1 mutant survivor) |
+| Views in a top-level harness | within 10 ps, routes clean | pass | pass |
 
 Macro timing and power rest on typical-only SRAM views with a 10% derate, so every figure at a macro pin is an estimate.
 
 ## Status
 
-- Closed: both revisions sign off, and the project's own checks pass on both routed layouts (pin positions against `signoff/sloc.pins`, Vt mix, floorplan rules and the M7 reservation, clock spread and insertion delay, the four-state reset check, the scan shift simulation through all eight chains, and equivalence of the routed netlist).
-- Open: the final revision routes at 58.3% against the planned 55%, because its accumulators added 12% of logic rather than 8% (`signoff/pending`). It routes clean and meets timing in the frozen outline.
-- Not checked: the views in a top-level run, and DRC beyond the 58 of 288 windows that the deck samples.
+- Closed: both revisions sign off, and the project's own checks pass on both routed layouts (pin positions against `signoff/sloc.pins`, Vt mix, the floorplan rules and the M7 reservation (the final revision's utilization aside), clock spread and insertion delay, the four-state reset check, the scan shift simulation through all eight chains, equivalence of the routed netlist, and the views read in a top-level harness with a bus routed over the block on the reserved M7 tracks).
+- Open: the final revision routes at 56.9% against the planned 55%, so `make signoff` names its floorplan step as failed and exits nonzero. Its received-power unit needs about 5 points of the outline, and three attempts (runs/final_area.rst) brought it down from 58.3% but not to 55%. It routes clean and meets timing in the frozen outline, and the floorplan check fails on it until the target is met (`signoff/pending`).
+- Open: mutants of the RTL that no stimulus at the ports can show survive, three in the base's draws and one in the final revision's (runs/mutants.rst, runs/release.rst).
+- Not checked: DRC beyond the 58 of 288 windows that the deck samples; exact captured values in scan (there is no ATPG); the top-level harness has no power grid and an ideal clock, and its shapes were checked against the abstract only.
 
 ## Use
 
@@ -50,7 +57,9 @@ Macro timing and power rest on typical-only SRAM views with a 10% derate, so eve
 | `make views` | hand-off views: LEF, Liberty at SS and FF for each mode, netlist, SPEF, SDC |
 | `make final` | the final revision: the RTL patched in a copy, through the same flow to GDS |
 | `make handoff` | GDS and views of both revisions in `build/handoff/` |
-| `make signoff` | both revisions to GDS, the whole sign-off of each, and the own checks |
+| `make signoff` | both revisions to GDS, the whole sign-off of each, and every own check; each step runs, and the failed ones are named at the end |
+| `make check-views` | both revisions' views in a top-level harness (`check-views-bad`: the check seen to fail on a bad model and a bad abstract) |
+| `make area-report` | the routed cell area of both revisions by class |
 | `make own-checks` | the project's own checks of the routed layout |
 | `signoff run signoff/sloc.toml` | the whole sign-off of the base (`signoff/sloc_final.toml` for the final revision) |
 

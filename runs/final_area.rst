@@ -130,6 +130,20 @@ A higher effort (``SYNTH_EFFORT=high``) on the patch of final-3 rebuilt the same
 Neither variant beat attempt 1, and the four routed results of the same function spread over 0.5 points.
 That spread is the noise that synthesis's draw adds, and it is larger than what attempts 2 and 3 could gain.
 
+Floorplan check
+---------------
+
+The floorplan check now holds a routed layout to 3 points under its target and 0.5 over it (Specification, Physical plan).
+Run on final-3 before the attempts, it failed as it should:
+
+::
+
+    utilization 58.3% (routed, 52.0% to 55.5%)
+    FAIL utilization 58.3% outside 52.0% to 55.5% when routed
+    floorplan check: 1 failures
+
+It fails on final-5 too (56.9%), and the base passes at 51.2%; placed, the base is at 48.5% against 45.3% to 48.8%.
+
 What limits the final revision
 ------------------------------
 

@@ -13,7 +13,7 @@ The routed base layout: antenna 0's store macros along the north edge, antenna 1
 
 Release 1.0 hands both revisions to chip integration: GDS, LEF abstract, Liberty timing models at SS and FF for the `func` and `shift` modes, routed netlist, SPEF and SDC (`make handoff`; doc/integration.rst describes each file and the rules for the top).
 Every figure below comes from run `release-1`, in which `make signoff` and `make handoff` ran from a clean clone of commit 00cf5c2 (runs/release.rst).
-The tagged commit adds only that run's records to it.
+The commits from 00cf5c2 to the tag v1.0 change only records and documents, so the tagged commit builds the same layouts.
 
 ## Targets and results
 

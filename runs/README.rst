@@ -152,6 +152,18 @@ Release 1.0 was built and signed off from a clean clone of commit 00cf5c2 (`rele
      - 58.3%
      - `final`_
 
+   * - area-1
+     - 19b1f1b
+     - routed area by class of base and final-3 (layouts of 6b80044): 1.19 times synthesis; 2,802 of 3,691 final hold buffers feed scan inputs, 444 macro inputs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 48,926 and 55,190
+     - 51.2%, 58.3%
+     - `area`_
+
    * - a1
      - 81723eb
      - final revision, routed (flow): scan order by clock, first version
@@ -259,6 +271,30 @@ Release 1.0 was built and signed off from a clean clone of commit 00cf5c2 (`rele
      - 255 flops and the block
      - -
      - `views`_
+
+   * - views-3, views-8
+     - 5bf6a24, a54dac3
+     - negative cases of the views check: a model without the setup arc of in_a0[5] and an abstract with M7 closed over the core both fail the check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `views`_
+
+   * - area-2
+     - 0f5c435
+     - routed area by class of final-5: hold buffers at scan inputs 302 (from 2,802), routed over synthesized 1.168
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 52,664
+     - 56.9%
+     - `area`_
 
 .. _ntaps: ntaps.rst
 .. _place: place.rst

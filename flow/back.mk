@@ -65,7 +65,7 @@ ROUTED_HOLD_MARGIN        ?= 5
 
 CTS_SETTINGS   = $(CTS_MAX_SKEW) $(CTS_CLUSTER_DIAMETER) $(CTS_MACRO_BUFFER) $(CTS_MACRO_LEAD) $(CTS_MACRO_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(PORT_BUFFER) $(SCAN_ENABLE_FANOUT)$(if $(filter-out location,$(SCAN_ORDER)), $(SCAN_ORDER))
 ROUTE_SETTINGS = $(ROUTING_LAYER_ADJUSTMENTS) $(GRT_CRITICAL_NETS) $(MAX_OVERFLOW) $(GRT_REPAIR) $(SETUP_MARGIN) $(ROUTE_HOLD_MARGIN)
-BACK_SCRIPTS  = flow/common.tcl flow/settings.tcl $(SDC_FILES)
+BACK_SCRIPTS  = flow/common.tcl flow/settings.tcl $(PNR_SDC_FILES)
 FUNC_SDC     ?= constraints/func.sdc
 SHIFT_SDC    ?= constraints/shift.sdc
 

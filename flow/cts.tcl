@@ -258,6 +258,11 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
       set buffer [$driver getInst]
     } else {
       # The output gets a buffer that drives it alone, on a net of its own.
+      # A net left with the port's name would be read as the port in the DEF,
+      # with two drivers and a loop through the buffer, so it is renamed.
+      if {[$net getName] eq [$bterm getName]} {
+        $net rename port_load_out$port_buffers
+      }
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_BUFFER)] port_buffer_out$port_buffers]
       set port_net [odb::dbNet_create $block port_net_out$port_buffers]
       $buffer setLocation {*}$location

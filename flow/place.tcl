@@ -5,6 +5,10 @@ read_constraints
 
 # Routability-driven as well: with the final revision's logic the lanes'
 # multipliers beside the sine table overflowed one M6 track at global route.
-global_placement -timing_driven -routability_driven -density $place_density
+set keep_resize {}
+if {$::env(PLACE_KEEP_RESIZE) ne ""} {
+  set keep_resize [list -keep_resize_below_overflow $::env(PLACE_KEEP_RESIZE)]
+}
+global_placement -timing_driven -routability_driven -density $place_density {*}$keep_resize
 
 save_stage 6_global

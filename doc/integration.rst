@@ -172,6 +172,7 @@ Views in a top
 The top holds one instance of ``sloc`` and a plain flop (``DFFHQNx1_ASAP7_75t_R``) on every data port: a toggling flop drives each input (``in_*``, ``out_ready``, ``rst_n`` and ``scan_in``), and a flop samples each output (``out_*`` and ``scan_out``).
 ``clk``, ``scan_en`` and ``test_mode`` come from top ports, since the last two are held constant in each mode.
 Thirty-two more flop pairs, one below and one above the block in each column, form a bus that must cross the block on M7.
+Another 64 pairs, 32 west and east of the block and 32 south and north of it, drive nets that may route on M2 to M7 and whose short way lies through the block.
 
 Floorplan
 ~~~~~~~~~
@@ -179,8 +180,9 @@ Floorplan
 The block is placed as a fixed macro at (10.368, 10.8) um, a point common to the site grid (0.054 um), the M4 and M5 tracks (0.048 um) and the M7 tracks (0.064 um) in x, and to the rows (0.27 um) and the M4 tracks in y.
 Its pins and its reserved tracks then lie on the top's own tracks.
 The same margin on the far sides gives a die of 197.694 um by 178.2 um.
-With a 1.08 um core margin and the block's halo of 1.08 um in x and 0.54 um in y, 8.2 um of rows remain west and east of the block and 9.2 um (34 rows) south and north, far more than the 255 flops need (74 um2).
+With a 1.08 um core margin and the block's halo of 1.08 um in x and 0.54 um in y, 8.2 um of rows remain west and east of the block and 9.2 um (34 rows) south and north, far more than the 383 flops need (112 um2).
 The bus pairs stand 4.9 um apart, so the short way between the two flops of a pair lies straight over the block.
+The west and east pairs stand one to a row, about 4.3 um apart in y, and the south and north pairs stand halfway between the bus columns, three rows further out than the bus flops.
 
 Timing
 ~~~~~~
@@ -220,8 +222,12 @@ Routing
 
 The top is placed and routed on M2 to M7 with the abstract in place of the block, and the bus held to M7.
 It passes with no violation after routing and at the router's check, no wiring fault, no top shape overlapping an obstruction of the abstract on its own layer, and every bus net crossing the whole block on one M7 wire centred on a reserved track.
-The pins on the north edge lie inside an M5 obstruction of the abstract, so an overlap that stays within the pin of the net's own block terminal is not counted.
+An overlap that stays within the pin of the net's own block terminal is not counted, since an abstract may draw an obstruction over a pin.
+The crossing nets must keep out of the block outline, apart from M7 wires within the width of a reserved track, and the check prints its own verdict for them (``harness crossing``).
 
-The abstract's M7 obstructions are 0.096 um wide, from merging the block's wires on the two tracks between reserved ones.
+The abstract obstructs M1 to M7 over the whole outline, so a top can cross the block only on the reserved M7 tracks.
+Each pin is left open on its own layer by the layer's spacing beside a wide shape, 0.072 um on M4 and M5.
+A top therefore reaches a west or east pin by an M4 wire and a north pin by an M5 wire from outside the block, never by a via over the pin.
+On M7 the obstructions stop one spacing (0.032 um) short of each reserved track, which leaves strips 0.096 um wide between them.
 Under the M7 spacing table a shape of 0.033 um or wider needs 0.072 um of space, while the abstract leaves 0.032 um each side of a reserved track, so they are marked ``DESIGNRULEWIDTH 0.032``, the width of the block's own wires there.
-The abstract's shapes are merged by growing them three spacings, not the writer's default of ten, which closed up to an east pin of the final revision and broke the top's M4 spacing there.
+M8 and M9 hold the block's power straps as the abstract writer merges them, and the abstract has no implant or cut layer.

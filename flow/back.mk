@@ -124,22 +124,17 @@ GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 
 # VIEWS
 # One session for each mode and corner; the func session at SS also writes the netlist and the abstract.
-# The abstract's shapes grow by ABSTRACT_BLOAT spacings to merge. At the
-# router's default of 10 they closed up to 0.024 um from an east pin of the
-# final revision, and a top's pin access broke M4 spacing there; at 3 both
-# revisions route clean in the harness, for an abstract of about 11 MB.
-ABSTRACT_BLOAT ?= 3
-VIEW_ENV = VIEWS_DIR=$(VIEWS_DIR) DESIGN=$(DESIGN) ABSTRACT_BLOAT=$(ABSTRACT_BLOAT)
+VIEW_ENV = VIEWS_DIR=$(VIEWS_DIR) DESIGN=$(DESIGN)
 
-$(VIEWS_DIR)/$(DESIGN)_func_ss.lib: $(PNR_DIR)/12_final.odb $(call content_stamp,back-views,flow/views.tcl $(BACK_SCRIPTS),$(ABSTRACT_BLOAT))
+$(VIEWS_DIR)/$(DESIGN)_func_ss.lib: $(PNR_DIR)/12_final.odb $(call content_stamp,back-views,flow/views.tcl $(BACK_SCRIPTS))
 	$(call back_run,flow/views.tcl,$(VIEW_ENV) CORNER=ss MODE=func MODE_SDC=$(FUNC_SDC),views_func_ss)
 	@grep -h '^func\|abstract' $(PNR_DIR)/views_func_ss.log
 
-$(VIEWS_DIR)/$(DESIGN)_func_ff.lib: $(PNR_DIR)/12_final.odb $(call content_stamp,back-views,flow/views.tcl $(BACK_SCRIPTS),$(ABSTRACT_BLOAT))
+$(VIEWS_DIR)/$(DESIGN)_func_ff.lib: $(PNR_DIR)/12_final.odb $(call content_stamp,back-views,flow/views.tcl $(BACK_SCRIPTS))
 	$(call back_run,flow/views.tcl,$(VIEW_ENV) CORNER=ff MODE=func MODE_SDC=$(FUNC_SDC),views_func_ff)
 	@grep -h '^func' $(PNR_DIR)/views_func_ff.log
 
-$(VIEWS_DIR)/$(DESIGN)_shift_%.lib: $(PNR_DIR)/12_final.odb $(call content_stamp,back-views,flow/views.tcl $(BACK_SCRIPTS),$(ABSTRACT_BLOAT))
+$(VIEWS_DIR)/$(DESIGN)_shift_%.lib: $(PNR_DIR)/12_final.odb $(call content_stamp,back-views,flow/views.tcl $(BACK_SCRIPTS))
 	$(call back_run,flow/views.tcl,$(VIEW_ENV) CORNER=$* MODE=shift MODE_SDC=$(SHIFT_SDC),views_shift_$*)
 	@grep -h '^shift' $(PNR_DIR)/views_shift_$*.log
 

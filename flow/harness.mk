@@ -9,6 +9,7 @@ HARNESS_FINAL_LAYOUT ?= $(FINAL_DIR)/pnr/12_final.odb
 HARNESS_BASE_OUT     ?= $(HARNESS_DIR)/base/check
 HARNESS_FINAL_OUT    ?= $(HARNESS_DIR)/final/check
 HARNESS_BUS          ?= 32
+HARNESS_CROSS        ?= 32
 HARNESS_TOLERANCE_PS ?= 10
 HARNESS_THREADS      ?= 4
 HARNESS_VIEW_FILES    = $(DESIGN).lef $(DESIGN).v $(DESIGN)_ss.spef $(DESIGN)_ff.spef \
@@ -39,11 +40,12 @@ define harness_check
 	done
 	@rm -rf $(1); mkdir -p $(1)/timing $(1)/reports
 	@echo "harness check of $(2) and $(3)"
-	@python3 scripts/harness_top.py --netlist $(2)/$(DESIGN).v --module $(DESIGN) --bus $(HARNESS_BUS) -o $(1)/sloc_harness.v
+	@python3 scripts/harness_top.py --netlist $(2)/$(DESIGN).v --module $(DESIGN) --bus $(HARNESS_BUS) \
+	    --cross $(HARNESS_CROSS) -o $(1)/sloc_harness.v
 	@PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(1) REPORTS_DIR=$(1)/reports HARNESS_LEF=$(2)/$(DESIGN).lef \
 	    HARNESS_NETLIST=$(1)/sloc_harness.v LIB_FILES='$(call harness_corner,ss) $(2)/$(DESIGN)_func_ss.lib' \
 	    $(PNR_RUN) flow/harness.tcl > $(1)/harness.log 2>&1; \
-	    grep -h '^die\|^detailed route:\|^router check\|^wiring\|^shapes on\|^bus nets\|^harness route' $(1)/harness.log; \
+	    grep -h '^die\|^detailed route:\|^router check\|^wiring\|^shapes on\|^bus nets\|^nets across\|^harness crossing\|harness route:' $(1)/harness.log; \
 	    test -f $(1)/harness.odb || { tail -20 $(1)/harness.log; exit 1; }
 	$(call harness_timing,$(1),$(2),$(3),func,ss)
 	$(call harness_timing,$(1),$(2),$(3),func,ff)
@@ -52,6 +54,7 @@ define harness_check
 	@python3 scripts/check_views.py --timing $(1)/timing --tolerance $(HARNESS_TOLERANCE_PS) \
 	    --summary $(1)/timing/summary.csv > $(1)/timing.txt; status=$$?; cat $(1)/timing.txt; \
 	    failed=""; grep -q '^harness route: pass' $(1)/harness.log || failed="route"; \
+	    grep -q '^harness crossing: pass' $(1)/harness.log || failed="$$failed crossing"; \
 	    [ $$status -eq 0 ] || failed="$$failed timing"; \
 	    if [ -z "$$failed" ]; then echo "harness check: pass"; else echo "harness check: fail ($${failed# })"; exit 1; fi
 endef
@@ -72,6 +75,8 @@ check-views-final:
 # passes only if the check fails for that fault.
 HARNESS_BAD_DIR = $(HARNESS_DIR)/base/negative
 HARNESS_BAD_PIN ?= in_a0[5]
+# Layer, and the heights in um of a gap across the block's cover
+HARNESS_BAD_BAND ?= M4 76.0 78.0
 
 check-views-bad:
 	@rm -rf $(HARNESS_BAD_DIR); mkdir -p $(HARNESS_BAD_DIR)
@@ -91,3 +96,11 @@ check-views-bad:
 	@grep 'harness route: .*bus nets not over the block on reserved M7 tracks' $(HARNESS_BAD_DIR)/abstract/check/harness.log \
 	    || { tail -20 $(HARNESS_BAD_DIR)/abstract.log; echo "negative case abstract: failed for another reason"; exit 1; }
 	@echo "negative case abstract: the check failed on the bus over the block"
+	@python3 scripts/harness_bad_views.py --views $(HARNESS_BASE_VIEWS) --out $(HARNESS_BAD_DIR)/cover/views \
+	    --open-band $(HARNESS_BAD_BAND)
+	@if $(MAKE) --no-print-directory check-views-base HARNESS_BASE_OUT=$(HARNESS_BAD_DIR)/cover/check \
+	        HARNESS_BASE_VIEWS=$(HARNESS_BAD_DIR)/cover/views > $(HARNESS_BAD_DIR)/cover.log 2>&1; then \
+	    echo "negative case cover: the check passed"; exit 1; fi
+	@grep 'harness crossing: fail (.*inside the block outline' $(HARNESS_BAD_DIR)/cover/check/harness.log \
+	    || { tail -20 $(HARNESS_BAD_DIR)/cover.log; echo "negative case cover: failed for another reason"; exit 1; }
+	@echo "negative case cover: the check failed on nets across the block"

@@ -67,6 +67,34 @@ for {set bit 0} {$bit < $bus} {incr bit} {
   }
 }
 
+# REGISTERS ACROSS THE BLOCK
+# Pairs west and east of the block, one to a row, and pairs south and north of
+# it, between the bus columns and three rows further out. Their nets may use
+# M2 to M7, and their short way lies through the block.
+set cross [llength [get_cells from_west_*]]
+if {$cross > 0} {
+  set row_pitch [expr {($block_height - 20.0) / $cross}]
+  set west_x [expr {$core_margin + round(($block_x - $macro_halo_x - 3.0 - $core_margin) / $site_width) * $site_width}]
+  set east_x [expr {$core_margin + round(($block_x + $block_width + $macro_halo_x + 2.0 - $core_margin) / $site_width) * $site_width}]
+  for {set bit 0} {$bit < $cross} {incr bit} {
+    set row [expr {int(round(($block_y + 10.0 + $bit * $row_pitch - $core_margin) / $row_height))}]
+    set orient [expr {$row % 2 ? "MX" : "R0"}]
+    set y [expr {$core_margin + $row * $row_height}]
+    place_inst -name from_west_$bit -location [list $west_x $y] -orientation $orient -status FIRM
+    place_inst -name to_east_$bit -location [list $east_x $y] -orientation $orient -status FIRM
+  }
+  set column_pitch [expr {($block_width - 20.0) / $cross}]
+  for {set bit 0} {$bit < $cross} {incr bit} {
+    set site [expr {int(round(($block_x + 10.0 + ($bit + 0.5) * $column_pitch - $core_margin) / $site_width))}]
+    set x [expr {$core_margin + $site * $site_width}]
+    foreach {name row} [list from_south_$bit [expr {$south_row - 3}] to_north_$bit [expr {$north_row + 3}]] {
+      set orient [expr {$row % 2 ? "MX" : "R0"}]
+      place_inst -name $name -location [list $x [expr {$core_margin + $row * $row_height}]] \
+        -orientation $orient -status FIRM
+    }
+  }
+}
+
 # PLACEMENT
 global_placement -density 0.3 -skip_routability
 detailed_placement
@@ -120,8 +148,9 @@ foreach box [$master getObstructions] {
   }
 }
 
-# The north pins lie inside an M5 obstruction of the abstract, so an overlap
-# that stays within a pin of the net's own block terminal is not counted.
+# An abstract may draw an obstruction over a pin (release 1.0 did on M5 at the
+# north edge), so an overlap that stays within a pin of the net's own block
+# terminal is not counted.
 proc shorts_of {layer x0 y0 x1 y1 pins} {
   upvar blocked blocked bin bin
   set found 0
@@ -159,12 +188,30 @@ proc block_pins {net inst dx dy} {
   return $pins
 }
 
+# A box of a net across the block that lies inside the block's outline is
+# counted, unless it is on M7 and within the width of a reserved track.
+proc inside_block {layer x0 y0 x1 y1} {
+  global origin_x origin_y block_right block_top reserved_offset reserved_pitch reserved_half
+  set left [expr {max($x0, $origin_x)}]
+  set right [expr {min($x1, $block_right)}]
+  if {$left >= $right || max($y0, $origin_y) >= min($y1, $block_top)} { return 0 }
+  if {$layer eq "M7"} {
+    set track [expr {$reserved_offset + round(double(($left + $right) / 2 - $reserved_offset) / $reserved_pitch) * $reserved_pitch}]
+    if {$left >= $track - $reserved_half && $right <= $track + $reserved_half} { return 0 }
+  }
+  return 1
+}
+
 set reserved_pitch [to_dbu [expr {$m7_track_pitch * $m7_reserve_every}]]
 set reserved_offset [expr {$origin_x + [to_dbu $m7_track_offset]}]
+set reserved_half [expr {[to_dbu $m7_min_width] / 2}]
 set block_top [expr {$origin_y + [to_dbu $block_height]}]
 set block_right [expr {$origin_x + [to_dbu $block_width]}]
 set shorts 0
 set crossing 0
+set across [dict create]
+set across_routed 0
+set across_over 0
 set shapes [odb::dbWireShapeItr]
 set shape [odb::dbShape]
 foreach net [$block getNets] {
@@ -172,6 +219,11 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} continue
   set crosses 0
   set pins [block_pins $net $sloc $origin_x $origin_y]
+  set is_across [regexp {^(west_east|south_north)\[} [$net getName]]
+  if {$is_across} {
+    incr across_routed
+    set inside {}
+  }
   $shapes begin $wire
   while {[$shapes next $shape]} {
     if {[$shape isVia]} {
@@ -183,10 +235,12 @@ foreach net [$block getNets] {
       set dx [expr {[$shape xMin] - $left}]
       set dy [expr {[$shape yMin] - $bottom}]
       foreach box $boxes {
-        set count [shorts_of [[$box getTechLayer] getName] [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
-          [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}] $pins]
+        set box_layer [[$box getTechLayer] getName]
+        set rect [list [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+        set count [shorts_of $box_layer {*}$rect $pins]
         if {$count > 0} { puts "short: [$net getName] via [$via getName] at [$shape xMin] [$shape yMin]" }
         incr shorts $count
+        if {$is_across && [inside_block $box_layer {*}$rect]} { lappend inside $box_layer }
       }
       continue
     }
@@ -194,6 +248,9 @@ foreach net [$block getNets] {
     set count [shorts_of $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $pins]
     if {$count > 0} { puts "short: [$net getName] $layer at [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]" }
     incr shorts $count
+    if {$is_across && [inside_block $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+      lappend inside $layer
+    }
     # A crossing is one M7 wire from below the block to above it, centred on a
     # reserved track within the block's width.
     set centre [expr {([$shape xMin] + [$shape xMax]) / 2}]
@@ -203,9 +260,33 @@ foreach net [$block getNets] {
     }
   }
   if {[string match bus* [$net getName]]} { incr crossing $crosses }
+  if {$is_across} {
+    if {[string match south_north* [$net getName]]} { incr across_over $crosses }
+    if {[llength $inside]} { dict set across [$net getName] $inside }
+  }
 }
 puts "shapes on the abstract's obstructions: $shorts"
 puts "bus nets over the block on reserved M7 tracks: $crossing of $bus"
+
+# NETS ACROSS THE BLOCK
+set across_shapes 0
+foreach name [lsort -dictionary [dict keys $across]] {
+  set layers [dict get $across $name]
+  puts "inside the block: $name, shapes on [lsort -unique $layers]: [llength $layers]"
+  incr across_shapes [llength $layers]
+}
+puts "nets across the block: $across_routed of [expr {2 * $cross}] routed, $across_shapes shapes of [dict size $across] nets inside the outline off the reserved M7 tracks, $across_over of $cross south to north over the block on reserved M7 tracks"
+set across_faults {}
+if {$cross == 0} { lappend across_faults "no nets across the block in the wrapper" }
+if {$across_routed < 2 * $cross} { lappend across_faults "[expr {2 * $cross - $across_routed}] nets across the block without wires" }
+if {$across_shapes > 0} {
+  lappend across_faults "$across_shapes shapes of [dict size $across] nets inside the block outline off the reserved M7 tracks"
+}
+if {[llength $across_faults]} {
+  puts "harness crossing: fail ([join $across_faults {, }])"
+} else {
+  puts "harness crossing: pass"
+}
 
 save_stage harness
 

@@ -54,21 +54,23 @@ if {$corner ne "ss" || $mode ne "func"} { exit }
 write_verilog -remove_cells $::env(FILL_CELLS) $views/$design.v
 
 # ABSTRACT
-# The top routes its sample buses on the reserved M7 tracks, so the abstract's
-# obstructions on that layer are cut back from them by one spacing each side.
-write_abstract_lef -bloat_factor $::env(ABSTRACT_BLOAT) $work/$design.lef
-set layer [[ord::get_db_tech] findLayer M7]
-set dbu [$block getDbUnitsPerMicron]
-set spacing [expr {double([$layer getSpacing]) / $dbu}]
-set reserved {}
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[$box getTechLayer] ne $layer} continue
-  lappend reserved [list [expr {double([$box xMin]) / $dbu - $spacing}] [expr {double([$box yMin]) / $dbu - $spacing}] \
-    [expr {double([$box xMax]) / $dbu + $spacing}] [expr {double([$box yMax]) / $dbu + $spacing}]]
-}
-if {[llength $reserved] == 0} {
-  error "no obstructions on M7 to keep open in the abstract"
+# The top may cross the block only on the reserved M7 tracks, so M1 to M7 are
+# obstructed over the whole outline, open by one wide-shape spacing around each
+# pin on its own layer and by one spacing each side of a reserved track. The
+# writer's -bloat_occupied_layers would also cover M8, M9 and the implants and
+# close the pins, so the cover is drawn here and only M8 and M9 come from the
+# writer's merged shapes, where the top's supply grid meets the block.
+write_abstract_lef $work/$design.lef
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set die [$block getDieArea]
+set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set top_level [[$tech findLayer $max_routing_layer] getRoutingLevel]
+set covered {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 1 && [$layer getRoutingLevel] <= $top_level} {
+    lappend covered [$layer getName]
+  }
 }
 
 proc subtract {rects box} {
@@ -90,34 +92,88 @@ proc subtract {rects box} {
   return $pieces
 }
 
-set in [open $work/$design.lef]
-set out [open $views/$design.lef w]
-set section ""
-set current ""
-set cut 0
-foreach line [split [read $in] "\n"] {
-  if {[regexp {^\s*OBS\s*$} $line]} { set section obs }
-  if {[regexp {^\s*PIN\s} $line]} { set section pin }
+# Pin openings
+set openings [dict create]
+set pin_shapes 0
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      if {[$layer getName] ni $covered} continue
+      set space [$layer getSpacing [$die dx] [$die dy]]
+      dict lappend openings [$layer getName] [list [expr {[$box xMin] - $space}] [expr {[$box yMin] - $space}] \
+        [expr {[$box xMax] + $space}] [expr {[$box yMax] + $space}]]
+      incr pin_shapes
+    }
+  }
+}
+
+# Reserved M7 tracks
+set layer [$tech findLayer M7]
+set space [$layer getSpacing]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] ne $layer} continue
+  dict lappend openings M7 [list [expr {[$box xMin] - $space}] [expr {[$box yMin] - $space}] \
+    [expr {[$box xMax] + $space}] [expr {[$box yMax] + $space}]]
+}
+if {![dict exists $openings M7]} {
+  error "no obstructions on M7 to keep open in the abstract"
+}
+set reserved [llength [dict get $openings M7]]
+
+# Cover
+set cover {}
+set count 0
+foreach name $covered {
+  set rects [list $outline]
+  if {[dict exists $openings $name]} {
+    foreach box [dict get $openings $name] { set rects [subtract $rects $box] }
+  }
   # Beside a wide obstruction the spacing table asks for 0.072 um, more than
   # the cut-back leaves, so the top's router would keep off the reserved
   # tracks. The M7 obstructions are therefore spaced as minimum-width wires.
-  if {[regexp {^(\s*)LAYER\s+(\S+)} $line -> indent current]} {
-    if {$section eq "obs" && $current eq "M7"} {
-      set line [format "%sLAYER M7 DESIGNRULEWIDTH %.3f ;" $indent $m7_min_width]
-    }
+  if {$name eq "M7"} {
+    lappend cover [format "    LAYER M7 DESIGNRULEWIDTH %.3f ;" $m7_min_width]
+  } else {
+    lappend cover "    LAYER $name ;"
   }
-  if {$section eq "obs" && $current eq "M7" &&
-      [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
-    set pieces [list [list $x0 $y0 $x1 $y1]]
-    foreach box $reserved { set pieces [subtract $pieces $box] }
-    foreach piece $pieces {
-      puts $out [format "%sRECT %.3f %.3f %.3f %.3f ;" $indent {*}$piece]
-    }
-    incr cut
+  foreach rect $rects {
+    lappend cover [format "      RECT %.3f %.3f %.3f %.3f ;" {*}[lmap value $rect { expr {double($value) / $dbu} }]]
+  }
+  incr count [llength $rects]
+}
+
+# The writer's obstructions give way to the cover, and only its routing layers
+# above M7 are kept.
+set in [open $work/$design.lef]
+set out [open $views/$design.lef w]
+set section ""
+set keep 1
+set written 0
+foreach line [split [read $in] "\n"] {
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    puts $out $line
+    puts $out [join $cover "\n"]
+    set section obs
+    set written 1
     continue
+  }
+  if {$section eq "obs"} {
+    if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+      set layer [$tech findLayer $name]
+      set keep [expr {$layer ne "NULL" && [$layer getType] eq "ROUTING" && $name ni $covered}]
+    } elseif {[regexp {^\s*END\s*$} $line]} {
+      set section ""
+      set keep 1
+    }
+    if {!$keep} continue
   }
   puts $out $line
 }
 close $in
 close $out
-puts "abstract: $cut obstructions on M7 cut back from [llength $reserved] reserved tracks"
+if {!$written || $section ne ""} {
+  error "no obstruction section in the abstract $work/$design.lef"
+}
+puts "abstract: [lindex $covered 0] to [lindex $covered end] obstructed over the outline in $count rectangles, open at $pin_shapes pin shapes and $reserved reserved M7 tracks"

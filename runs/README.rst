@@ -284,6 +284,42 @@ Release 1.0 was built and signed off from a clean clone of commit 00cf5c2 (`rele
      - -
      - `views`_
 
+   * - views-9
+     - 8eb1d1f
+     - views of both revisions in a top with 64 nets that have to cross the block, abstract obstructing M1 to M7 over the whole outline (85 KB, 1,281 rectangles): no wire of those nets inside the outline off the reserved M7 tracks, 32 of 32 bus nets on reserved M7 tracks, models within 5.2 ps (base) and 3.8 ps (final) of the block, route clean
+     - +244.8 (wrapper, base)
+     - 0
+     - +24.9 (wrapper, base)
+     - -
+     - 0
+     - 383 flops and the block
+     - -
+     - `views`_
+
+   * - views-10
+     - 8eb1d1f
+     - the crossing case on release 1.0's hand-off (10.6 MB abstract, 255,175 rectangles) with its own layouts fails: 10,083 (base) and 10,884 (final) shapes of all 64 nets inside the outline
+     - -
+     - -
+     - -
+     - -
+     - 3 and 1
+     - 383 flops and the block
+     - -
+     - `views`_
+
+   * - views-11
+     - 8eb1d1f
+     - negative cases of the views check on the new abstract, with a third one: a 2 um band opened across the M4 cover lets 19 nets through the block, and the crossing check fails
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `views`_
+
    * - area-2
      - 0f5c435
      - routed area by class of final-5: hold buffers at scan inputs 302 (from 2,802), routed over synthesized 1.168

@@ -187,10 +187,134 @@ The wrapper met timing against the models with an ideal clock in both (views-6: 
 Hold and clock-to-output figures agree within 1 ps, as in views-1 and views-2.
 The release run repeats ``make check-views`` on the views that it hands off.
 
+Abstract over the whole outline
+-------------------------------
+
+The abstract obstructed M1 to M6 shape by shape, as the block's wires grown by three spacings and merged, and carried the six implant layers as obstructions too.
+A top router could wire through the gaps on layers that the block owns, and the harness never tried, because its bus was held to M7.
+Runs views-9 to views-11 stood at commit 8eb1d1f with the changes of this section, which were committed after them.
+
+Crossing case
+~~~~~~~~~~~~~
+
+The wrapper now has 64 more flop pairs whose nets can route on M2 to M7 like any top net:
+
+* 32 pairs west and east of the block, one pair to a row over the block's height;
+* 32 pairs south and north of it, between the bus columns and three rows further out than the bus flops.
+
+The short way between the two flops of a pair lies through the block.
+After routing, every wire and via box of these nets that lies inside the block outline is counted, unless it is on M7 within the width of a reserved track.
+The check prints ``harness crossing: pass`` or ``harness crossing: fail`` with the count, and ``make check-views-base`` and ``make check-views-final`` fail when it fails.
+
+Change
+~~~~~~
+
+The views stage now draws the obstructions of M1 to M7 itself, as one cover over the whole outline with these openings:
+
+* around each pin on its own layer, by the layer's spacing beside a wide shape (0.072 um on M4 and M5), so the top's wire comes in from the edge;
+* on M7, one spacing (0.032 um) each side of every reserved track, with ``DESIGNRULEWIDTH 0.032`` as before.
+
+On M7 the strips between reserved tracks are those of the old abstract, with one more at the east edge (176.896 to 176.958 um), where the old abstract left a non-reserved track inside the outline open.
+M8 and M9 keep the writer's merged shapes, where a top's supply grid meets the block, and no implant or cut layer is written.
+The writer's own ``-bloat_occupied_layers`` was tried first.
+It gives one rectangle over the die on every layer in use, M8, M9 and the six implant layers included, and leaves the M4 and M5 pins inside those rectangles with no opening.
+Since M1 to M7 no longer come from the writer's shapes, its growth factor changes nothing.
+The abstract written at the default of ten spacings was equal byte for byte to the one at three, so ``ABSTRACT_BLOAT`` was removed.
+Both revisions get the same abstract, and two runs of the views stage wrote it equal byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Abstract
+     - Size (bytes)
+     - Rectangles in OBS
+     - Of them on M1 to M6
+     - Of them on implant layers
+   * - release 1.0, base
+     - 10,626,784
+     - 255,175
+     - 211,332
+     - 42,785
+   * - release 1.0, final
+     - 11,133,604
+     - 267,874
+     - 217,596
+     - 49,220
+   * - new, base and final
+     - 85,457
+     - 1,281
+     - 222
+     - 0
+
+The views stage wrote the same netlist, timing models and parasitics from the base layout as release 1.0 did, byte for byte, so only the abstract changed there.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Abstract and layout
+     - Crossing case
+     - Rest of the check
+   * - views-9
+     - new, on the base layout and on the final revision's layout of release 1.1 (``make check-views``)
+     - pass in both, 0 shapes inside the outline, 32 of 32 south-north nets over the block on reserved M7 tracks
+     - pass in both, 0 violations, 32 of 32 bus nets on reserved tracks, models within 5.2 ps (base) and 3.8 ps (final)
+   * - views-10
+     - release 1.0's hand-off, as run release-1 wrote it, each with its own routed layout
+     - fail, 10,083 shapes (base) and 10,884 shapes (final) of all 64 nets inside the outline
+     - 3 (base) and 1 (final) router violations, and 25 and 15 of 32 bus nets on reserved tracks once the crossing nets are in the wrapper; models within 10 ps
+   * - views-11
+     - ``make check-views-bad`` on the new base views
+     - the cover case fails the crossing check alone
+     - the arc and abstract cases fail for their own faults, so the target passes
+
+Run views-10 read the hand-off folder of run release-1 and the routed final layout of release 1.0 (DEF SHA-256 beginning a842cdf7), kept outside the build folder:
+
+::
+
+    make check-views-final HARNESS_FINAL_VIEWS=<release-1 hand-off>/final \
+        HARNESS_FINAL_LAYOUT=<release 1.0 final layout>/12_final.odb HARNESS_FINAL_OUT=...
+
+    bus nets over the block on reserved M7 tracks: 15 of 32
+    harness crossing: fail (10884 shapes of 64 nets inside the block outline off the reserved M7 tracks)
+    harness check: fail (route crossing)
+
+On the new abstract, for both revisions:
+
+::
+
+    detailed route: 0 violations
+    bus nets over the block on reserved M7 tracks: 32 of 32
+    nets across the block: 64 of 64 routed, 0 shapes of 0 nets inside the outline off the reserved M7 tracks, 32 of 32 south to north over the block on reserved M7 tracks
+    harness crossing: pass
+    harness route: pass
+    harness check: pass
+
+The nets inside the release-1.0 outline ran on M2 to M6 and their vias, west to east and south to north alike, and with them in the wrapper some bus nets left the reserved tracks.
+With the new abstract the west-east nets go round the block, and the wrapper's setup WNS at SS in ``func`` is +244.8 ps on the base, against +479.4 ps with the release-1.0 abstract.
+That slack is reported, not compared.
+
+``make check-views-bad`` now has a third case, built by ``scripts/harness_bad_views.py --open-band M4 76.0 78.0``, which opens a 2 um band across the whole block in the M4 cover:
+
+::
+
+    sloc.lef: 9 obstructions on M4 opened from 76.0 to 78.0 um across the block
+    inside the block: west_east[7], shapes on M4: 1
+    harness crossing: fail (19 shapes of 19 nets inside the block outline off the reserved M7 tracks)
+    negative case cover: the check failed on nets across the block
+
+Nineteen west-east nets took the band straight across, while the route, the bus and the timing passed.
+In the abstract case the M7 obstruction over the core also left its 1.08 um edge margins open, and 7 south-north nets ran there on M7 off the reserved tracks, so that case now fails the crossing check as well as the bus.
+
 Not checked
 -----------
 
-* The top's shapes against the block's real layout, as opposed to its abstract. The abstract leaves the block's west edge margin open on M3 and M5, and 18 runs of bus wire longer than 5 um lay there in views-1.
+* The top's shapes against the block's real layout, as opposed to its abstract. Up to views-8 the abstract left the block's west edge margin open on M3 and M5, and 18 runs of bus wire longer than 5 um lay there in views-1. The cover of views-9 closes that margin.
+* A top that reaches a pin other than by a wire on the pin's layer from outside the block. The cover leaves no room for a via onto a pin, and the harness reaches each pin from outside.
+* M8 and M9, which keep the writer's merged shapes. The harness routes on M7 and below.
 * Power: the wrapper has no supply grid, and the block's M9 pins are not joined.
 * The block's clock latency as the model carries it (one earliest and one latest value) against a real top clock tree, and crosstalk between the top's M7 bus and the block.
 * Sign-off of the wrapper; only the router's own checks ran on it.

@@ -80,6 +80,35 @@ def rule_width(text, layer, width):
     return "\n".join(lines)
 
 
+def open_band(text, layer, low, high):
+    """The abstract with a band across the whole block cut out of one layer's obstructions."""
+    output = []
+    section = current = None
+    cut = 0
+    for line in text.split("\n"):
+        words = line.split()
+        if words[:1] == ["OBS"]:
+            section = "obs"
+        elif words[:1] == ["PIN"]:
+            section = "pin"
+        if words[:1] == ["LAYER"]:
+            current = words[1]
+        if section == "obs" and current == layer and words[:1] == ["RECT"]:
+            x0, y0, x1, y1 = (float(word) for word in words[1:5])
+            if y0 < high and y1 > low:
+                indent = line[:len(line) - len(line.lstrip())]
+                if y0 < low:
+                    output.append(f"{indent}RECT {x0:.3f} {y0:.3f} {x1:.3f} {low:.3f} ;")
+                if y1 > high:
+                    output.append(f"{indent}RECT {x0:.3f} {high:.3f} {x1:.3f} {y1:.3f} ;")
+                cut += 1
+                continue
+        output.append(line)
+    if cut == 0:
+        sys.exit(f"no obstructions on {layer} between {low} and {high} um")
+    return "\n".join(output), cut
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True, help="folder of the good views")
@@ -87,6 +116,8 @@ def main():
     parser.add_argument("--drop-arc", nargs=3, metavar=("LIBERTY", "PIN", "TYPE"))
     parser.add_argument("--fill-m7", type=float, metavar="MARGIN", help="core margin in um")
     parser.add_argument("--rule-width", nargs=2, metavar=("LAYER", "WIDTH"))
+    parser.add_argument("--open-band", nargs=3, metavar=("LAYER", "LOW", "HIGH"),
+                        help="heights in um of a band to open across the block")
     args = parser.parse_args()
 
     link_views(args.views, args.out)
@@ -114,6 +145,15 @@ def main():
         with open(target, "w") as handle:
             handle.write(rule_width(text, layer, width))
         print(f"{target}: obstructions on {layer} given a design rule width of {width} um")
+    if args.open_band:
+        layer, low, high = args.open_band
+        text = open(os.path.join(args.views, "sloc.lef")).read()
+        opened, cut = open_band(text, layer, float(low), float(high))
+        target = os.path.join(args.out, "sloc.lef")
+        os.remove(target)
+        with open(target, "w") as handle:
+            handle.write(opened)
+        print(f"{target}: {cut} obstructions on {layer} opened from {low} to {high} um across the block")
 
 
 if __name__ == "__main__":

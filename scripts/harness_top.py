@@ -38,6 +38,8 @@ def main():
     parser.add_argument("--module", default="sloc")
     parser.add_argument("--top", default="sloc_harness")
     parser.add_argument("--bus", type=int, default=32, help="nets that cross the block on M7")
+    parser.add_argument("--cross", type=int, default=32,
+                        help="nets west to east and as many south to north, on any layer")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -54,6 +56,9 @@ def main():
             continue
         lines.append(f" wire {f'[{width - 1}:0] ' if width else ''}{name};")
     lines.append(f" wire [{args.bus - 1}:0] bus;")
+    if args.cross > 0:
+        lines.append(f" wire [{args.cross - 1}:0] west_east;")
+        lines.append(f" wire [{args.cross - 1}:0] south_north;")
     lines.append("")
 
     # BLOCK
@@ -79,6 +84,13 @@ def main():
     for bit in range(args.bus):
         lines.append(f" {FLOP} bus_south_{bit} (.CLK(clk), .D(bus[{bit}]), .QN(bus[{bit}]));")
         lines.append(f" {FLOP} bus_north_{bit} (.CLK(clk), .D(bus[{bit}]), .QN());")
+    lines.append("")
+
+    # NETS ACROSS THE BLOCK
+    for net, source, sink in (("west_east", "west", "east"), ("south_north", "south", "north")):
+        for bit in range(args.cross):
+            lines.append(f" {FLOP} from_{source}_{bit} (.CLK(clk), .D({net}[{bit}]), .QN({net}[{bit}]));")
+            lines.append(f" {FLOP} to_{sink}_{bit} (.CLK(clk), .D({net}[{bit}]), .QN());")
     lines.append("endmodule")
 
     with open(args.output, "w") as handle:
@@ -86,7 +98,8 @@ def main():
     inputs = sum(max(width, 1) for direction, name, width in ports
                  if direction == "input" and name not in ("clk",) + STATIC_PORTS)
     outputs = sum(max(width, 1) for direction, _, width in ports if direction == "output")
-    print(f"wrapper {args.top}: {inputs} input and {outputs} output registers, {args.bus} bus nets")
+    print(f"wrapper {args.top}: {inputs} input and {outputs} output registers, {args.bus} bus nets, "
+          f"{2 * args.cross} nets across the block")
 
 
 if __name__ == "__main__":

@@ -75,7 +75,7 @@ check-routed: $(FINAL_DEF)
 	python3 scripts/check_floorplan.py --stage routed --def $(FINAL_DEF) --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef \
 	    --target $(UTILIZATION_TARGET)
 
-own-checks: check-pins check-vt check-routed check-clock xprop
+own-checks: check-pins check-vt check-routed check-clock check-scan-enable xprop
 	$(MAKE) --no-print-directory equiv-placed NETLIST=$(PNR_DIR)/12_final.v
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(PNR_DIR)/12_final.v
 
@@ -147,7 +147,7 @@ final-views: final
 
 final-own-checks: final-views
 	python3 scripts/check_pins.py --def $(FINAL_DIR)/pnr/12_final.def --reference signoff/sloc.pins
-	$(FINAL_MAKE) UTILIZATION_TARGET=0.55 check-vt check-routed check-clock xprop
+	$(FINAL_MAKE) UTILIZATION_TARGET=0.55 check-vt check-routed check-clock check-scan-enable xprop
 	$(FINAL_MAKE) scan-sim SCAN_NETLIST=$(FINAL_DIR)/pnr/12_final.v
 	$(FINAL_MAKE) equiv-placed NETLIST=$(FINAL_DIR)/pnr/12_final.v
 
@@ -167,6 +167,7 @@ signoff:
 	step base-vt $(MAKE) --no-print-directory check-vt; \
 	step base-floorplan $(MAKE) --no-print-directory check-routed; \
 	step base-clock $(MAKE) --no-print-directory check-clock; \
+	step base-scan-enable $(MAKE) --no-print-directory check-scan-enable; \
 	step base-xprop $(MAKE) --no-print-directory xprop; \
 	step base-equivalence $(MAKE) --no-print-directory equiv-placed NETLIST=$(PNR_DIR)/12_final.v; \
 	step base-scan $(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(PNR_DIR)/12_final.v; \
@@ -175,6 +176,7 @@ signoff:
 	step final-vt $(FINAL_MAKE) check-vt; \
 	step final-floorplan $(FINAL_MAKE) UTILIZATION_TARGET=0.55 check-routed; \
 	step final-clock $(FINAL_MAKE) check-clock; \
+	step final-scan-enable $(FINAL_MAKE) check-scan-enable; \
 	step final-xprop $(FINAL_MAKE) xprop; \
 	step final-equivalence $(FINAL_MAKE) equiv-placed NETLIST=$(FINAL_DIR)/pnr/12_final.v; \
 	step final-scan $(FINAL_MAKE) scan-sim SCAN_NETLIST=$(FINAL_DIR)/pnr/12_final.v; \
@@ -214,3 +216,20 @@ clock_check = PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(1) LIB_FILES="$(call corner_
 check-clock: $(FINAL_DEF) $(VIEWS_DIR)/$(DESIGN)_func_ss.lib $(VIEWS_DIR)/$(DESIGN)_func_ff.lib
 	@$(call clock_check,SS,ss)
 	@$(call clock_check,FF,ff)
+
+# SCAN ENABLE CHECK
+# The final revision's layout times scan_en over three clock periods, so every
+# path from it is checked here in the shift mode with scan_en left free.
+# SCAN_ENABLE_DELAY_PS replaces the mode's input delay, to show a failure.
+SCAN_ENABLE_DELAY_PS ?=
+
+.PHONY: check-scan-enable
+scan_enable_check = PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(1) LIB_FILES="$(call corner_libs,$(1))" DEF_FILE=$(FINAL_DEF) \
+                    SDC_FILE=$(SHIFT_SDC) SPEF_FILE=$(VIEWS_DIR)/$(DESIGN)_$(2).spef INPUT_DELAY_PS=$(SCAN_ENABLE_DELAY_PS) \
+                    $(OPENROAD) -exit -no_splash scripts/check_scan_enable.tcl > $(PNR_DIR)/scan_enable_$(2).log 2>&1; \
+                    status=$$?; grep -h '^scan enable' $(PNR_DIR)/scan_enable_$(2).log; \
+                    test $$status -eq 0 || { grep -h 'Error' $(PNR_DIR)/scan_enable_$(2).log; exit 1; }
+
+check-scan-enable: $(FINAL_DEF) $(VIEWS_DIR)/$(DESIGN)_func_ss.lib $(VIEWS_DIR)/$(DESIGN)_func_ff.lib
+	@$(call scan_enable_check,SS,ss)
+	@$(call scan_enable_check,FF,ff)

@@ -233,3 +233,11 @@ scan_enable_check = PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(1) LIB_FILES="$(call c
 check-scan-enable: $(FINAL_DEF) $(VIEWS_DIR)/$(DESIGN)_func_ss.lib $(VIEWS_DIR)/$(DESIGN)_func_ff.lib
 	@$(call scan_enable_check,SS,ss)
 	@$(call scan_enable_check,FF,ff)
+
+# WORST PATHS
+# The worst setup and hold paths of each revision's last whole sign-off, for
+# the release record.
+.PHONY: worst-paths
+worst-paths:
+	@echo "base"; python3 scripts/worst_paths.py $(BUILD)/signoff/sloc/timing
+	@echo "final"; python3 scripts/worst_paths.py $(BUILD)/signoff/sloc-final/timing

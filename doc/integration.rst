@@ -123,17 +123,17 @@ The table gives the models' values at the smallest clock slew, and the latencies
      - 117.9 to 152.2
    * - final
      - SS
-     - 155.3, 268.1
-     - 279.6 to 308.7, mean 293.6
-     - 197.3 to 278.3
+     - 171.3, 281.7
+     - 283.3 to 313.1, mean 301.6
+     - 204.5 to 288.1
    * - final
      - FF
-     - 99.3, 160.8
-     - 158.5 to 180.1, mean 168.7
-     - 119.3 to 169.4
+     - 106.0, 167.1
+     - 159.8 to 183.2, mean 175.0
+     - 122.7 to 175.3
 
 The port budgets count from the mean register latency, so the top should balance the ``clk`` pin as a sink whose insertion delay is the model's latest value at the slew that the top delivers, and time its interface paths with the models rather than with an ideal clock.
-The final revision's tree is about 28 ps later at SS than the base's, so a top that takes one revision for the other must balance again.
+The final revision's tree is about 36 ps later at SS than the base's, so a top that takes one revision for the other must balance again.
 
 Rules for the top
 -----------------
@@ -143,6 +143,7 @@ Rules for the top
 * To leave scan test, drive ``rst_n`` low before ``test_mode`` falls and hold it low for two cycles after; the peer and sine tables keep their contents.
 * The sine table, peer table, subchannel maps and slot exponents must be loaded after power-up.
 * ``scan_en`` and ``test_mode`` are held at 0 in functional operation; the ``shift`` models assume ``scan_en`` at 1 and ``test_mode`` at 1.
+* ``scan_en`` may change only while the clock runs at the shift rate, and it must be steady from 2.0 ns after an edge to the next edge of the 5 ns shift clock, as the ``shift`` mode's input budget gives. The final revision's tree for it is built for that budget, not for one cycle of the functional clock (``make check-scan-enable``).
 
 Routing and power
 -----------------
@@ -153,9 +154,9 @@ The reserved tracks are the vertical M7 tracks at x = 0.016 + 0.192 k um from th
 M8 and M9 carry the block's power mesh, and its VDD and VSS pins are the M9 straps, 0.48 um wide at a 4.8 um pitch for each net with VDD and VSS 2.4 um apart, over the height of the core.
 The die is 176.958 um by 156.600 um for both revisions; ``signoff/sloc.pins`` lists every pin shape.
 
-The block's own static drop, at SS with every memory active and the supply taken at the M9 pins, is 1.22% of the rail in the base and 1.23% in the final revision, against the Specification's 2% for the block.
+The block's own static drop, at SS with every memory active and the supply taken at the M9 pins, is 1.22% of the rail in both revisions, against the Specification's 2% for the block.
 The top budgets its own drop to the M9 pins apart and adds the block's figure to it.
-At the workload of the testbench the block takes 190.6 mW (base) and 191.6 mW (final revision) at the sign-off's power corner.
+At the workload of the testbench the block takes 190.6 mW (base) and 191.2 mW (final revision) at the sign-off's power corner.
 
 Memory views
 ------------

@@ -310,7 +310,7 @@ A placed layout in CI is held to the same band moved down by the growth from pla
      - 13,128 um2
 
 The final revision adds about 8% of logic, about 560 um2, which routes near 55% in the same outline.
-Routed, it came to 56.9%, because the received-power unit needs more than planned (signoff/pending).
+Routed, it came to 56.5%, because the received-power unit needs more than planned (signoff/pending).
 Pin positions are fixed in ``signoff/sloc.pins``, which the pin check compares with every layout.
 
 Power and routing

@@ -332,6 +332,126 @@ Release 1.0 was built and signed off from a clean clone of commit 00cf5c2 (`rele
      - 56.9%
      - `area`_
 
+   * - b1
+     - a10ba8b
+     - final revision, global route: scan_en timed over three periods in the layout; its tree 436 buffers (from 678)
+     - +28.4
+     - 0
+     - +15.0
+     - 0
+     - -
+     - -
+     - 56.7%
+     - `final_area`_
+
+   * - b2
+     - a10ba8b
+     - final revision, global route: b1 with the router's own setting that gives slack beyond the target to area; 375 more hold buffers
+     - +15.9
+     - 0
+     - +0.7
+     - 0
+     - -
+     - -
+     - 56.9%
+     - `final_area`_
+
+   * - b3
+     - a10ba8b
+     - final revision, routed: b1 with no buffers kept from timing-driven placement; setup repair buffers 2,320 (from 3,294), 708 slew and load buffers
+     - +39.3
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 51,594
+     - 56.5%
+     - `final_area`_
+
+   * - b4
+     - a10ba8b
+     - final revision, routed: b3 with a hold margin of 5 ps at global route
+     - +39.4
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 51,572
+     - 56.5%
+     - `final_area`_
+
+   * - b5
+     - a10ba8b
+     - final revision, global route: b3 with the router's own placement of registers by clock; tree 625 buffers, hold 1,657
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - 56.8%
+     - `final_area`_
+
+   * - rec-1
+     - a10ba8b
+     - routed final-5: recovery of setup slack, repair_timing -recover_power at margins 0, 5 and 15 ps (no cell changed) and the router's own routed recovery (round undone)
+     - +28.0
+     - 0
+     - +15.1
+     - -
+     - -
+     - 52,664
+     - 56.9%
+     - `final_area`_
+
+   * - final-6
+     - 8eb1d1f (before the port fix)
+     - final revision b3, sign-off, whole: structure, equivalence and RTL checks fail on out_valid (inner net kept the port's name)
+     - +41.9
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 51,598
+     - 56.5%
+     - `final_area`_
+
+   * - final-7
+     - 8eb1d1f
+     - final revision b3, sign-off, whole: SIGNOFF PASS, 30 checks
+     - +41.9
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 51,598
+     - 56.5%
+     - `final_area`_
+
+   * - hold-16, hold-6
+     - 8eb1d1f
+     - final-7 with routed hold margins of 16 and 6 ps: 787 and 77 cells added by the routed repair (49 at 5 ps), worst hold +18.7 and +14.4 ps in the flow
+     - +39.3
+     - 0
+     - +18.7, +14.4
+     - 0
+     - 0
+     - -
+     - 57.0%, 56.5%
+     - `final_area`_
+
+   * - area-3
+     - 8eb1d1f
+     - routed area by class of final-7: setup repair 167.9 um2 (from 291.1), slew and load 89.4, tree 152.0, hold 106.6, routed over synthesized 1.162
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 51,594
+     - 56.5%
+     - `area`_
+
 .. _ntaps: ntaps.rst
 .. _place: place.rst
 .. _fullpass: fullpass.rst

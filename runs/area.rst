@@ -328,6 +328,53 @@ The synthesized netlist is the same, so only the rows that the back end adds mov
 
 Hold buffers at scan inputs fell from 2,802 to 302, and routed over synthesized area from 1.198 to 1.168.
 
+Final revision of release 1.1 (area-3)
+--------------------------------------
+
+``make area-report`` ran again on the final revision of release 1.1 (final-7, DEF SHA-256 beginning ``d52d6132``), built at commit 8eb1d1f from the same synthesized netlist.
+The rows that the back end adds moved as follows (Final revision utilization, section Release 1.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - final-5 (um2)
+     - final-7 (um2)
+   * - Clock tree buffers
+     - 148.2
+     - 152.0
+   * - Hold buffers to macro inputs
+     - 32.1
+     - 16.1
+   * - Hold buffers to scan inputs
+     - 24.1
+     - 33.9
+   * - Hold buffers to register inputs
+     - 33.1
+     - 55.0
+   * - Hold buffers to other logic and ports
+     - 3.2
+     - 1.6
+   * - Setup repair buffers
+     - 291.1
+     - 167.9
+   * - Slew and load buffers
+     - 2.1
+     - 89.4
+   * - Remapped logic
+     - 45.9
+     - 67.6
+   * - Synthesized cells taken out
+     - -71.9
+     - -120.6
+   * - **Routed standard cells**
+     - 7,883.9 (56.85%)
+     - 7,839.7 (56.53%)
+
+Routed over synthesized area fell from 1.168 to 1.162.
+The six cells in the row of other added cells are buffers named ``fanout``, which the tree stage's fanout repair of the scan enable added.
+The sign-off counts 7,839.9 um2 and 51,598 cells, the four tie cells included.
+
 Not checked
 -----------
 

@@ -5,7 +5,8 @@ The final revision routed at 58.3% in final-3, against the 55% that the Specific
 We made three attempts to bring it down, each judged at global route and then routed.
 The base RTL, outline, pins and the base's routed layout were left as they were, and every change sits in ``eco/`` or in settings that only the final revision reads (``FINAL_SETTINGS`` in the Makefile).
 
-The best routed layout came from the first attempt, 56.9% (7,884.1 um2 of 13,868.2 um2, 56.85%), and it is now the final revision (final-5).
+In release 1.0 the best routed layout came from the first attempt, 56.9% (7,884.1 um2 of 13,868.2 um2, 56.85%, final-5).
+Release 1.1 looked into four more causes (`Release 1.1`_), and the final revision now routes at 56.5% (7,839.9 um2, final-7).
 55% is still missed, and signoff/pending keeps the row with that figure.
 
 Where the area goes
@@ -144,8 +145,8 @@ Run on final-3 before the attempts, it failed as it should:
 
 It fails on final-5 too (56.9%), and the base passes at 51.2%; placed, the base is at 48.5% against 45.3% to 48.8%.
 
-What limits the final revision
-------------------------------
+What limited the final revision in release 1.0
+----------------------------------------------
 
 The sixteen 57-bit accumulators, their sixteen gated clocks and the two 16-way selects of the received-power unit need about 3 points of the outline on their own.
 The outline was sized for 8% more logic, and the measurement with its scan flip-flops, tree and repair came to 14% more routed area.
@@ -154,3 +155,180 @@ A memory macro would change the macro count and the frozen floorplan, and a latc
 
 The attempts ran in ``build/final-try`` with the committed flow and the settings named above (runs a1, a2, a3g and a3t), with the flow of commit 81723eb, and the corrected attempt 1 as run a1b.
 Only attempt 1 was taken to sign-off, as final-4 and, corrected, final-5.
+
+Release 1.1
+-----------
+
+Release 1.1 started from final-5 (56.85%) and looked at what the flow adds to the synthesized netlist: setup repair, the clock tree, the received-power unit's structure, and hold buffers.
+Every idea was judged at global route on the synthesized netlist of final-5, which no change of this release touched.
+The changes that were kept sit in ``FINAL_SETTINGS`` and in ``constraints/final/flow.sdc``, which only the final revision reads, and the base layout stayed equal byte for byte (DEF ``96e403b8``, GDS ``4c92baf2``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change on top of final-5
+     - Global route
+     - Routed
+     - Setup at SS, flow (ps)
+   * - final-5
+     - none
+     - 56.8%
+     - 56.85%
+     - +27.8
+   * - b1
+     - scan_en timed over three periods
+     - 56.7%
+     - -
+     - +28.4 (global route)
+   * - b2
+     - b1, and the router's own setting that gives setup slack beyond the target to area
+     - 56.9%
+     - -
+     - +15.9 (global route)
+   * - b3
+     - b1, and timing-driven placement keeps none of its buffers
+     - 56.5%
+     - 56.5%
+     - +39.3
+   * - b4
+     - b3, and a hold margin of 5 ps at global route instead of 15
+     - -
+     - 56.5%
+     - +39.4
+   * - b5
+     - b3, and the router's own placement of registers by clock
+     - 56.8%
+     - -
+     - -
+
+Runs b1 to b5 ran in ``build/final-try`` at commit a10ba8b with the settings named, the flow changes of b3 being those of commit 8eb1d1f.
+b3 became the final revision.
+Its first sign-off, final-6, failed, and after the fix below final-7 passed (SIGNOFF PASS, 30 checks).
+
+Setup repair
+~~~~~~~~~~~~
+
+Final-5 held 3,622 setup repair buffers (291.1 um2) on 1,513 driving nets.
+One net took a quarter of them: ``scan_en``, with 662 buffers (71.5 um2) below its port.
+After it no net had more than 20 buffers (1.9 um2), and the 100 nets with the most held 45% of the area.
+The rotation factor's registers, whose path to the lanes' half-products was the worst at sign-off, drove 30 of them (1.9 um2), so the factor is a timing cause, not an area one.
+By the unit of the registers that they feed, the buffers went to the lanes (122 um2, the ``scan_en`` tree among them), egress (56 um2), the store (32 um2), the peer table (30 um2) and the received-power unit (19.5 um2).
+
+``scan_en`` was the one cause of size.
+The layout timed it like a functional input, within one period less its 470 ps of input delay, while both sign-off modes hold it constant.
+It changes only between shift and capture, at the 5,000 ps shift clock with inputs up to 2,000 ps late, so a change has 2,972 ps to reach every scan flip-flop.
+The final revision's layout constraints now give it three periods (2,325 ps after the same input delay and uncertainty), with the hold check on the same edge as before.
+``make check-scan-enable`` times every path from the port in the shift mode with ``scan_en`` free, at SS and FF, for both revisions.
+The final revision passes with +2,063.9 ps of setup slack and +111.0 ps of hold slack at SS.
+With the input delay raised to 4,800 ps the check failed, with -437.0 ps.
+In b1 the enable's tree fell from 678 buffers (73.3 um2) to 436 (46.5 um2).
+Hold and remapped cells moved by as much the other way, so b1 gained only 0.1 points at global route.
+
+Timing-driven placement added 275 um2 of buffers and sizing (3.75%) at its first timing pass, at an overflow of 0.3, and kept them, although the cells then moved far from where the pass had seen them.
+With ``PLACE_KEEP_RESIZE = 0`` (the placer's ``-keep_resize_below_overflow 0``) it keeps none, and the repairs run on the legal placement.
+In b3 the setup repair buffers fell from 3,294 to 2,320 (266.8 to 167.9 um2), while the slew and load repair after detailed placement added 708 buffers (89.4 um2) that the placer had built before, 223 of them in the ``scan_en`` tree.
+Net of both, b3 gained 0.2 points over b1 and routed with +39.3 ps of setup slack in the flow, 11.5 ps more than final-5.
+
+Giving slack back was tried three ways, and none gained area:
+
+* ``repair_timing -recover_power 100`` on the routed database of final-5, with setup margins of 0, 5 and 15 ps, changed no cell.
+* The router's own routed repair with its recovery pass resized 5,413 cells for 0.1% of the area (about 21 um2) at a cost of 9.5 ps of setup, and undid the round as not worth it.
+* The router's own setting that gives slack beyond the target to area, in every repair of b2, brought global route to +15.9 ps, but hold repair then added 375 more buffers, and b2 landed at 56.9%.
+
+So no recovery stage was added, and the setup margins of the flow stay as they were (15 ps at the tree and at global route).
+
+Clock tree
+~~~~~~~~~~
+
+Final-5 had 691 tree buffers (148.2 um2) against the base's 460 (91.7 um2), and final-7 has 779 (152.0 um2).
+The sixteen accumulators explain about half of the growth.
+The placer lays them out bit by bit, since bit k of all sixteen shares ``new_value[k]`` and the two selects, so each accumulator's 57 flip-flops spread over about 45 um by 45 um around their gates.
+Each gated clock then needs 5 to 10 buffers, 16 x 1.6 um2 in final-5.
+The other half is balancing: the final revision's registers are clocked 36 ps later at SS than the base's (mean 301.6 ps against 265.7 ps), and the root took 120 buffers against 73, since every branch is delayed to the latest.
+Gated groups that span the die, such as the store's write pipeline (140 flip-flops, 31 buffers), were padded more than in the base.
+
+Run b5 placed registers by their clock with a setting of the router's own.
+The tree fell to 625 buffers (136.9 um2), but hold buffers rose from 1,279 to 1,657 and setup, slew and load repair by 37 um2, and global route came to 56.8%.
+Grouping each accumulator in a fence of its own would shorten its clock net and lengthen 57 data nets to each of the two selects.
+The tree of the sixteen accumulators is about 27 um2 (0.2 points), less than the spread between runs, so no fence was tried.
+
+Received-power unit and response queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was not changed, for these reasons:
+
+* One select for update and read would have to serve both in the same cycle.
+  Bins reach the update select in every cycle of a symbol, and a read command can come in any cycle and is answered in that cycle's push to the response queue.
+  Sharing would stall one of them, which changes the timing at the ports.
+* The response queue holds four entries, and four ``RSRP_READ`` commands in a row fill it with four readings when ``out_ready`` is low.
+  A reading held beside the queue could serve only one, and a second read would then have to be refused or delayed.
+  Each reading clears its accumulator when it is taken, so it can't be read again later either.
+* The holding register at edge 14 (57 flip-flops, about 21 um2 as scan flip-flops) exists because a 16:1 select of 57 bits and a 40-bit add missed the cycle in synthesis (eco/README.rst).
+* Synthesis already builds the four squares in about half a multiplier each.
+  A folded squarer written out bit by bit came to 53.7 um2 against 41.2 um2 for ``r * r`` in a trial synthesis of one square with its registers.
+
+Hold buffers
+~~~~~~~~~~~~
+
+Final-7 has 1,328 hold buffers (106.6 um2): 677 at register inputs, 426 at scan inputs, 205 at macro inputs and 20 elsewhere.
+Most of those at register inputs serve two groups of short paths: about 210 from the input ports to ingress registers, and about 220 between tap registers.
+A hold margin of 5 ps at global route instead of 15 (b4) left the routed area within 3 um2 of b3, because the hold repair of the routed block then buffers the same ends.
+All hold buffers together are 0.8 points, so this direction could not close the gap.
+
+Sign-off and the port's name
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first sign-off of b3 (final-6) failed its structure, equivalence and RTL checks on ``out_valid``: one combinational loop, a net with drivers that can fight, and 26 registers whose next states differed.
+Without the placer's early buffers, ``out_valid`` reached the tree stage still driven on a net with the port's own name and read inside the block.
+The stage gave the port a buffer on a net of its own and left the inner net with the port's name, which the sign-off read from the DEF as the port, with two drivers and a loop through the buffer.
+Our equivalence check, which reads the Verilog netlist, proved the same layout, because the netlist writer renamed the inner net.
+The tree stage now renames such a net (``port_load_out2``), and final-7 passed.
+Neither base layout nor final-5 had a net named after a port but not on it, so the change leaves them as they were.
+
+Final-7 against final-5
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - final-5 (release 1.0)
+     - final-7
+   * - Routed standard cells
+     - 52,664, 7,884.1 um2
+     - 51,598, 7,839.9 um2
+   * - Utilization, routed
+     - 56.85%
+     - 56.53%
+   * - Setup at SS, sign-off
+     - +34.2 ps
+     - +41.9 ps
+   * - Hold, sign-off (FF)
+     - +14.9 ps
+     - +14.3 ps
+   * - Power at the workload
+     - 191.6 mW
+     - 191.2 mW
+   * - IR drop
+     - 1.23%
+     - 1.22%
+   * - Mutant survivors
+     - 1
+     - 1
+
+Hold is 0.6 ps below release 1.0's figure.
+Its worst path, ``u_peer.p5_entry[86]`` to ``u_peer.p5_a1[2]`` at FF, has one cell and no buffer, and the routed block's hold repair leaves it, since it is above that repair's margin of 5 ps.
+To lift it, the margin had to rise far enough to buffer every end near it: at 16 ps the routed repair added 787 cells (49 at 5 ps) and took the final revision to 57.0%, and at 6 ps it added 77 and left the worst at +14.4 ps in the flow.
+The final revision keeps the margin of 5 ps.
+
+The class table of final-7 is in `area`_ (area-3).
+
+What limits the final revision
+------------------------------
+
+Synthesis gives the final revision 6,749.3 um2, and scan turns its flip-flops into 604.6 um2 more, 53.0% of the outline before any tree, hold or repair cell.
+That leaves 273 um2 for the tree, hold buffers and repairs to meet 55%.
+The base spends 635 um2 on them (0.107 of its synthesized area) and final-7 spends 486 um2 (0.072).
+Every cause that this release found is below 0.3 points on its own, and together they moved the final revision by 0.3 points.
+Reaching 55% still needs about 213 um2 less, which only less logic or denser storage in the received-power unit could give: a latch array (which leaves the scan chains) or a memory macro (which changes the frozen floorplan).

@@ -8,6 +8,7 @@ The mutation runs and the tests they called for are in `mutants`_.
 
 At commit 6b80044, ``make signoff`` ran both revisions' whole sign-off and every own check in one go: SIGNOFF PASS for ``sloc`` (29 checks, the recorded figures included) and for ``sloc-final`` (30 checks), and every own check passed.
 Release 1.0 was built and signed off from a clean clone of commit 00cf5c2 (`release`_): SIGNOFF PASS for both revisions, and every own check passed but the final revision's utilization.
+Release 1.1 was built and signed off the same way from commit 1a6465b (release-2): SIGNOFF PASS for both revisions, and every own check passed but the final revision's utilization, now 56.5%.
 
 .. _mutants: mutants.rst
 
@@ -451,6 +452,18 @@ Release 1.0 was built and signed off from a clean clone of commit 00cf5c2 (`rele
      - 51,594
      - 56.5%
      - `area`_
+
+   * - release-2
+     - 1a6465b
+     - release 1.1 from a clean clone: make signoff SIGNOFF_FLAGS=--record and make handoff, SIGNOFF PASS for both revisions, every own check but the final revision's utilization; base layout as in release-1, byte for byte
+     - +51.3 (base), +41.9 (final)
+     - 0
+     - +12.3 (base), +14.3 (final)
+     - 0
+     - 0
+     - 48,926 and 51,598
+     - 51.2% and 56.5%
+     - `release`_
 
 .. _ntaps: ntaps.rst
 .. _place: place.rst

@@ -202,6 +202,61 @@ The changes that were kept sit in ``FINAL_SETTINGS`` and in ``constraints/final/
      - -
      - -
 
+The cells that the flow adds, by class at global route (um2, from the stage's DEF by the class names of `area`_; the routed class table of b3 is area-3 there):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - final-5
+     - b1
+     - b2
+     - b3
+     - b4
+     - b5
+   * - Clock tree
+     - 148.2
+     - 146.1
+     - 141.9
+     - 152.0
+     - 152.0
+     - 136.9
+   * - Hold buffers
+     - 82.3
+     - 101.8
+     - 133.5
+     - 102.9
+     - 99.9
+     - 134.2
+   * - Setup repair buffers
+     - 291.1
+     - 266.8
+     - 269.3
+     - 167.9
+     - 167.9
+     - 201.8
+   * - Slew and load buffers
+     - 2.1
+     - 0.7
+     - 3.2
+     - 89.4
+     - 89.4
+     - 92.3
+   * - Remapped logic
+     - 45.9
+     - 72.2
+     - 46.3
+     - 67.5
+     - 67.5
+     - 79.7
+   * - Standard cells
+     - 7,873.9
+     - 7,857.7
+     - 7,897.2
+     - 7,836.2
+     - 7,833.2
+     - 7,872.0
+
 Runs b1 to b5 ran in ``build/final-try`` at commit a10ba8b with the settings named, the flow changes of b3 being those of commit 8eb1d1f.
 b3 became the final revision.
 Its first sign-off, final-6, failed, and after the fix below final-7 passed (SIGNOFF PASS, 30 checks).

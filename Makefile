@@ -116,7 +116,7 @@ doc/layout.png: $(PNR_DIR)/12_final.png scripts/shrink_png.py
 # and the same frozen outline and pins, into build/final.
 FINAL_DIR := $(BUILD)/final
 # Settings that only the final revision reads (runs/final_area.rst)
-FINAL_SETTINGS = SCAN_ORDER=clock PNR_SDC=constraints/final/flow.sdc PLACE_KEEP_RESIZE=0
+FINAL_SETTINGS = SCAN_ORDER=clock PNR_SDC=constraints/final/flow.sdc PLACE_KEEP_RESIZE=0 ROUTED_HOLD_FINISH=15.5
 
 # The patched sources are listed when the command runs, since the copy may not
 # exist yet when make reads a recipe.

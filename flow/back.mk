@@ -100,10 +100,18 @@ $(PNR_DIR)/11_route.odb: $(PNR_DIR)/10_grt.odb $(call content_stamp,back-route,f
 	@grep -h 'detailed route\|reserved M7\|^  ss\|^  ff' $(PNR_DIR)/11_route.log
 
 # Repair of the routed block on extracted parasitics, by the ECO round's script.
-$(PNR_DIR)/11_repair.odb: $(PNR_DIR)/11_route.odb $(call content_stamp,back-repair,flow/eco.tcl $(BACK_SCRIPTS),$(ROUTED_HOLD_MARGIN))
+# With ROUTED_HOLD_FINISH (ps) a second round follows on the repaired block,
+# which buffers only the few ends still under that margin.
+ROUTED_HOLD_FINISH ?=
+HOLD_FINISH_BUFFER ?= BUFx2_ASAP7_75t_R
+
+$(PNR_DIR)/11_repair.odb: $(PNR_DIR)/11_route.odb $(call content_stamp,back-repair,flow/eco.tcl $(BACK_SCRIPTS),$(ROUTED_HOLD_MARGIN)$(if $(ROUTED_HOLD_FINISH), $(ROUTED_HOLD_FINISH)))
 	$(call back_run,flow/eco.tcl,ECO_INPUT=$< ECO_OUTPUT=11_repair ECO_FILL=0 ECO_SPEF_SS= ECO_SPEF_FF= \
 	    SETUP_MARGIN=0 HOLD_MARGIN=$(ROUTED_HOLD_MARGIN),11_repair)
 	@grep -h 'cells added\|nets routed\|detailed route\|^  ss\|^  ff' $(PNR_DIR)/11_repair.log
+	$(if $(ROUTED_HOLD_FINISH),$(call back_run,flow/eco.tcl,ECO_INPUT=$@ ECO_OUTPUT=11_repair ECO_FILL=0 ECO_SPEF_SS= ECO_SPEF_FF= \
+	    HOLD_FINISH_PS=$(ROUTED_HOLD_FINISH) HOLD_FINISH_BUFFER=$(HOLD_FINISH_BUFFER),11_repair_finish))
+	$(if $(ROUTED_HOLD_FINISH),@grep -h 'hold finish\|cells added\|nets routed\|detailed route\|^  ss\|^  ff' $(PNR_DIR)/11_repair_finish.log)
 
 $(PNR_DIR)/12_final.odb: $(PNR_DIR)/11_repair.odb $(call content_stamp,back-finish,flow/finish.tcl $(BACK_SCRIPTS),$(FILL_CELLS))
 	$(call back_run,flow/finish.tcl,,12_final)

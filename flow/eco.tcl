@@ -46,9 +46,29 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 set cells_before [llength [$block getInsts]]
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-repair_design
+if {[info exists ::env(HOLD_FINISH_PS)] && $::env(HOLD_FINISH_PS) ne ""} {
+  # A finishing round puts one buffer at each end still under the margin, since
+  # the hold repair would also pad every end that meets it narrowly.
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $::env(HOLD_FINISH_PS)] {
+    lappend ends [get_full_name [get_property $path endpoint]]
+  }
+  set count 0
+  foreach end [lsort -unique $ends] {
+    set iterm [sta::sta_to_db_pin [get_pins $end]]
+    set location [[$iterm getInst] getLocation]
+    insert_buffer -buffer_cell $::env(HOLD_FINISH_BUFFER) -load_pins [get_pins $end] \
+      -location [lmap value $location { to_microns $value }] \
+      -buffer_name hold_finish -net_name hold_finish_net
+    incr count
+  }
+  puts "hold finish: $count ends under $::env(HOLD_FINISH_PS) ps buffered"
+} else {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  repair_design
+}
 puts "cells added by the repair: [expr {[llength [$block getInsts]] - $cells_before}]"
 
 # Only new and resized cells may move: the rest are locked while the rows are

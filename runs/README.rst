@@ -8,7 +8,7 @@ The mutation runs and the tests they called for are in `mutants`_.
 
 At commit 6b80044, ``make signoff`` ran both revisions' whole sign-off and every own check in one go: SIGNOFF PASS for ``sloc`` (29 checks, the recorded figures included) and for ``sloc-final`` (30 checks), and every own check passed.
 Release 1.0 was built and signed off from a clean clone of commit 00cf5c2 (`release`_): SIGNOFF PASS for both revisions, and every own check passed but the final revision's utilization.
-Release 1.1 was built and signed off the same way from commit 1a6465b (release-2): SIGNOFF PASS for both revisions, and every own check passed but the final revision's utilization, now 56.5%.
+Release 1.1 was built and signed off the same way from commit 33f935f (release-3): SIGNOFF PASS for both revisions, and every own check passed but the final revision's utilization, now 56.5%.
 
 .. _mutants: mutants.rst
 
@@ -429,16 +429,28 @@ Release 1.1 was built and signed off the same way from commit 1a6465b (release-2
      - 56.5%
      - `final_area`_
 
-   * - hold-16, hold-6
+   * - final-8
+     - 33f935f
+     - final revision b3 with the finishing hold round (3 buffers), sign-off, whole: SIGNOFF PASS, 30 checks; the final revision of release 1.1
+     - +43.8
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 51,601
+     - 56.5%
+     - `final_area`_
+
+   * - hold-16, hold-6, hold-2nd
      - 8eb1d1f
-     - final-7 with routed hold margins of 16 and 6 ps: 787 and 77 cells added by the routed repair (49 at 5 ps), worst hold +18.7 and +14.4 ps in the flow
+     - final-7 with routed hold margins of 16 and 6 ps, and a second repair round at 15.5 ps: 787, 77 and 670 more cells (49 at 5 ps), worst hold +18.7, +14.4 and +18.0 ps in the flow
      - +39.3
      - 0
-     - +18.7, +14.4
+     - +18.7, +14.4, +18.0
      - 0
      - 0
      - -
-     - 57.0%, 56.5%
+     - 57.0%, 56.5%, 56.9%
      - `final_area`_
 
    * - area-3
@@ -455,13 +467,25 @@ Release 1.1 was built and signed off the same way from commit 1a6465b (release-2
 
    * - release-2
      - 1a6465b
-     - release 1.1 from a clean clone: make signoff SIGNOFF_FLAGS=--record and make handoff, SIGNOFF PASS for both revisions, every own check but the final revision's utilization; base layout as in release-1, byte for byte
+     - release 1.1 candidate from a clean clone: make signoff SIGNOFF_FLAGS=--record and make handoff, SIGNOFF PASS for both revisions, every own check but the final revision's utilization; superseded by release-3 once the final's hold was brought back over release 1.0's
      - +51.3 (base), +41.9 (final)
      - 0
      - +12.3 (base), +14.3 (final)
      - 0
      - 0
      - 48,926 and 51,598
+     - 51.2% and 56.5%
+     - `release`_
+
+   * - release-3
+     - 33f935f
+     - release 1.1 from a clean clone: make signoff SIGNOFF_FLAGS=--record and make handoff, SIGNOFF PASS for both revisions, every own check but the final revision's utilization; base layout as in release-1, byte for byte
+     - +51.3 (base), +43.8 (final)
+     - 0
+     - +12.3 (base), +15.4 (final)
+     - 0
+     - 0
+     - 48,926 and 51,601
      - 51.2% and 56.5%
      - `release`_
 

@@ -374,6 +374,7 @@ The rows that the back end adds moved as follows (Final revision utilization, se
 Routed over synthesized area fell from 1.168 to 1.162.
 The six cells in the row of other added cells are buffers named ``fanout``, which the tree stage's fanout repair of the scan enable added.
 The sign-off counts 7,839.9 um2 and 51,598 cells, the four tie cells included.
+The final revision of release 1.1 is final-8, which adds three hold buffers at scan inputs (0.2 um2) to final-7, for 7,840.0 um2 here and 7,840.1 um2 at sign-off.
 
 Not checked
 -----------

@@ -6,7 +6,7 @@ We made three attempts to bring it down, each judged at global route and then ro
 The base RTL, outline, pins and the base's routed layout were left as they were, and every change sits in ``eco/`` or in settings that only the final revision reads (``FINAL_SETTINGS`` in the Makefile).
 
 In release 1.0 the best routed layout came from the first attempt, 56.9% (7,884.1 um2 of 13,868.2 um2, 56.85%, final-5).
-Release 1.1 looked into four more causes (`Release 1.1`_), and the final revision now routes at 56.5% (7,839.9 um2, final-7).
+Release 1.1 looked into four more causes (`Release 1.1`_), and the final revision now routes at 56.5% (7,840.1 um2, final-8).
 55% is still missed, and signoff/pending keeps the row with that figure.
 
 Where the area goes
@@ -260,6 +260,7 @@ The cells that the flow adds, by class at global route (um2, from the stage's DE
 Runs b1 to b5 ran in ``build/final-try`` at commit a10ba8b with the settings named, the flow changes of b3 being those of commit 8eb1d1f.
 b3 became the final revision.
 Its first sign-off, final-6, failed, and after the fix below final-7 passed (SIGNOFF PASS, 30 checks).
+Final-8 is final-7 with a finishing hold round (section Final-8 against final-5), and it is the final revision of release 1.1.
 
 Setup repair
 ~~~~~~~~~~~~
@@ -341,8 +342,16 @@ Our equivalence check, which reads the Verilog netlist, proved the same layout, 
 The tree stage now renames such a net (``port_load_out2``), and final-7 passed.
 Neither base layout nor final-5 had a net named after a port but not on it, so the change leaves them as they were.
 
-Final-7 against final-5
+Final-8 against final-5
 ~~~~~~~~~~~~~~~~~~~~~~~
+
+Final-7's hold slack at sign-off was +14.3 ps, 0.6 ps under release 1.0's +14.9 ps.
+Its worst path, ``u_peer.p5_entry[86]`` to the scan input of ``u_peer.p5_a1[2]`` at FF, has one cell and no buffer, and the routed block's hold repair left it, since it was above that repair's margin of 5 ps.
+Raising that margin buffered every end near it as well: at 16 ps the routed repair added 787 cells (49 at 5 ps) and took the final revision to 57.0%, at 6 ps it added 77 and left the worst at +14.4 ps in the flow, and a second repair round at 15.5 ps added 670.
+Yet only five ends were under 16 ps at FF after the first round, and one under 14.9 ps.
+So the final revision's routed stage now ends with a finishing round (``ROUTED_HOLD_FINISH = 15.5``) that puts one BUFx2 at each end still under 15.5 ps and routes the changed nets again.
+The margin is release 1.0's +14.9 ps and 0.6 ps for the sign-off, which read 0.1 ps under the flow on final-7, and for the rerouted nets.
+In final-8 the round buffered three scan inputs, and hold at sign-off came to +15.4 ps.
 
 .. list-table::
    :header-rows: 1
@@ -350,40 +359,43 @@ Final-7 against final-5
    * - Figure
      - final-5 (release 1.0)
      - final-7
-   * - Routed standard cells
+     - final-8
+   * - Routed standard cells (sign-off)
      - 52,664, 7,884.1 um2
      - 51,598, 7,839.9 um2
+     - 51,601, 7,840.1 um2
    * - Utilization, routed
      - 56.85%
+     - 56.53%
      - 56.53%
    * - Setup at SS, sign-off
      - +34.2 ps
      - +41.9 ps
+     - +43.8 ps
    * - Hold, sign-off (FF)
      - +14.9 ps
      - +14.3 ps
+     - +15.4 ps
    * - Power at the workload
      - 191.6 mW
+     - 191.2 mW
      - 191.2 mW
    * - IR drop
      - 1.23%
      - 1.22%
+     - 1.22%
    * - Mutant survivors
      - 1
      - 1
+     - 1
 
-Hold is 0.6 ps below release 1.0's figure.
-Its worst path, ``u_peer.p5_entry[86]`` to ``u_peer.p5_a1[2]`` at FF, has one cell and no buffer, and the routed block's hold repair leaves it, since it is above that repair's margin of 5 ps.
-To lift it, the margin had to rise far enough to buffer every end near it: at 16 ps the routed repair added 787 cells (49 at 5 ps) and took the final revision to 57.0%, and at 6 ps it added 77 and left the worst at +14.4 ps in the flow.
-The final revision keeps the margin of 5 ps.
-
-The class table of final-7 is in `area`_ (area-3).
+The class table of final-7 is in `area`_ (area-3); final-8 adds the three hold buffers to it.
 
 What limits the final revision
 ------------------------------
 
 Synthesis gives the final revision 6,749.3 um2, and scan turns its flip-flops into 604.6 um2 more, 53.0% of the outline before any tree, hold or repair cell.
 That leaves 273 um2 for the tree, hold buffers and repairs to meet 55%.
-The base spends 635 um2 on them (0.107 of its synthesized area) and final-7 spends 486 um2 (0.072).
+The base spends 635 um2 on them (0.107 of its synthesized area) and final-8 spends 486 um2 (0.072).
 Every cause that this release found is below 0.3 points on its own, and together they moved the final revision by 0.3 points.
 Reaching 55% still needs about 213 um2 less, which only less logic or denser storage in the received-power unit could give: a latch array (which leaves the scan chains) or a memory macro (which changes the frozen floorplan).

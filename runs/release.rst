@@ -4,20 +4,21 @@ Releases
 Release 1.1
 -----------
 
-Run release-2 built both revisions from a clean clone of commit 1a6465b beside the project's other folders, with ``build/`` linked to an empty folder, and ran:
+Run release-3 built both revisions from a clean clone of commit 33f935f beside the project's other folders, with ``build/`` linked to an empty folder, and ran:
 
 ::
 
     make signoff SIGNOFF_FLAGS=--record
     make handoff
 
-The two commands took 32.1 minutes together.
-``--record`` wrote both revisions' figures to ``runs/signoff.csv``: the base's were unchanged, and the final revision's took the figures of final-7.
+The two commands took 32.9 minutes together.
+``--record`` wrote both revisions' figures to ``runs/signoff.csv``: the base's were unchanged, and the final revision's took the figures of final-8.
 The layouts, GDS files and views of the clean clone are equal byte for byte to those of the working checkout, and the base's DEF and GDS have the SHA-256 sums of release 1.0 (``96e403b8`` and ``4c92baf2``).
 Of the base's hand-off, only the abstract differs from release 1.0.
 
-A first try of this run, from a clone in a folder of its own, was stopped during its final sign-off, because its lock check had no locked files beside it to compare and was skipped (not applicable).
-In release-2 the lock check passed for both revisions.
+Two earlier runs led up to it.
+The first, from a clone in a folder of its own, was stopped during its final sign-off, because its lock check had no locked files beside it and was not applicable.
+The second, release-2 from commit 1a6465b, passed like release-3, but the final revision's hold slack was +14.3 ps, under release 1.0's +14.9 ps, so the finishing hold round of commit 33f935f was added and the release built again.
 
 Verdicts
 ~~~~~~~~
@@ -29,6 +30,7 @@ Verdicts
     FAIL utilization 56.5% outside 52.0% to 55.5% when routed
     make signoff: failed steps: final-floorplan
 
+The lock check passed in both sign-offs.
 Every other step of ``make signoff`` passed for both revisions: the layouts, the pin, Vt, floorplan (base), clock, scan enable, four-state reset, routed-netlist equivalence and scan shift checks, and the views in the top-level harness with the crossing case.
 The one failed step is the final revision's utilization against its 55% target, which signoff/pending lists.
 
@@ -41,19 +43,19 @@ The one failed step is the final revision's utilization against its 55% target, 
      - Final in release 1.0
    * - Setup slack, SS (ps)
      - +51.3
-     - +41.9
+     - +43.8
      - +34.2
    * - Hold slack, worst corner (ps)
      - +12.3
-     - +14.3
+     - +15.4
      - +14.9
    * - Cell area (um2), utilization
      - 7,096.8, 51.2%
-     - 7,839.9, 56.5%
+     - 7,840.1, 56.5%
      - 7,884.1, 56.9%
    * - Placed cells
      - 48,926
-     - 51,598
+     - 51,601
      - 52,664
    * - Power at the workload (mW)
      - 190.6
@@ -76,13 +78,12 @@ The one failed step is the final revision's utilization against its 55% target, 
      - 3.8 ps, the same
      - 6.4 ps, without crossing nets
 
-The final revision's hold slack is 0.6 ps below release 1.0's, as Final revision utilization (section Release 1.1) explains.
-
 What limits each layout
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The worst paths of each revision's sign-off, from ``make worst-paths`` on the run's timing reports.
 Stages count the cells from the start point's output to the end point, repair buffers among them.
+In both revisions the worst hold path of the ``shift`` mode is the functional one.
 
 ::
 
@@ -97,19 +98,19 @@ Stages count the cells from the start point's output to the end point, repair bu
           from in_sos
           to   u_egress.out_live$_SDFF_PP0_
     final
-    setup func  SS   +41.9 ps  port -> u_store  7 stages (4 added by repair)
+    setup func  SS   +43.8 ps  port -> u_store  7 stages (4 added by repair)
           from rst_n
           to   u_store.g_buf[1].g_macro[1].u_sram_a1.u_macro
-    hold  func  FF   +14.3 ps  u_peer -> u_peer  1 stages (0 added by repair)
-          from u_peer.p5_entry[86]$_DFF_P_
-          to   u_peer.p5_a1[2]$_DFF_P_
-    setup shift SS +2528.8 ps  port -> u_ingress.u_gate_r1  4 stages (2 added by repair)
+    hold  func  FF   +15.4 ps  u_datapath.u_taps -> u_datapath.u_taps  1 stages (0 added by repair)
+          from u_datapath.u_taps.idx7[5]$_DFF_P_
+          to   u_datapath.u_taps.idx7[7]$_DFF_P_
+    setup shift SS +2530.6 ps  port -> u_ingress.u_gate_r1  4 stages (2 added by repair)
           from in_valid
           to   u_ingress.u_gate_r1.u_icg
 
-* Base setup: the rotation factor of the ramp into lane 1's half-products, where the factor fans out into both lanes' sixteen products.
-* Final setup: the reset input into a store macro's write enable (``we_in``), through three repair buffers, a hold buffer and an AND2 that drives two macros at 0.22 ns of slew. The next path, from lane 0 into the received-power unit's squares at edge 13, has +48.6 ps.
-* Hold, in both modes and at FF: in the base a store write register straight into its macro, and in the final revision one peer-table register into the next, with one cell between them. The shift mode's worst hold path is the functional one in both.
+* Base setup: the ramp's rotation factor into one of lane 1's half-products, where the factor fans out into both lanes' sixteen products.
+* Final setup: the reset input into a store macro's write enable (``we_in``), through an OR2, three repair buffers, a hold buffer and an AND2 that drives two macros at 0.22 ns of slew. The next path, from lane 0 into the received-power unit's squares at edge 13, has +48.6 ps.
+* Hold, at FF: in the base a store write register straight into its macro, and in the final revision one tap register into the next with one cell between them.
 * Shift setup: an input port into ingress, with more than 2.5 ns to spare.
 
 Hand-off
@@ -124,7 +125,6 @@ Open and not checked
 * The mutant survivors above, which no stimulus at the ports can show (Mutants).
 * No spare cells are placed, so a functional change after the base layers needs a new layout of every layer.
 * DRC beyond the 58 of 288 windows that the deck samples, exact captured values in scan (there is no ATPG), and the top-level harness only against the abstract, without a supply grid and with an ideal clock.
-
 
 Release 1.0
 -----------

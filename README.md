@@ -14,23 +14,23 @@ The routed base layout: antenna 0's store macros along the north edge, antenna 1
 | Release | Commit | Figures from | What changed |
 |---|---|---|---|
 | 1.0 | a10ba8b | run `release-1`, a clean clone of 00cf5c2 | both revisions signed off and handed to chip integration (GDS, LEF abstract, Liberty models at SS and FF for `func` and `shift`, routed netlist, SPEF, SDC); views checked in a top-level harness |
-| 1.1 | the commit that adds run `release-2` to `runs/release.rst` | run `release-2`, a clean clone of 1a6465b | final revision down to 56.5% from 56.9% (scan enable timed over the shift cycle, no buffers kept from early placement, an output-port net renamed); abstract covering M1 to M7 over the whole outline, checked with nets routed across the block; scan enable check; worst paths of each sign-off in the release record |
+| 1.1 | the commit that adds run `release-3` to `runs/release.rst` | run `release-3`, a clean clone of 33f935f | final revision down to 56.5% from 56.9% (scan enable timed over the shift cycle, no buffers kept from early placement, an output-port net renamed, a finishing hold round); abstract covering M1 to M7 over the whole outline, checked with nets routed across the block; scan enable check; worst paths of each sign-off in the release record |
 
 Release 1.1 hands both revisions to chip integration again (`make handoff`; doc/integration.rst describes each file and the rules for the top).
-Every figure below comes from run `release-2`, in which `make signoff` and `make handoff` ran from a clean clone of commit 1a6465b (runs/release.rst).
-The commits after 1a6465b change only records and documents, so they build the same layouts.
+Every figure below comes from run `release-3`, in which `make signoff` and `make handoff` ran from a clean clone of commit 33f935f (runs/release.rst).
+The commits after 33f935f change only records and documents, so they build the same layouts.
 The base layout is the one of release 1.0, byte for byte.
 
 ## Targets and results
 
 | Target (specification) | Limit | Base | Final (SL-RSRP) |
 |---|---|---|---|
-| Whole sign-off (release-2) | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| Clock, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps | setup slack +51.3 ps | +41.9 ps |
-| Hold at SS, TT and FF, 8 ps uncertainty | 0 ps | +12.3 ps | +14.3 ps |
+| Whole sign-off (release-3) | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Clock, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps | setup slack +51.3 ps | +43.8 ps |
+| Hold at SS, TT and FF, 8 ps uncertainty | 0 ps | +12.3 ps | +15.4 ps |
 | Live latency (bench figure `live_latency_cycles`) | 16 cycles | 13 | 13 |
 | Live symbol throughput (`symbol_cycles`) | 1,300 cycles | 1,284 | 1,284 |
-| Standard cells (estimate) | about 50,000 | 48,926 placed (42,257 synthesized, NTAPS = 2) | 51,598 placed (47,506 synthesized) |
+| Standard cells (estimate) | about 50,000 | 48,926 placed (42,257 synthesized, NTAPS = 2) | 51,601 placed (47,506 synthesized) |
 | Die area (locked goal) | 27,712 um2 | 27,711.6 um2 | same (frozen) |
 | Utilization, routed (cells over core less macros) | 51% base, 55% final | 51.2% | 56.5% (open) |
 | SLVT share of cells | 25% | 9.3% | 6.2% |
@@ -45,7 +45,6 @@ The base layout is the one of release 1.0, byte for byte.
 | Views in a top-level harness | within 10 ps, routes clean, no top wire in the outline off the reserved M7 tracks | pass | pass |
 
 Macro timing and power rest on typical-only SRAM views with a 10% derate, so every figure at a macro pin is an estimate.
-The final revision's hold slack is 0.6 ps under release 1.0's +14.9 ps (runs/final_area.rst, section Release 1.1).
 
 ## Status
 

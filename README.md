@@ -14,11 +14,11 @@ The routed base layout: antenna 0's store macros along the north edge, antenna 1
 | Release | Commit | Figures from | What changed |
 |---|---|---|---|
 | 1.0 | a10ba8b | run `release-1`, a clean clone of 00cf5c2 | both revisions signed off and handed to chip integration (GDS, LEF abstract, Liberty models at SS and FF for `func` and `shift`, routed netlist, SPEF, SDC); views checked in a top-level harness |
-| 1.1 | the commit that adds run `release-3` to `runs/release.rst` | run `release-3`, a clean clone of 33f935f | final revision down to 56.5% from 56.9% (scan enable timed over the shift cycle, no buffers kept from early placement, an output-port net renamed, a finishing hold round); abstract covering M1 to M7 over the whole outline, checked with nets routed across the block; scan enable check; worst paths of each sign-off in the release record |
+| 1.1 | 5a0e5f2 | run `release-3`, a clean clone of 33f935f | final revision down to 56.5% from 56.9% (scan enable timed over the shift cycle, no buffers kept from early placement, an output-port net renamed, a finishing hold round); abstract covering M1 to M7 over the whole outline, checked with nets routed across the block; scan enable check; worst paths of each sign-off in the release record |
 
 Release 1.1 hands both revisions to chip integration again (`make handoff`; doc/integration.rst describes each file and the rules for the top).
 Every figure below comes from run `release-3`, in which `make signoff` and `make handoff` ran from a clean clone of commit 33f935f (runs/release.rst).
-The commits after 33f935f change only records and documents, so they build the same layouts.
+The commits from 33f935f to 5a0e5f2 and after it change only records and documents, so they build the same layouts.
 The base layout is the one of release 1.0, byte for byte.
 
 ## Targets and results

@@ -57,4 +57,4 @@ equiv-synth: $(SYNTH_DIR)/equiv/verdict.txt
 equiv-placed: $(SYNTH_NETLIST)
 	@test -n "$(NETLIST)" || { echo "equiv-placed: give NETLIST=path"; exit 1; }
 	$(EQUIV_RUN) --scan --ntaps $(NTAPS) --netlist $(NETLIST) --stages $(SYNTH_DIR)/stages \
-	    --files $(SYNTH_DIR)/sloc.f --libs $(SYNTH_DIR)/libs.txt --work build/synth-equiv/placed
+	    --files $(SYNTH_DIR)/sloc.f --libs $(SYNTH_DIR)/libs.txt --work $(SYNTH_DIR)/equiv-placed

@@ -21,6 +21,21 @@ $(BUILD)/stamps/%.sum: FORCE
 
 FORCE:
 
+# REVISIONS
+# Settings that differ between revisions are chosen by the build folder, so
+# any target that builds into build/final builds the final revision's layout,
+# however make was called.
+REVISION ?= $(if $(filter %/final,$(BUILD)),final,$(if $(filter %/final_eco,$(BUILD)),final-eco,base))
+
+SPARE_UNITS_base  = cfg u_cfg.* 4 peer u_peer.r4_* 4 egress u_egress.* 4
+SPARE_UNITS_final = $(SPARE_UNITS_base) rsrp u_rsrp.* 4
+SPARE_UNITS       = $(SPARE_UNITS_$(REVISION))
+
+UTILIZATION_TARGET_base  = 0.51
+UTILIZATION_TARGET_final = 0.55
+UTILIZATION_TARGET_final-eco = 0.55
+UTILIZATION_TARGET       = $(UTILIZATION_TARGET_$(REVISION))
+
 include tools/tools.mk
 include tools/scan.mk
 include tools/xprop.mk
@@ -30,7 +45,7 @@ include flow/back.mk
 include flow/harness.mk
 
 # CHECKS
-.PHONY: help ci-model ci-bench ci-final-bench ci-flow ci-equiv ci-early ci-floorplan ci xprop signoff
+.PHONY: help ci-model ci-bench ci-final-bench ci-eco-bench ci-flow ci-equiv ci-early ci-floorplan ci xprop signoff
 
 help:
 	@echo "make ci         what CI runs (see .ci/run): model tests, bench checks, flow to placement, equivalence, early sign-off, floorplan check"
@@ -47,6 +62,9 @@ ci-bench:
 ci-final-bench: final-rtl
 	signoff run signoff/sloc_final.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff-ci-final
 
+ci-eco-bench: final-eco-rtl
+	signoff run signoff/sloc_final_eco.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff-ci-eco
+
 ci-flow: $(PNR_DIR)/8_placed.odb
 
 ci-equiv: $(PNR_DIR)/8_placed.odb
@@ -57,7 +75,7 @@ ci-early: $(PNR_DIR)/8_placed.odb
 
 ci-floorplan: $(PNR_DIR)/floorplan_check.txt
 
-ci: ci-model ci-bench ci-final-bench ci-flow ci-equiv ci-early ci-floorplan
+ci: ci-model ci-bench ci-final-bench ci-eco-bench ci-flow ci-equiv ci-early ci-floorplan
 
 # OWN CHECKS OF THE ROUTED LAYOUT
 FINAL_DEF = $(PNR_DIR)/12_final.def
@@ -68,8 +86,6 @@ check-pins: $(FINAL_DEF)
 
 check-vt: $(FINAL_DEF)
 	python3 scripts/check_vt.py --def $(FINAL_DEF)
-
-UTILIZATION_TARGET ?= 0.51
 
 check-routed: $(FINAL_DEF)
 	python3 scripts/check_floorplan.py --stage routed --def $(FINAL_DEF) --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef \
@@ -115,15 +131,13 @@ doc/layout.png: $(PNR_DIR)/12_final.png scripts/shrink_png.py
 # The frozen base RTL plus eco/rsrp.patch, in a copy, through the same flow
 # and the same frozen outline and pins, into build/final.
 FINAL_DIR := $(BUILD)/final
-# Settings that only the final revision reads (runs/final_area.rst)
-FINAL_SETTINGS = SCAN_ORDER=clock PNR_SDC=constraints/final/flow.sdc PLACE_KEEP_RESIZE=0 ROUTED_HOLD_FINISH=15.5
 
 # The patched sources are listed when the command runs, since the copy may not
 # exist yet when make reads a recipe.
 FINAL_MAKE = $(MAKE) --no-print-directory BUILD=$(FINAL_DIR) \
              RTL_FILES="$$(ls $(FINAL_DIR)/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" \
              SYNTH_DIR=$(FINAL_DIR)/synth PNR_DIR=$(FINAL_DIR)/pnr ECO_DIR=$(FINAL_DIR)/pnr-eco \
-             SCAN_DIR=$(FINAL_DIR)/scan XPROP_DIR=$(FINAL_DIR)/xprop $(FINAL_SETTINGS)
+             SCAN_DIR=$(FINAL_DIR)/scan XPROP_DIR=$(FINAL_DIR)/xprop
 
 $(FINAL_DIR)/rtl.done: $(call content_stamp,final-rtl,$(RTL) eco/rsrp.patch scripts/design_json.py)
 	rm -rf $(FINAL_DIR)/rtl
@@ -147,12 +161,45 @@ final-views: final
 
 final-own-checks: final-views
 	python3 scripts/check_pins.py --def $(FINAL_DIR)/pnr/12_final.def --reference signoff/sloc.pins
-	$(FINAL_MAKE) UTILIZATION_TARGET=0.55 check-vt check-routed check-clock check-scan-enable xprop
+	$(FINAL_MAKE) check-vt check-routed check-clock check-scan-enable xprop
 	$(FINAL_MAKE) scan-sim SCAN_NETLIST=$(FINAL_DIR)/pnr/12_final.v
 	$(FINAL_MAKE) equiv-placed NETLIST=$(FINAL_DIR)/pnr/12_final.v
 
+# ECO REVISION
+# The final revision's sources with eco/page_filter.patch applied after
+# eco/rsrp.patch, in build/final_eco.
+ECO_REV_DIR := $(BUILD)/final_eco
+
+$(ECO_REV_DIR)/rtl.done: $(call content_stamp,final-eco-rtl,$(RTL) eco/rsrp.patch eco/page_filter.patch scripts/design_json.py)
+	rm -rf $(ECO_REV_DIR)/rtl
+	mkdir -p $(ECO_REV_DIR)
+	cp -r rtl $(ECO_REV_DIR)/rtl
+	patch -p1 -s -d $(ECO_REV_DIR) < eco/rsrp.patch
+	patch -p1 -s -d $(ECO_REV_DIR) < eco/page_filter.patch
+	python3 scripts/design_json.py --revision final-eco --root $(ECO_REV_DIR) --out $(ECO_REV_DIR)/design.json
+	touch $@
+
+# The layout is the final revision's routed database, rewired on its spare
+# cells by flow/spare_eco.tcl with the map eco/page_filter_map.tcl.
+ECO_REV_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_REV_DIR) \
+               RTL_FILES="$$(ls $(ECO_REV_DIR)/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" \
+               SYNTH_DIR=$(ECO_REV_DIR)/synth PNR_DIR=$(ECO_REV_DIR)/pnr ECO_DIR=$(ECO_REV_DIR)/pnr-eco \
+               SCAN_DIR=$(ECO_REV_DIR)/scan XPROP_DIR=$(ECO_REV_DIR)/xprop ECO_START_DIR=$(FINAL_DIR)/pnr
+
+.PHONY: final-eco-rtl final-eco-synth final-eco final-eco-views
+final-eco-rtl: $(ECO_REV_DIR)/rtl.done
+
+final-eco-synth: final-eco-rtl
+	$(ECO_REV_MAKE) synth
+
+final-eco: final final-eco-synth
+	$(ECO_REV_MAKE) $(ECO_REV_DIR)/pnr/12_final.gds
+
+final-eco-views: final-eco
+	$(ECO_REV_MAKE) views
+
 # WHOLE SIGN-OFF
-# Both revisions from this checkout to GDS, the command on each, then every own
+# Every revision from this checkout to GDS, the command on each, then every own
 # check. Every step runs even when an earlier one failed, and the failed steps
 # are named at the end.
 SIGNOFF_FLAGS ?=
@@ -162,6 +209,7 @@ signoff:
 	step() { local name=$$1; shift; echo "== step $$name"; "$$@" || failed="$$failed $$name"; }; \
 	step base-layout $(MAKE) --no-print-directory gds views; \
 	step final-layout $(MAKE) --no-print-directory final-views; \
+	step eco-layout $(MAKE) --no-print-directory final-eco-views; \
 	step base-signoff signoff run signoff/sloc.toml -j 8 $(SIGNOFF_FLAGS); \
 	step base-pins $(MAKE) --no-print-directory check-pins; \
 	step base-vt $(MAKE) --no-print-directory check-vt; \
@@ -174,14 +222,25 @@ signoff:
 	step final-signoff signoff run signoff/sloc_final.toml -j 8 $(SIGNOFF_FLAGS); \
 	step final-pins python3 scripts/check_pins.py --def $(FINAL_DIR)/pnr/12_final.def --reference signoff/sloc.pins; \
 	step final-vt $(FINAL_MAKE) check-vt; \
-	step final-floorplan $(FINAL_MAKE) UTILIZATION_TARGET=0.55 check-routed; \
+	step final-floorplan $(FINAL_MAKE) check-routed; \
 	step final-clock $(FINAL_MAKE) check-clock; \
 	step final-scan-enable $(FINAL_MAKE) check-scan-enable; \
 	step final-xprop $(FINAL_MAKE) xprop; \
 	step final-equivalence $(FINAL_MAKE) equiv-placed NETLIST=$(FINAL_DIR)/pnr/12_final.v; \
 	step final-scan $(FINAL_MAKE) scan-sim SCAN_NETLIST=$(FINAL_DIR)/pnr/12_final.v; \
+	step eco-signoff signoff run signoff/sloc_final_eco.toml -j 8 $(SIGNOFF_FLAGS); \
+	step eco-pins python3 scripts/check_pins.py --def $(ECO_REV_DIR)/pnr/12_final.def --reference signoff/sloc.pins; \
+	step eco-vt $(ECO_REV_MAKE) check-vt; \
+	step eco-floorplan $(ECO_REV_MAKE) check-routed; \
+	step eco-clock $(ECO_REV_MAKE) check-clock; \
+	step eco-scan-enable $(ECO_REV_MAKE) check-scan-enable; \
+	step eco-xprop $(ECO_REV_MAKE) xprop; \
+	step eco-equivalence $(ECO_REV_MAKE) EQUIV_WALL_S=600 equiv-placed NETLIST=$(ECO_REV_DIR)/pnr/12_final.v; \
+	step eco-scan $(ECO_REV_MAKE) scan-sim SCAN_NETLIST=$(ECO_REV_DIR)/pnr/12_final.v; \
+	step eco-abstract cmp $(FINAL_DIR)/pnr/views/$(DESIGN).lef $(ECO_REV_DIR)/pnr/views/$(DESIGN).lef; \
 	step base-views-in-top $(MAKE) --no-print-directory check-views-base; \
 	step final-views-in-top $(MAKE) --no-print-directory check-views-final; \
+	step eco-views-in-top $(MAKE) --no-print-directory check-views-eco; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed steps:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
@@ -189,14 +248,16 @@ signoff:
 HANDOFF_DIR := $(BUILD)/handoff
 
 .PHONY: handoff
-handoff: gds views final-views
+handoff: gds views final-views final-eco-views
 	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/base $(HANDOFF_DIR)/final
-	cp $(PNR_DIR)/12_final.gds $(HANDOFF_DIR)/base/sloc.gds
-	cp $(PNR_DIR)/views/sloc* $(HANDOFF_DIR)/base/
-	cp $(FINAL_DIR)/pnr/12_final.gds $(HANDOFF_DIR)/final/sloc.gds
-	cp $(FINAL_DIR)/pnr/views/sloc* $(HANDOFF_DIR)/final/
-	@ls $(HANDOFF_DIR)/base $(HANDOFF_DIR)/final
+	@for revision in base:$(PNR_DIR) final:$(FINAL_DIR)/pnr final_eco:$(ECO_REV_DIR)/pnr; do \
+	    name=$${revision%%:*}; layout=$${revision#*:}; \
+	    mkdir -p $(HANDOFF_DIR)/$$name; \
+	    cp $$layout/12_final.gds $(HANDOFF_DIR)/$$name/$(DESIGN).gds; \
+	    cp $$layout/views/$(DESIGN)* $(HANDOFF_DIR)/$$name/; \
+	    python3 scripts/spare_list.py $$layout/12_final.def --out $(HANDOFF_DIR)/$$name/$(DESIGN)_spares.csv || exit 1; \
+	done
+	@ls $(HANDOFF_DIR)/*
 
 # CLOCK CHECK
 # Limits: registers within 5% of the period of each other, macros within 10%,
@@ -241,3 +302,4 @@ check-scan-enable: $(FINAL_DEF) $(VIEWS_DIR)/$(DESIGN)_func_ss.lib $(VIEWS_DIR)/
 worst-paths:
 	@echo "base"; python3 scripts/worst_paths.py $(BUILD)/signoff/sloc/timing
 	@echo "final"; python3 scripts/worst_paths.py $(BUILD)/signoff/sloc-final/timing
+	@echo "final-eco"; python3 scripts/worst_paths.py $(BUILD)/signoff/sloc-final-eco/timing

@@ -484,7 +484,8 @@ A bin is measured when it leaves the lanes, live or drained, before the output q
 It is measured when bit ``out_sym`` of the symbol mask is set (symbols 14 and 15 never are), its resource block has a peer, and its index suits the comb: 0 every bin, 1 even indices, 2 odd indices.
 Its energy is I0² + Q0² + I1² + Q1² of the corrected 16-bit output values, after saturation.
 Each of the 16 peers has an accumulator with a 40-bit energy sum and a 16-bit bin count; both stop at their largest value.
-The measurement does not look at the page, so the controller reads the accumulators between slots that use one peer number for different vehicles.
+In the final revision the measurement does not look at the page, so the controller reads the accumulators between slots that use one peer number for different vehicles.
+The ECO revision adds a page filter for this case (see `Page filter (ECO revision)`_).
 
 .. list-table:: Response of the final revision
    :header-rows: 1
@@ -505,3 +506,35 @@ The measurement does not look at the page, so the controller reads the accumulat
 A bin reaches the accumulator 3 cycles after it leaves the lanes, so the controller leaves 20 cycles between a symbol's last bin and the read that must include it.
 Reset clears the accumulators and the symbol mask (no symbol is measured).
 ``ID`` reads 0x534C0002 in the final revision.
+
+Page filter (ECO revision)
+--------------------------
+
+The ECO revision adds a page filter to the received-power measurement, with the same ports, commands and responses.
+In the final revision a drain that continues across ``SLOT_START`` with its own page passes the lanes while the next slot's live symbols pass with the other page.
+With a DMRS symbol of each in the mask, bins of two vehicles that share a peer number then go into one accumulator, and no read timing separates them.
+The filter lets the controller measure the bins of one page only.
+
+.. list-table:: ``RSRP_CFG`` data in the ECO revision
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [13:0]
+     - DMRS symbol mask
+   * - [15:14]
+     - comb
+   * - [16]
+     - page
+   * - [17]
+     - page filter enable
+
+With the filter enabled, a bin is measured when the rules of section `Received power (final revision)`_ select it and it was corrected with the configured page.
+A live bin is corrected with the live page and a drained bin with the drain's own page.
+With the filter disabled the page bit is ignored and every bin is judged as in the final revision.
+
+The filter is applied where the symbol mask and comb are, in stream order, so an ``RSRP_CFG`` reaches the bins behind it in the stream and none ahead of it.
+An ``RSRP_CFG`` with a comb of 3 is refused with reason 2 and leaves the mask, comb, page and filter enable as they were.
+Reset clears the page and the filter enable (filter off) along with the symbol mask.
+``ID`` reads 0x534C0003 in the ECO revision.
+The section `Received power (final revision)`_ otherwise holds for the ECO revision.

@@ -166,6 +166,14 @@ The sixteen accumulators (16 x 56 flip-flops) and the read multiplexer make most
 The read path takes the accumulator at the command stage and clears it in the same cycle; an update in that cycle starts the new sum.
 The unit is placed in the room that the base leaves beside egress, within the frozen outline.
 
+Page filter (ECO revision)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO revision adds the page filter of the Interface document, section "Page filter (ECO revision)".
+The page and the filter enable are two configuration flip-flops next to the symbol mask at the map lookup (edge 4), written by an accepted ``RSRP_CFG`` and cleared by reset.
+The verdict formed there is the final revision's verdict ANDed with (filter off, or bin page equal to the configured page), where the bin page is the page that the lookup already uses for the bin.
+The verdict still travels with the bin as one bit per stage, so nothing new travels down the pipeline.
+
 Memories
 --------
 

@@ -1,7 +1,7 @@
 # BACK END
 # Clock tree, routing, fill and hand-off views, after detailed placement.
 PNR_DIR      ?= build/pnr
-PNR_SDC      ?= constraints/flow.sdc
+PNR_SDC      ?= constraints/layout/flow.sdc
 VIEWS_DIR    ?= $(PNR_DIR)/views
 ECO_DIR      ?= build/pnr-eco
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -36,8 +36,9 @@ PORT_BUFFER          ?= BUFx2_ASAP7_75t_L
 SCAN_ENABLE          ?= scan_en
 SCAN_ENABLE_FANOUT   ?= 64
 # Scan chains keep their location order, or with clock are regrouped by clock
-# net once the tree is built (scan_reorder.tcl).
-SCAN_ORDER           ?= location
+# net once the tree is built (scan_reorder.tcl), which took 123 um2 of hold
+# buffers off the base at global route.
+SCAN_ORDER           ?= clock
 
 # ROUTING
 # Sets of layer adjustments, each tried in a fresh session until global
@@ -102,7 +103,7 @@ $(PNR_DIR)/11_route.odb: $(PNR_DIR)/10_grt.odb $(call content_stamp,back-route,f
 # Repair of the routed block on extracted parasitics, by the ECO round's script.
 # With ROUTED_HOLD_FINISH (ps) a second round follows on the repaired block,
 # which buffers only the few ends still under that margin.
-ROUTED_HOLD_FINISH ?=
+ROUTED_HOLD_FINISH ?= 15.5
 HOLD_FINISH_BUFFER ?= BUFx2_ASAP7_75t_R
 
 $(PNR_DIR)/11_repair.odb: $(PNR_DIR)/11_route.odb $(call content_stamp,back-repair,flow/eco.tcl $(BACK_SCRIPTS),$(ROUTED_HOLD_MARGIN)$(if $(ROUTED_HOLD_FINISH), $(ROUTED_HOLD_FINISH)))
@@ -113,9 +114,34 @@ $(PNR_DIR)/11_repair.odb: $(PNR_DIR)/11_route.odb $(call content_stamp,back-repa
 	    HOLD_FINISH_PS=$(ROUTED_HOLD_FINISH) HOLD_FINISH_BUFFER=$(HOLD_FINISH_BUFFER),11_repair_finish))
 	$(if $(ROUTED_HOLD_FINISH),@grep -h 'hold finish\|cells added\|nets routed\|detailed route\|^  ss\|^  ff' $(PNR_DIR)/11_repair_finish.log)
 
+ifeq ($(REVISION),final-eco)
+# The ECO revision's layout is the final revision's routed block with the map
+# applied to its spare cells, then up to three rounds that put spare buffers
+# in front of the ends left under the hold margin.
+ECO_START_DIR   ?= build/final/pnr
+ECO_MAP         ?= eco/page_filter_map.tcl
+ECO_HOLD_MARGIN ?= 10
+ECO_ROUNDS      ?= 3
+
+$(PNR_DIR)/12_final.odb: $(ECO_START_DIR)/12_final.odb $(call content_stamp,back-spare-eco,flow/spare_eco.tcl $(ECO_MAP) $(BACK_SCRIPTS),$(ECO_HOLD_MARGIN) $(ECO_ROUNDS))
+	@rm -f $(PNR_DIR)/12_eco_*
+	$(call back_run,flow/spare_eco.tcl,ECO_STEP=map ECO_INPUT=$< ECO_OUTPUT=12_eco_0 ECO_MAP=$(ECO_MAP) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN),12_eco_0)
+	@grep -h 'spare cells used\|^  spare\|detailed route:\|cells added\|^  ss\|^  ff\|^hold' $(PNR_DIR)/12_eco_0.log
+	@round=0; while [ -s $(PNR_DIR)/12_eco_$${round}_hold_ends.txt ]; do \
+	    if [ $$round -ge $(ECO_ROUNDS) ]; then echo "eco: ends still under the hold margin after $$round rounds"; exit 1; fi; \
+	    next=$$((round + 1)); echo "layout stage 12_eco_$$next"; \
+	    $(BACK_ENV) ECO_STEP=hold ECO_INPUT=$(PNR_DIR)/12_eco_$$round.odb ECO_OUTPUT=12_eco_$$next \
+	        ECO_HOLD_ENDS=$(PNR_DIR)/12_eco_$${round}_hold_ends.txt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	        $(PNR_RUN) flow/spare_eco.tcl > $(PNR_DIR)/12_eco_$$next.log 2>&1 || { tail -30 $(PNR_DIR)/12_eco_$$next.log; exit 1; }; \
+	    grep -h '^hold\|detailed route:\|cells added\|^  ss\|^  ff' $(PNR_DIR)/12_eco_$$next.log; \
+	    round=$$next; \
+	done; \
+	for ext in odb def v; do cp $(PNR_DIR)/12_eco_$$round.$$ext $(PNR_DIR)/12_final.$$ext; done
+else
 $(PNR_DIR)/12_final.odb: $(PNR_DIR)/11_repair.odb $(call content_stamp,back-finish,flow/finish.tcl $(BACK_SCRIPTS),$(FILL_CELLS))
 	$(call back_run,flow/finish.tcl,,12_final)
 	@grep -h 'empty sites\|router check\|utilization\|^cells\|^ss\|^ff' $(PNR_DIR)/12_final.log
+endif
 
 $(PNR_DIR)/12_final.def $(PNR_DIR)/12_final.v: $(PNR_DIR)/12_final.odb ;
 

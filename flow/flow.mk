@@ -4,28 +4,30 @@
 PNR_DIR      ?= build/pnr
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PNR_NETLIST  ?= $(SYNTH_NETLIST)
-PNR_SDC      ?= constraints/flow.sdc
+PNR_SDC      ?= constraints/layout/flow.sdc
 # Share of overflow below which timing-driven placement keeps its buffers and
-# sizes (-keep_resize_below_overflow); empty for the placer's default
-PLACE_KEEP_RESIZE ?=
+# sizes (-keep_resize_below_overflow); empty for the placer's default. With 0
+# none are kept, which took 55 um2 off the base at global route.
+PLACE_KEEP_RESIZE ?= 0
 PNR_FUNC_SDC ?= constraints/func.sdc
 OPENROAD     ?= openroad
 PNR_COMMON   := flow/common.tcl flow/settings.tcl
-# Constraint files by content; a layout SDC outside constraints/*.sdc is added
-# (the final revision's), so the base's stamps stay as they were.
+# Constraint files by content, with the layout SDC outside constraints/*.sdc
 PNR_SDC_FILES = $(SDC_FILES) $(filter-out $(SDC_FILES),$(PNR_SDC))
 
+# Spare groups of each unit (name, register pattern, count), by revision in the Makefile
 PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PNR_DIR) \
-          NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) FUNC_SDC_FILE=$(PNR_FUNC_SDC) PLACE_KEEP_RESIZE=$(PLACE_KEEP_RESIZE)
+          NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) FUNC_SDC_FILE=$(PNR_FUNC_SDC) PLACE_KEEP_RESIZE=$(PLACE_KEEP_RESIZE) \
+          SPARE_UNITS='$(SPARE_UNITS)'
 
 # A stage: name, script, previous database, further inputs by content
 define pnr_stage
-$(PNR_DIR)/$(1).odb: $(3) $$(call content_stamp,pnr-$(1),$(2) $(PNR_COMMON) $(4),$(PLACE_KEEP_RESIZE))
+$(PNR_DIR)/$(1).odb: $(3) $$(call content_stamp,pnr-$(1),$(2) $(PNR_COMMON) $(4),$(PLACE_KEEP_RESIZE)$(5))
 	@mkdir -p $$(@D)
 	@echo "layout stage $(1)"
 	@$$(PNR_ENV) $$(PNR_RUN) $(2) > $(PNR_DIR)/$(1).log 2>&1 \
 	    || { tail -20 $(PNR_DIR)/$(1).log; rm -f $$@; exit 1; }
-	@grep -h 'utilization\|placed cells\|^wns\|^tns\|chain [0-9]\|swapped' $(PNR_DIR)/$(1).log || true
+	@grep -h 'utilization\|placed cells\|^wns\|^tns\|chain [0-9]\|swapped\|spare groups' $(PNR_DIR)/$(1).log || true
 endef
 
 $(eval $(call pnr_stage,1_floorplan,flow/floorplan.tcl,$(PNR_NETLIST)))
@@ -34,7 +36,8 @@ $(eval $(call pnr_stage,3_macros,flow/macros.tcl,$(PNR_DIR)/2_pins.odb))
 $(eval $(call pnr_stage,4_pdn,flow/pdn.tcl,$(PNR_DIR)/3_macros.odb))
 $(eval $(call pnr_stage,5_scan,flow/scan_swap.tcl,$(PNR_DIR)/4_pdn.odb))
 $(eval $(call pnr_stage,6_global,flow/place.tcl,$(PNR_DIR)/5_scan.odb,$(PNR_SDC_FILES)))
-$(eval $(call pnr_stage,7_stitched,flow/scan_stitch.tcl,$(PNR_DIR)/6_global.odb))
+$(eval $(call pnr_stage,6_spares,flow/spares.tcl,$(PNR_DIR)/6_global.odb,,$(SPARE_UNITS)))
+$(eval $(call pnr_stage,7_stitched,flow/scan_stitch.tcl,$(PNR_DIR)/6_spares.odb))
 $(eval $(call pnr_stage,8_placed,flow/detail_place.tcl,$(PNR_DIR)/7_stitched.odb,$(PNR_SDC_FILES)))
 
 # PICTURE

@@ -6,8 +6,11 @@ HARNESS_BASE_VIEWS   ?= $(PNR_DIR)/views
 HARNESS_BASE_LAYOUT  ?= $(PNR_DIR)/12_final.odb
 HARNESS_FINAL_VIEWS  ?= $(FINAL_DIR)/pnr/views
 HARNESS_FINAL_LAYOUT ?= $(FINAL_DIR)/pnr/12_final.odb
+HARNESS_ECO_VIEWS    ?= $(ECO_REV_DIR)/pnr/views
+HARNESS_ECO_LAYOUT   ?= $(ECO_REV_DIR)/pnr/12_final.odb
 HARNESS_BASE_OUT     ?= $(HARNESS_DIR)/base/check
 HARNESS_FINAL_OUT    ?= $(HARNESS_DIR)/final/check
+HARNESS_ECO_OUT      ?= $(HARNESS_DIR)/final_eco/check
 HARNESS_BUS          ?= 32
 HARNESS_CROSS        ?= 32
 HARNESS_TOLERANCE_PS ?= 10
@@ -59,16 +62,19 @@ define harness_check
 	    if [ -z "$$failed" ]; then echo "harness check: pass"; else echo "harness check: fail ($${failed# })"; exit 1; fi
 endef
 
-.PHONY: check-views check-views-base check-views-final check-views-bad
-check-views check-views-base check-views-final check-views-bad: THREADS = $(HARNESS_THREADS)
+.PHONY: check-views check-views-base check-views-final check-views-eco check-views-bad
+check-views check-views-base check-views-final check-views-eco check-views-bad: THREADS = $(HARNESS_THREADS)
 
-check-views: check-views-base check-views-final
+check-views: check-views-base check-views-final check-views-eco
 
 check-views-base:
 	$(call harness_check,$(HARNESS_BASE_OUT),$(HARNESS_BASE_VIEWS),$(HARNESS_BASE_LAYOUT))
 
 check-views-final:
 	$(call harness_check,$(HARNESS_FINAL_OUT),$(HARNESS_FINAL_VIEWS),$(HARNESS_FINAL_LAYOUT))
+
+check-views-eco:
+	$(call harness_check,$(HARNESS_ECO_OUT),$(HARNESS_ECO_VIEWS),$(HARNESS_ECO_LAYOUT))
 
 # NEGATIVE CASES
 # Each runs the whole check on a copy of the base views with one fault, and

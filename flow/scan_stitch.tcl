@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_stage 6_global
+read_stage 6_spares
 set block [ord::get_db_block]
 
 proc port_net {name} {

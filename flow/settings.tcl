@@ -39,7 +39,7 @@ set die_height  [expr {$core_y1 + $core_margin_top}]
 set target_utilization 0.51
 set utilization_over   0.005
 set utilization_under  0.03
-set placed_growth      0.027
+set placed_growth      0.016
 
 # MACROS
 set channel_width    4.86
@@ -94,6 +94,12 @@ set tap_distance      25
 set place_density     0.6
 set scan_chains       8
 set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# SPARE CELLS
+# Groups are placed within this reach of their point, and buffer groups on a
+# grid of this pitch over the band and along the pin channels.
+set spare_reach      6.0
+set spare_grid_pitch 20.0
 
 # SUPPLY DROP
 # Every macro counts as active.  Cells take a toggle rate of 0.2 until the

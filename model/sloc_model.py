@@ -3,7 +3,7 @@ import bisect
 NBINS = 1272
 NRB = 106
 BIN_MASK = (1 << 11) - 1
-REVISIONS = ("base", "final")
+REVISIONS = ("base", "final", "final-eco")
 
 # OPCODES
 OP_NOP, OP_WR_PEER_LO, OP_WR_PEER_HI, OP_WR_SINE = 0x0, 0x1, 0x2, 0x3
@@ -23,7 +23,7 @@ REG_SATURATED_A0, REG_SATURATED_A1 = 0x6, 0x7
 REG_LIVE_LATE, REG_LIVE_DROPPED, REG_RESPONSES_DROPPED = 0x8, 0x9, 0xA
 REG_LAST_STORE_SYMBOL = 0xB
 ID_VALUE = 0x534C0001
-ID_VALUES = {"base": ID_VALUE, "final": 0x534C0002}
+ID_VALUES = {"base": ID_VALUE, "final": 0x534C0002, "final-eco": 0x534C0003}
 
 # RECEIVED POWER
 DMRS_SYMBOLS = 14
@@ -81,8 +81,11 @@ def bin_energy(word0, word1):
     return i0 * i0 + q0 * q0 + i1 * i1 + q1 * q1
 
 
-def rsrp_selects(mask, comb, sym, idx):
+def rsrp_selects(mask, comb, sym, idx, page=0, only_page=None):
+    """Verdict of one bin; only_page is the filter's page, None with the filter off."""
     if sym >= DMRS_SYMBOLS or not (mask >> sym) & 1:
+        return False
+    if only_page is not None and page != only_page:
         return False
     return comb == 0 or idx % 2 == comb - 1
 
@@ -96,12 +99,13 @@ class Measured:
 
     earliest and latest bound the cycle, counted like a live arrival, in
     which the bin leaves the lanes; latest is None while a drain runs.
-    split is set once a read may already have taken the bin.
+    split is set once a read may already have taken the bin.  page is the
+    page that the bin was corrected with.
     """
-    __slots__ = ("sym", "idx", "energy", "earliest", "latest", "split")
+    __slots__ = ("sym", "idx", "page", "energy", "earliest", "latest", "split")
 
-    def __init__(self, sym, idx, energy, earliest, latest):
-        self.sym, self.idx, self.energy = sym, idx, energy
+    def __init__(self, sym, idx, page, energy, earliest, latest):
+        self.sym, self.idx, self.page, self.energy = sym, idx, page, energy
         self.earliest, self.latest = earliest, latest
         self.split = False
 
@@ -262,9 +266,11 @@ class SlocModel:
         if ntaps not in (1, 2):
             raise ValueError("NTAPS must be 1 or 2")
         if revision not in REVISIONS:
-            raise ValueError("revision must be base or final")
+            raise ValueError("revision must be one of " + ", ".join(REVISIONS))
         self.ntaps = ntaps
         self.revision = revision
+        self.measures = revision != "base"
+        self.page_filter = revision == "final-eco"
         self.cycle = 0
         self.sine = [None] * 256
         self.peers = [[[None, None] for _ in range(16)] for _ in range(2)]
@@ -298,7 +304,7 @@ class SlocModel:
         self.drain_page = 0
         self.changed = {}
         self.saturated_at = [-10 ** 9, -10 ** 9]
-        self.rsrp_history = [(-10 ** 9, 0, 0)]     # (cycle, mask, comb)
+        self.rsrp_history = [(-10 ** 9, 0, 0, None)]     # (cycle, mask, comb, filter page or None)
         self.rsrp_pending = [[] for _ in range(16)]
 
     # STATE QUERIES
@@ -467,7 +473,7 @@ class SlocModel:
         for k, w0, w1, peer, s0, s1 in bins:
             arrival = sym.start + k
             self.live.append(Beat(w0, w1, k, peer, sym.number, arrival))
-            self._measure(peer, sym.number, k, w0, w1, arrival, arrival)
+            self._measure(peer, sym.number, k, page, w0, w1, arrival, arrival)
             for lane, flag in enumerate((s0, s1)):
                 if flag:
                     self._count(REG_SATURATED_A0 + lane, ingress=False)
@@ -531,13 +537,16 @@ class SlocModel:
                 return
             value, dont_care = self._register(reg)
             self._respond(response(RESP_READ_DATA, reg, 0, value, self.cycle, dont_care))
-        elif op == OP_RSRP_CFG and self.revision == "final":
+        elif op == OP_RSRP_CFG and self.measures:
             comb = (data >> 14) & 3
             if comb == 3:
                 self._error(op, addr, REASON_ADDRESS)
                 return
-            self.rsrp_history.append((self.cycle, data & 0x3FFF, comb))
-        elif op == OP_RSRP_READ and self.revision == "final":
+            only_page = None
+            if self.page_filter and (data >> 17) & 1:
+                only_page = (data >> 16) & 1
+            self.rsrp_history.append((self.cycle, data & 0x3FFF, comb, only_page))
+        elif op == OP_RSRP_READ and self.measures:
             peer = addr & 0xF
             value, dont_care = self._rsrp_read(peer)
             self._respond(response(RESP_RSRP_DATA, peer, 0, value, self.cycle, dont_care))
@@ -579,7 +588,7 @@ class SlocModel:
             self.drained.append(beat)
             saturated[0] += s0
             saturated[1] += s1
-            measured.append(self._measure(peer, buf["number"], k, w0, w1, self.cycle + 1 + k, None))
+            measured.append(self._measure(peer, buf["number"], k, page, w0, w1, self.cycle + 1 + k, None))
         self.drain = Drain(b, page, self.cycle, beats, saturated)
         self.drain.measured = [rec for rec in measured if rec is not None]
 
@@ -630,10 +639,10 @@ class SlocModel:
 
     # RECEIVED POWER
 
-    def _measure(self, peer, sym, idx, word0, word1, earliest, latest):
-        if self.revision != "final" or peer == 0x10:
+    def _measure(self, peer, sym, idx, page, word0, word1, earliest, latest):
+        if not self.measures or peer == 0x10:
             return None
-        rec = Measured(sym, idx, bin_energy(word0, word1), earliest, latest)
+        rec = Measured(sym, idx, page, bin_energy(word0, word1), earliest, latest)
         self.rsrp_pending[peer].append(rec)
         return rec
 
@@ -645,8 +654,8 @@ class SlocModel:
         """
         first = bisect.bisect_left(cycles, rec.earliest) - 1
         last = bisect.bisect_left(cycles, end) - 1
-        return {rsrp_selects(mask, comb, rec.sym, rec.idx)
-                for _, mask, comb in self.rsrp_history[first:last + 1]}
+        return {rsrp_selects(mask, comb, rec.sym, rec.idx, rec.page, only_page)
+                for _, mask, comb, only_page in self.rsrp_history[first:last + 1]}
 
     def _rsrp_read(self, peer):
         """Value of the peer's accumulator at a read in this cycle, and whether it is uncertain."""

@@ -36,6 +36,7 @@ GROUPS = [
     ("Synthesized logic by unit (flip-flops unscanned)", None),
     ("Scan", [("scan", "scan flip-flops, over the plain flop")]),
     ("Clock tree", [("clock", "tree buffers (clkbuf, clknet)")]),
+    ("Spare cells", [("spare", "spare groups, tie cells included (spare)")]),
     ("Hold buffers, by what their chain feeds", [
         ("hold:macro", "macro inputs"),
         ("hold:scan", "scan inputs (SI, SE)"),
@@ -615,6 +616,9 @@ def classify(args, units):
         cell = masters[master]
         if cell["block"]:
             continue
+        if name.startswith("spare"):
+            add("spare", 1, cell["area"])
+            continue
         if left_out(name, master):
             left[0] += 1
             left[1] += cell["area"]
@@ -631,7 +635,7 @@ def classify(args, units):
         add(key, 1, cell["area"])
 
     routed_cells = [(name, master) for name, master in routed.items()
-                    if not masters[master]["block"] and not left_out(name, master)]
+                    if not masters[master]["block"] and (name.startswith("spare") or not left_out(name, master))]
     routed_area = sum(masters[master]["area"] for name, master in routed_cells)
     total_count = sum(entry[0] for key, entry in rows_out.items() if key not in CHANGES)
     total_area = sum(entry[1] for entry in rows_out.values())

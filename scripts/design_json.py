@@ -11,20 +11,25 @@ tests = ["workload", "boundary", "saturation", "store", "tables",
 
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--check", action="store_true", help="fail when design.json differs from what would be written")
-parser.add_argument("--revision", choices=("base", "final"), default="base")
-parser.add_argument("--root", help="folder whose rtl/ holds the final revision's sources, relative to the project")
+parser.add_argument("--revision", choices=("base", "final", "final-eco"), default="base")
+parser.add_argument("--root", help="folder whose rtl/ holds a patched revision's sources, relative to the project")
 parser.add_argument("--out", help="file to write (default: design.json)")
 args = parser.parse_args()
 
 # RUNS OF THE REVISION
-if args.revision == "final":
+if args.revision != "base":
     if not args.root:
-        sys.exit("--revision final needs --root, the folder that holds the patched rtl/")
+        sys.exit(f"--revision {args.revision} needs --root, the folder that holds the patched rtl/")
     sources = root / args.root / "rtl"
     if not sources.is_relative_to(root):
         sys.exit("--root must lie inside the project")
-    cases = "tests/cases_final"
-    plusargs = [f"+test={name} +cases={cases}" for name in tests + ["rsrp"]]
+    if args.revision == "final":
+        cases = "tests/cases_final"
+        runs = tests + ["rsrp"]
+    else:
+        cases = "tests/cases_eco"
+        runs = tests + ["rsrp"]
+    plusargs = [f"+test={name} +cases={cases}" for name in runs]
 else:
     sources = root / "rtl"
     cases = "tests/cases"

@@ -85,8 +85,11 @@ class Case:
             self.read(reg)
             self.idle(gap)
 
-    def rsrp_cfg(self, mask, comb):
-        self.command(sm.OP_RSRP_CFG, 0, (mask & 0x3FFF) | (comb << 14))
+    def rsrp_cfg(self, mask, comb, only_page=None):
+        data = (mask & 0x3FFF) | (comb << 14)
+        if only_page is not None:
+            data |= (only_page << 16) | (1 << 17)
+        self.command(sm.OP_RSRP_CFG, 0, data)
 
     def rsrp_read(self, peer):
         self.command(sm.OP_RSRP_READ, peer)
@@ -826,10 +829,89 @@ def case_rsrp(c):
     c.rsrp_read_all((12, 0))
     c.idle(30)
 
-    if c.model.revision == "final":
+    if c.model.measures:
         unsure = [b for b in c.model.responses[first_rsrp:] if b.dont_care and b.a1 >> 28 == sm.RESP_RSRP_DATA]
         if unsure:
             raise sm.ModelError("rsrp: %d RSRP_DATA responses are not certain" % len(unsure))
+
+
+def case_pagefilter(c):
+    page0 = [None if rb % 13 == 6 else (rb // 4) % 4 for rb in range(NRB)]
+    page1 = [None if rb % 10 == 3 else (rb // 5 + 1) % 4 for rb in range(NRB)]
+    c.setup(npeers=4, exps=(4, 5), maps=(page0, page1))
+    first_rsrp = len(c.model.responses)
+
+    def exps():
+        return {"exp0": c.rng.randint(3, 6), "exp1": c.rng.randint(3, 6)}
+
+    def drain_across_slot(live_page, drain_page, live_symbols, read_peer=None):
+        c.slot_start()
+        c.symbol(**exps())
+        c.symbol(**exps())
+        c.idle(2)
+        c.drain(1, drain_page)
+        c.idle(300)
+        c.slot_start()
+        c.est_ready(live_page)
+        for n in range(live_symbols):
+            c.symbol(**exps())
+            c.idle(150)
+            if n == 1 and read_peer is not None:
+                c.rsrp_read(read_peer)
+        c.wait_drain(24)
+        c.rsrp_read_all(range(4))
+        c.idle(4)
+
+    # Stored symbol 1 drained with page 0 across SLOT_START, live symbols of
+    # page 1 in between, peers 0 to 3 mapped in both pages; only page 1 counts.
+    # The refused settings would open the filter or turn it to page 0.
+    c.rsrp_cfg((1 << 1) | (1 << 4), 0, only_page=1)
+    c.command(sm.OP_RSRP_CFG, 0x12, 0x3FFF | (3 << 14) | (1 << 17))
+    c.command(sm.OP_RSRP_CFG, 0x13, 0x3FFF | (3 << 14) | (1 << 16))
+    drain_across_slot(1, 0, 5, read_peer=2)
+
+    # Filter off, with the page bit set: both pages count
+    c.command(sm.OP_RSRP_CFG, 0, (1 << 1) | (1 << 2) | (1 << 14) | (1 << 16))
+    drain_across_slot(1, 0, 3)
+
+    # Filter on page 1, drained page 1 against live page 0
+    c.rsrp_cfg((1 << 1) | (1 << 2), 2, only_page=1)
+    drain_across_slot(0, 1, 3)
+
+    # Filter on page 0 with live symbols of both pages
+    c.rsrp_cfg((1 << 0) | (1 << 1), 0, only_page=0)
+    c.slot_start()
+    c.est_ready(0)
+    c.symbol(**exps())
+    c.est_ready(1)
+    c.symbol(**exps())
+    c.idle(24)
+    c.rsrp_read_all(range(4))
+    c.idle(30)
+
+    # Reset clears the filter with the mask; a new mask measures both pages
+    c.rsrp_cfg((1 << 0) | (1 << 1), 0, only_page=1)
+    c.reset(2)
+    c.rsrp_cfg((1 << 0) | (1 << 1), 0)
+    c.slot_start()
+    c.est_ready(0)
+    c.symbol(**exps())
+    c.est_ready(1)
+    c.symbol(**exps())
+    c.idle(24)
+    c.rsrp_read_all(range(4))
+    c.idle(30)
+
+    unsure = [b for b in c.model.responses[first_rsrp:] if b.dont_care and b.a1 >> 28 == sm.RESP_RSRP_DATA]
+    if unsure:
+        raise sm.ModelError("pagefilter: %d RSRP_DATA responses are not certain" % len(unsure))
+
+
+# The bench has room for twelve runs, so the ECO revision's rsrp run also
+# carries the page filter's case.
+def case_rsrp_pagefilter(c):
+    case_rsrp(c)
+    case_pagefilter(c)
 
 
 CASES = {
@@ -845,8 +927,14 @@ CASES = {
     "random": case_random,
     "testmode": case_testmode,
     "rsrp": case_rsrp,
+    "pagefilter": case_pagefilter,
 }
-BASE_RUNS = [name for name in CASES if name != "rsrp"]
+RUNS = {
+    "base": [name for name in CASES if name not in ("rsrp", "pagefilter")],
+    "final": [name for name in CASES if name != "pagefilter"],
+    "final-eco": [name for name in CASES if name != "pagefilter"] + ["pagefilter"],
+}
+FOLDERS = {"base": "cases", "final": "cases_final", "final-eco": "cases_eco"}
 
 
 def main():
@@ -854,18 +942,21 @@ def main():
     parser.add_argument("--ntaps", type=int, default=2, choices=(1, 2))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--revision", default="base", choices=sm.REVISIONS)
-    parser.add_argument("--out", help="case folder (default: tests/cases, or tests/cases_final for the final revision)")
+    parser.add_argument("--out", help="case folder (default: tests/cases, tests/cases_final or tests/cases_eco "
+                                          "by revision)")
     parser.add_argument("names", nargs="*", help="cases to generate (default: every run of the revision)")
     args = parser.parse_args()
 
-    final = args.revision == "final"
-    out = args.out or os.path.join(HERE, "cases_final" if final else "cases")
-    names = args.names or (list(CASES) if final else BASE_RUNS)
+    out = args.out or os.path.join(HERE, FOLDERS[args.revision])
+    names = args.names or RUNS[args.revision]
     print("%-14s %7s %6s %8s %5s %7s %5s %9s %8s" % ("case", "cycles", "live", "drained", "resp", "events",
                                                     "care", "optional", "no-data"))
     for name in names:
         case = Case(name, args.ntaps, args.seed, args.revision)
-        CASES[name](case)
+        if args.revision == "final-eco" and name == "rsrp":
+            case_rsrp_pagefilter(case)
+        else:
+            CASES[name](case)
         header = case.write(out)
         m = case.model
         optional = sum(b.optional for b in m.live + m.drained + m.responses)

@@ -236,7 +236,7 @@ def rsrp_results(m, first=0):
 
 
 def test_id_by_revision():
-    for revision, value in (("base", 0x534C0001), ("final", 0x534C0002)):
+    for revision, value in (("base", 0x534C0001), ("final", 0x534C0002), ("final-eco", 0x534C0003)):
         m, command = model_with_tables(revision)
         command(sm.OP_READ, sm.REG_ID)
         assert m.responses[-1].a0 == value
@@ -377,6 +377,130 @@ def test_rsrp_reset_clears_sums_and_mask():
     idle(m)
     command(sm.OP_RSRP_READ, 0)
     assert rsrp_results(m) == [(4, 0, 0, 0, False), (4, 0, 0, 0, False)]
+
+
+# PAGE FILTER
+# Page 1's slot exponent is 1, so bin k leaves as (k + 1) // 2 on page 1 and
+# the two pages' sums differ.
+
+PAGE0_SQUARES = EVEN_SQUARES + ODD_SQUARES
+PAGE1_SQUARES = sum(((k + 1) // 2) ** 2 for k in range(NBINS))
+FILTER_ON = 1 << 17
+PAGE_BIT = 1 << 16
+
+
+def model_with_pages(revision="final-eco"):
+    m, command = model_with_tables(revision)
+    command(sm.OP_SET_EXP, 1, 1)
+    return m, command
+
+
+def live_on_both_pages(m, command):
+    """Live symbol 0 with page 0, then symbol 1 with page 1."""
+    command(sm.OP_EST_READY, 0)
+    send_symbol(m)
+    command(sm.OP_EST_READY, 1)
+    send_symbol(m)
+    idle(m)
+
+
+def test_page_filter_off_measures_both_pages():
+    m, command = model_with_pages()
+    command(sm.OP_RSRP_CFG, 0, 0x3 | PAGE_BIT)
+    live_on_both_pages(m, command)
+    command(sm.OP_RSRP_READ, 0)
+    assert rsrp_results(m) == [(4, 0, PAGE0_SQUARES + PAGE1_SQUARES, 2 * NBINS, False)]
+
+
+def test_page_filter_on_each_page():
+    for page, energy in ((0, PAGE0_SQUARES), (1, PAGE1_SQUARES)):
+        m, command = model_with_pages()
+        command(sm.OP_RSRP_CFG, 0, 0x3 | FILTER_ON | (page << 16))
+        live_on_both_pages(m, command)
+        command(sm.OP_RSRP_READ, 0)
+        assert rsrp_results(m) == [(4, 0, energy, NBINS, False)]
+
+
+def test_final_ignores_the_page_bits():
+    m, command = model_with_pages("final")
+    command(sm.OP_RSRP_CFG, 0, 0x3 | FILTER_ON | PAGE_BIT)
+    live_on_both_pages(m, command)
+    command(sm.OP_RSRP_READ, 0)
+    assert rsrp_results(m) == [(4, 0, PAGE0_SQUARES + PAGE1_SQUARES, 2 * NBINS, False)]
+
+
+def drain_symbol_1(page, filter_page, read_during=False):
+    """Drain stored symbol 1 with the given page under a filter on filter_page."""
+    m, command = model_with_pages()
+    command(sm.OP_RSRP_CFG, 0, 0x2 | FILTER_ON | (filter_page << 16))
+    command(sm.OP_SLOT_START)
+    send_symbol(m)
+    send_symbol(m)
+    command(sm.OP_EST_READY, 0)
+    command(sm.OP_DRAIN, (page << 2) | 1)
+    if read_during:
+        idle(m, 300)
+        command(sm.OP_RSRP_READ, 0)
+    while m.drain is not None:
+        m.step()
+    idle(m)
+    command(sm.OP_RSRP_READ, 0)
+    return [r for r in rsrp_results(m) if r[0] == 4]
+
+
+def test_page_filter_drained_bins_use_the_drain_page():
+    assert drain_symbol_1(1, 1) == [(4, 0, PAGE1_SQUARES, NBINS, False)]
+    assert drain_symbol_1(1, 0) == [(4, 0, 0, 0, False)]
+    assert drain_symbol_1(0, 0) == [(4, 0, PAGE0_SQUARES, NBINS, False)]
+
+
+def test_page_filter_read_during_a_drain():
+    # Drained bins of the filtered-out page never count, so both reads are certain.
+    assert drain_symbol_1(1, 0, read_during=True) == [(4, 0, 0, 0, False), (4, 0, 0, 0, False)]
+    assert [r[4] for r in drain_symbol_1(1, 1, read_during=True)] == [True, True]
+
+
+def test_page_filter_drain_across_slot_start():
+    m, command = model_with_pages()
+    command(sm.OP_RSRP_CFG, 0, 0x3 | FILTER_ON | PAGE_BIT)
+    command(sm.OP_SLOT_START)
+    send_symbol(m)
+    send_symbol(m)
+    command(sm.OP_DRAIN, 1)
+    idle(m, 300)
+    command(sm.OP_SLOT_START)
+    command(sm.OP_EST_READY, 1)
+    send_symbol(m)
+    send_symbol(m)
+    while m.drain is not None:
+        m.step()
+    idle(m)
+    command(sm.OP_RSRP_READ, 0)
+    # Drained symbol 1 of page 0 and live symbol 1 of page 1 share peer 0 and the mask.
+    assert rsrp_results(m)[-1] == (4, 0, 2 * PAGE1_SQUARES, 2 * NBINS, False)
+
+
+def test_page_filter_comb_3_keeps_page_and_filter():
+    m, command = model_with_pages()
+    command(sm.OP_RSRP_CFG, 0, 0x3 | FILTER_ON | PAGE_BIT)
+    command(sm.OP_RSRP_CFG, 0x21, 0x3FFF | (3 << 14) | FILTER_ON)
+    command(sm.OP_RSRP_CFG, 0x22, 0x3FFF | (3 << 14) | PAGE_BIT)
+    live_on_both_pages(m, command)
+    command(sm.OP_RSRP_READ, 0)
+    assert rsrp_results(m) == [(0xE, 0x21, 0x2B, 0, False), (0xE, 0x22, 0x2B, 0, False),
+                               (4, 0, PAGE1_SQUARES, NBINS, False)]
+
+
+def test_page_filter_reset_clears_page_and_filter():
+    m, command = model_with_pages()
+    command(sm.OP_RSRP_CFG, 0, 0x3 | FILTER_ON | PAGE_BIT)
+    m.step(rst_n=0)
+    m.step(rst_n=0)
+    assert m.rsrp_history[-1][1:] == (0, 0, None)
+    command(sm.OP_RSRP_CFG, 0, 0x3)
+    live_on_both_pages(m, command)
+    command(sm.OP_RSRP_READ, 0)
+    assert rsrp_results(m) == [(4, 0, PAGE0_SQUARES + PAGE1_SQUARES, 2 * NBINS, False)]
 
 
 if __name__ == "__main__":

@@ -235,7 +235,7 @@ signoff:
 	step eco-clock $(ECO_REV_MAKE) check-clock; \
 	step eco-scan-enable $(ECO_REV_MAKE) check-scan-enable; \
 	step eco-xprop $(ECO_REV_MAKE) xprop; \
-	step eco-equivalence $(ECO_REV_MAKE) EQUIV_WALL_S=600 equiv-placed NETLIST=$(ECO_REV_DIR)/pnr/12_final.v; \
+	step eco-equivalence timeout -s KILL 900 $(ECO_REV_MAKE) EQUIV_WALL_S=300 equiv-placed NETLIST=$(ECO_REV_DIR)/pnr/12_final.v; \
 	step eco-scan $(ECO_REV_MAKE) scan-sim SCAN_NETLIST=$(ECO_REV_DIR)/pnr/12_final.v; \
 	step eco-abstract cmp $(FINAL_DIR)/pnr/views/$(DESIGN).lef $(ECO_REV_DIR)/pnr/views/$(DESIGN).lef; \
 	step base-views-in-top $(MAKE) --no-print-directory check-views-base; \

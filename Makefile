@@ -127,6 +127,13 @@ $(PNR_DIR)/12_final.png: $(PNR_DIR)/12_final.def flow/picture.tcl
 doc/layout.png: $(PNR_DIR)/12_final.png scripts/shrink_png.py
 	python3 scripts/shrink_png.py $< $@ 533
 
+# The Specification's map of the spare cells, from the ECO revision's layout,
+# by this rule.
+SPARE_MAP_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+doc/spares.png: scripts/spare_map.py
+	python3 scripts/spare_map.py $(BUILD)/final_eco/pnr/12_final.def --lef $(SPARE_MAP_LEFS) -o $@
+
 # FINAL REVISION
 # The frozen base RTL plus eco/rsrp.patch, in a copy, through the same flow
 # and the same frozen outline and pins, into build/final.

@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work, by working concrete cases through it.
 Each row gives the failing case, its severity (S serious, M minor), the fix now in the specification, and the test or run that covers it.
-Rows R1 to R11 come from the first round on the plan, rows R12 to R16 from a second round on the plan and the interface.
+Rows R1 to R11 come from the first round on the plan, rows R12 to R16 from a second round on the plan and the interface, and rows E1 to E5 from the review of the release 1.2 plan (spare cells and the first metal-only change).
 A testbench run is named by its ``+test`` value.
 
 .. list-table::
@@ -95,3 +95,28 @@ A testbench run is named by its ``+test`` value.
      - A symbol broken during capture leaves its buffer neither empty nor full, so three such errors stop capture until reset.
      - The buffer is freed at once, the next symbol is captured into it, and the lost symbol is counted and its number reported.
      - ``protocol``: a capture broken by a gap, the next symbol in the same buffer, ``CAPTURES_ABORTED`` and ``LAST_STORE_SYMBOL`` read back.
+   * - E1
+     - S
+     - Spare groups at about 1% of cell area (71 um2) put the routed base at 51.7%, over its band of 48.0% to 51.5%, and the placed base over CI's placed ceiling; the base had about 45 um2 of room.
+     - The base takes the final revision's measures (scan order by clock, ``scan_en`` over the shift cycle in the layout SDC, no buffers kept from early placement, the finishing hold round), the placed growth is derived again, and the spare area is sized from the changes expected.
+     - runs/spares.rst: each measure at global route (51.1% before; 50.2%, 50.9% and 50.7% alone), the base with spares routed at 49.9% and placed at 48.3% (growth 1.6 points), class tables before and after; the floorplan checks of CI and ``make signoff``.
+   * - E2
+     - M
+     - Spares in the final revision raise its utilization, and the open row's figure and cause become untrue.
+     - The final's spares are sized from its expected changes (41.5 um2), and the open row is restated.
+     - signoff/pending and runs/final_area.rst restated at 57.1% from the routed final revision with spares.
+   * - E3
+     - M
+     - Tying every spare input ties the spare flip-flops' SE low, so a spare flip-flop loads its tied D during shift and breaks its chain.
+     - Spare flip-flops get SE on ``scan_en``, are stitched like any flip-flop, and only D is tied.
+     - The scan shift simulation through all eight chains of each revision's routed netlist in ``make signoff`` (base, final and ECO revision).
+   * - E4
+     - M
+     - The kit has no MUX2 and its scan flip-flop has only QN, so connecting D and Q cannot make a held register.
+     - Each logic group carries one AOI22 select and one inverter per spare flip-flop.
+     - The ECO stage builds the two page filter registers from spare flip-flops and their AOI22 selects (runs/eco.rst); sign-off's equivalence and RTL checks of ``sloc-final-eco`` against the patched RTL.
+   * - E5
+     - M
+     - The ECO's detailed route may also reroute untouched nets, so hold can move anywhere, and the tightest ends have few spare buffers near them.
+     - Only the nets whose pins change lose their wires; buffer groups with hold buffers sit on a grid over the lanes, the tap window and the channels; hold is judged at every end after the ECO route.
+     - The whole sign-off of ``sloc-final-eco`` at SS, TT and FF, and its frozen figures (runs/eco.rst).

@@ -1,14 +1,14 @@
 Integration notes
 =================
 
-The block is delivered as one hardened macro, ``sloc``, in two revisions: the base, and the final revision with SL-RSRP.
-Both have the same outline, pins and macro placement.
+The block is delivered as one hardened macro, ``sloc``, in three revisions: the base, the final revision with SL-RSRP, and the ECO revision, which is the final revision with the page filter of its received-power measurement built in metal only.
+All have the same outline, pins and macro placement, and the ECO revision has the final revision's abstract byte for byte.
 Two instances serve the modem, one for each sidelink carrier.
 
 Views
 -----
 
-``make handoff`` builds both revisions and collects their views in ``build/handoff/base/`` and ``build/handoff/final/``.
+``make handoff`` builds the three revisions and collects their views in ``build/handoff/base/``, ``build/handoff/final/`` and ``build/handoff/final_eco/``.
 Each folder holds the same file names, and a file belongs to its revision only.
 SS is the kit's slow corner (0.63 V, 100 C) and FF its fast corner (0.77 V, 0 C).
 
@@ -63,10 +63,24 @@ SS is the kit's slow corner (0.63 V, 100 C) and FF its fast corner (0.77 V, 0 C)
      - constraints
      - any
      - ``shift``
+   * - ``sloc_spares.csv``
+     - spare cells: instance, cell, position, whether in use, output net
+     - any
+     - any
 
 The 21 memories are black boxes in the GDS, which the top fills from its memory library.
 Each timing model is written in a session of its own corner, from the mode's SDC without driving cells, so that the fast model keeps the fast clock-to-output delay.
 The models carry the block's 5% derate in their setup and hold values, but not in their clock-to-output delays, which take the top's derate.
+
+Spare cells
+-----------
+
+Both revisions carry fixed groups of LVT spare cells whose names start with ``spare`` (the Specification, section Spare cells).
+A logic group (``spare_cfg_*``, ``spare_peer_*``, ``spare_rsrp_*``, ``spare_egress_*``) holds a scan flip-flop with its AOI22 select and inverter and eleven gates, and a buffer group (``spare_band_*``, ``spare_north_channel_*``, ``spare_south_channel_*``) holds hold-capable buffers and three gates.
+Their inputs are tied to the group's tie cell (net ``<group>_low``) and their outputs are open, except the spare flip-flops, which sit in the scan chains with SE on ``scan_en`` and their clocks on the tree.
+``sloc_spares.csv`` lists every spare cell of a revision with its place, and marks those in use.
+In the ECO revision 19 are in use: the two page filter registers and their selects (``spare_peer_1``, ``spare_peer_2``), the verdict gates (``spare_peer_0``) and the ID gates (``spare_cfg_1``).
+The top sees spare cells only as part of the block, and its own ECOs need none of them.
 
 Ports and budgets
 -----------------
@@ -143,7 +157,7 @@ Rules for the top
 * To leave scan test, drive ``rst_n`` low before ``test_mode`` falls and hold it low for two cycles after; the peer and sine tables keep their contents.
 * The sine table, peer table, subchannel maps and slot exponents must be loaded after power-up.
 * ``scan_en`` and ``test_mode`` are held at 0 in functional operation; the ``shift`` models assume ``scan_en`` at 1 and ``test_mode`` at 1.
-* ``scan_en`` may change only while the clock runs at the shift rate, and it must be steady from 2.0 ns after an edge to the next edge of the 5 ns shift clock, as the ``shift`` mode's input budget gives. The final revision's tree for it is built for that budget, not for one cycle of the functional clock (``make check-scan-enable``).
+* ``scan_en`` may change only while the clock runs at the shift rate, and it must be steady from 2.0 ns after an edge to the next edge of the 5 ns shift clock, as the ``shift`` mode's input budget gives. Every revision's tree for it is built for that budget, not for one cycle of the functional clock (``make check-scan-enable``).
 
 Routing and power
 -----------------

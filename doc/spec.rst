@@ -301,7 +301,8 @@ The floorplan check holds each revision to its target, 51% for the base and 55% 
 A routed layout passes from 3 points under its target to 0.5 points over it.
 The targets are whole percents, and the base moved by 0.3 points between its signed-off layouts, so half a point over still meets the target.
 Three points under it would mean some 420 um2 of cells gone, more than any flow setting moved in our runs, so such a layout points at a lost unit or stage.
-A placed layout in CI is held to the same band moved down by the growth from placement to routing, 2.7 points on the base (48.5% placed, 51.2% routed).
+A placed layout in CI is held to the same band moved down by the growth from placement to routing, 1.6 points on the base with its spare cells (48.3% placed, 49.9% routed, runs/spares.rst).
+The growth was 2.7 points before the base took the final revision's measures, whose repairs and hold buffers now come mostly at placement.
 
 .. list-table:: Frozen outline
    :header-rows: 1
@@ -318,8 +319,78 @@ A placed layout in CI is held to the same band moved down by the growth from pla
      - 13,128 um2
 
 The final revision adds about 8% of logic, about 560 um2, which routes near 55% in the same outline.
-Routed, it came to 56.5%, because the received-power unit needs more than planned (signoff/pending).
+Routed, it came to 56.5%, and to 57.1% with its spare cells, because the received-power unit needs more than planned (signoff/pending).
 Pin positions are fixed in ``signoff/sloc.pins``, which the pin check compares with every layout.
+
+Spare cells
+~~~~~~~~~~~
+
+Both revisions carry spare cells, so that a functional change after the base layers can be made in metal only.
+They are placed as fixed groups after global placement, before scan stitching and the clock tree, so the tree, hold repair and routing treat them like any other cell.
+Every cell is LVT, and instance names start with ``spare``.
+
+.. list-table:: Spare groups
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Area
+   * - logic
+     - scan flip-flop with its AOI22 select and inverter, 2 NAND2, 2 NOR2, 2 inverters, AOI21, OAI21, AO22, XOR2, BUFx2, tie cell (15 cells)
+     - 1.21 um2
+   * - buffer
+     - 2 BUFx2, HB1 hold buffer, inverter, NAND2, NOR2, tie cell (7 cells)
+     - 0.41 um2
+
+The kit has no MUX2 and its scan flip-flop has only QN, so a spare flip-flop used as a held register needs a select and an inverter, and each logic group carries one of each.
+A held register takes ``D = enable ? data : Q`` from QN with one AOI22, ``D = ~((enable & ~data) | (~enable & QN))``.
+The inputs of the logic spares are tied through the group's tie cell and their outputs are open.
+Spare flip-flops are stitched into the scan chains, with SE on ``scan_en`` and the clock on the tree, and only D is tied, so using one changes neither the chains nor the tree.
+
+The count follows from the changes that each revision may need.
+
+- Command decode and registers (cfg): a new field is a held register and two to four gates of decode, and a changed read value is three to five gates.
+- The received-power definition (peer lookup, and rsrp in the final revision): a changed verdict is three to five gates beside the lookup register, and a new setting a held register.
+- Egress: a changed response field is a few gates per bit.
+
+Four logic groups sit in each of these units, placed at the centres of four slices of the unit's registers from west to east, so each unit can take about two changes of each kind.
+Hold repair and long wires of a change need buffers anywhere, so buffer groups sit on a 20 um grid over the central band and along each pin channel.
+
+.. list-table:: Spare cells by revision
+   :header-rows: 1
+
+   * - Revision
+     - Logic groups
+     - Buffer groups
+     - Cells
+     - Area
+   * - base
+     - 12 (cfg, peer, egress)
+     - 49
+     - 523
+     - 36.1 um2 (0.26 points)
+   * - final
+     - 16 (cfg, peer, rsrp, egress)
+     - 49
+     - 583
+     - 41.5 um2 (0.30 points)
+
+The spare area counts in utilization.
+The base routes at 49.9% with its spares, inside its band, after it took the final revision's measures (runs/spares.rst).
+``make handoff`` writes each revision's spare cells with their positions to ``sloc_spares.csv``, and scripts/spare_map.py draws them (doc/spares.png, the final revision with the cells that the ECO revision uses).
+
+.. image:: spares.png
+
+In the map, macros are dark, logic groups are coloured by unit (cfg orange, peer red, rsrp yellow, egress purple), buffer groups are blue, and the cells that the ECO revision uses are green.
+
+ECO revision
+~~~~~~~~~~~~
+
+The ECO revision is the final revision's routed block with the page filter built from 19 of its spare cells (eco/page_filter_map.tcl).
+No cell is added, moved or resized, and fill stays, so only the metal changes.
+The two registers are spare flip-flops of the peer groups, the verdict gates sit in the peer group nearest the lookup register ``u_peer.r4_rsrp``, and the ID gates in a cfg group next to the response entries.
+Only the 35 nets whose pins change are routed again.
+Ends that the new paths leave under 10 ps of hold would get the nearest free spare buffer in further rounds, and the block needed none.
 
 Power and routing
 ~~~~~~~~~~~~~~~~~

@@ -1,7 +1,7 @@
-Final revision patch
-====================
+Revision patches
+================
 
-The final revision is the frozen base RTL with ``rsrp.patch`` applied.
+The final revision is the frozen base RTL with ``rsrp.patch`` applied, and the ECO revision is the final revision with ``page_filter.patch`` applied after it.
 It adds the per-peer received-power measurement (SL-RSRP) that the Interface document and the Specification describe in their sections "Received power (final revision)".
 The base RTL in ``rtl/`` is never edited, so the base can still be rebuilt as it was routed.
 
@@ -86,3 +86,22 @@ The synthesis estimate of the layout meets the clock with 2 ps to spare, as for 
 The increase is above the 8% that the Specification plans.
 Most of it is flip-flops: 912 in the accumulators, 225 in the unit's pipeline (squares, energy, holding register, peer numbers and valid bits), 41 for the empty marks, the mask and the verdict, and 96 in the wider response queue.
 With the base's ratio of routed to synthesized cell area (1.19), the final revision routes near 58% utilization in the frozen outline, against the 55% planned.
+
+ECO revision: page filter
+-------------------------
+
+``page_filter.patch`` adds bits [16] (page) and [17] (page filter) to ``RSRP_CFG`` and reads ``ID`` as 0x534C0003 (the Interface document and the Specification, sections "Page filter (ECO revision)").
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change
+   * - ``sloc_peer.sv``
+     - ``rsrp_page`` and ``rsrp_filter`` beside the symbol mask, with its clock gate and reset, and ``page_hit`` in the verdict
+   * - ``sloc_cfg.sv``
+     - ``ID`` 0x534C0003
+
+``make final-eco-rtl`` copies ``rtl/`` to ``build/final_eco/rtl`` and applies both patches there.
+The change is built in metal only on the final revision's spare cells, by ``flow/spare_eco.tcl`` with the map ``page_filter_map.tcl``, which names each spare cell and what its pins join (runs/eco.rst).
+The map uses names of the final revision's synthesis, so a new synthesis of the final revision needs the map checked again; the stage stops on a name that is missing or a cell of another kind.

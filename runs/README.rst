@@ -489,6 +489,138 @@ Release 1.1 was built and signed off the same way from commit 33f935f (release-3
      - 51.2% and 56.5%
      - `release`_
 
+   * - m1
+     - 6ba3277 and the setting
+     - base at global route with the scan order by clock net alone
+     - +21.1
+     - 0
+     - +15.0 (FF)
+     - 0
+     - n/a
+     - 47,021
+     - 50.2%
+     - `spares`_
+
+   * - m2
+     - 6ba3277 and the setting
+     - base at global route with scan_en over three periods in the layout SDC alone
+     - +30.3
+     - 0
+     - +15.0 (FF)
+     - 0
+     - n/a
+     - 48,078
+     - 50.9%
+     - `spares`_
+
+   * - m3
+     - 6ba3277 and the setting
+     - base at global route with no buffers kept from early placement alone
+     - +29.8
+     - 0
+     - +15.0 (FF)
+     - 0
+     - n/a
+     - 47,651
+     - 50.7%
+     - `spares`_
+
+   * - m4all
+     - 6ba3277 and the settings
+     - base routed with all four measures, no spares (flow timing)
+     - +23.1
+     - 0
+     - +15.5 (FF)
+     - 0
+     - 0
+     - 45,665
+     - 49.6%
+     - `spares`_
+
+   * - sp1
+     - before e9288ba
+     - both revisions with spares, whole sign-off: base failed parasitics on the 61 tie nets (net and tie cell of one name), final passed
+     - +44.7 (base), +26.3 (final)
+     - 0
+     - +9.0 (base), +15.1 (final)
+     - 0
+     - 0
+     - 46,444 and 52,658
+     - 49.9% and 57.1%
+     - `spares`_
+
+   * - sp2
+     - e9288ba
+     - tie nets renamed; same shapes, base and final built to GDS and views
+     - +36.9 (base), +20.0 (final), flow timing
+     - 0
+     - +15.5, +15.6 (FF, flow)
+     - 0
+     - 0
+     - 46,444 and 52,658
+     - 49.9% and 57.1%
+     - `spares`_
+
+   * - final-pagefilter
+     - e9288ba
+     - the page filter case on the final revision RTL: BENCH FAIL, 13 RSRP_DATA mismatches (the mixed reading)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `eco`_
+
+   * - eco-bench, eco-full
+     - e9288ba
+     - ECO revision bench, coverage and mutants: every run passes, 1 survivor as in the final; design check failed with 13 runs until pagefilter went into the rsrp run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `eco`_
+
+   * - eco-1
+     - before e9288ba
+     - ECO on the final layout with the NANDs on the rst_n port net: setup fell to -34.8 at SS
+     - -34.8
+     - -163.5
+     - +11.1 / -4.8 (FF)
+     - 0
+     - 0
+     - 52,658
+     - 57.1%
+     - `eco`_
+
+   * - eco-2
+     - before e9288ba
+     - ECO with the reset tree copy; own equivalence NOT-EQUIVALENT on out_a0[0] (ID bit of the wrong polarity)
+     - +20.0
+     - 0
+     - +15.6 (FF)
+     - 0
+     - 0
+     - 52,658
+     - 57.1%
+     - `eco`_
+
+   * - eco-3
+     - e9288ba
+     - the ECO revision: 19 spare cells, 35 nets with new pins, whole sign-off PASS; own equivalence inconclusive
+     - +25.5
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 52,658
+     - 57.1%
+     - `eco`_
+
 .. _ntaps: ntaps.rst
 .. _place: place.rst
 .. _fullpass: fullpass.rst
@@ -498,3 +630,5 @@ Release 1.1 was built and signed off the same way from commit 33f935f (release-3
 .. _final_area: final_area.rst
 .. _release: release.rst
 .. _area: area.rst
+.. _spares: spares.rst
+.. _eco: eco.rst

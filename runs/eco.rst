@@ -8,7 +8,8 @@ Its configuration is ``signoff/sloc_final_eco.toml``.
 Bench
 -----
 
-The ECO revision's bench runs every case of the final revision, generated again for the ECO revision into ``tests/cases_eco`` (they differ from ``tests/cases_final`` only in the ``ID`` reads), and one new case, ``pagefilter``.
+The ECO revision's bench runs every case of the final revision, generated again for the ECO revision into ``tests/cases_eco`` (they differ from ``tests/cases_final`` only in the ``ID`` reads), and one new case, ``pagefilter``, which its ``rsrp`` run carries after the final's received-power case.
+``pagefilter`` is also kept as a case of its own in ``tests/cases_eco/pagefilter``, for the run on the final revision below.
 The model, the cases and the tests were written from the Interface document and not from the patch.
 
 ``pagefilter`` maps peers 0 to 3 in both pages and runs the same traffic three times: symbols 0 and 1 are captured, stored symbol 1 is drained with one page, ``SLOT_START`` comes while the drain runs, and live symbols of the next slot pass with the other page between the drain's bursts.
@@ -68,10 +69,10 @@ Runs eco-bench (``--only lock,design,bench``) and eco-full (``--only lock,design
      - ECO (eco-bench, eco-full)
    * - Bench runs passed
      - 12 of 12
-     - 13 of 13
+     - 13 of 13 (12 of 12 once merged)
    * - Design check
      - pass
-     - fail, 13 runs (at most 12)
+     - fail with 13 runs, pass with 12
    * - Lines covered
      - 665 of 668 (99.6%)
      - 669 of 672 (99.6%)
@@ -85,15 +86,16 @@ Runs eco-bench (``--only lock,design,bench``) and eco-full (``--only lock,design
      - 20 of 20 (1 proved equivalent, 1 set aside)
      - 20 of 20 (1 proved equivalent, 1 set aside)
 
-Every bench run passes on the ECO RTL, but the design check fails:
+In these first runs the ECO revision listed ``pagefilter`` as a thirteenth run, and the design check failed:
 
 ::
 
     FAIL  design       13 of 14 items passed, 3 s
             fail bench/runs: 13 runs (at most 12)
 
-The sign-off allows twelve bench runs, and the ECO revision's design file lists the eleven base runs, ``rsrp`` and ``pagefilter``.
-This stays open until the ECO revision's runs are brought back to twelve.
+The sign-off allows twelve bench runs, so the ECO revision's ``rsrp`` run now plays the final's received-power case and then ``pagefilter`` (``tests/gen_cases.py``, 115,314 cycles), and ``pagefilter`` is no run of its own.
+With that, ``make ci-eco-bench`` passes (design 14 of 14, bench 12 of 12 runs), and so does the whole sign-off (below).
+The coverage and mutant figures above come from the thirteen-run bench, which held the same cases.
 
 The lines and branches left uncovered are the same in both revisions: the saturation of the 16-bit counters (``sloc_counter``) and the default arm of the comb decode, which a refused comb 3 never reaches.
 The ECO revision adds four covered lines and no branch.
@@ -132,3 +134,88 @@ The mutants that these draws put in the shared ``RSRP_CFG`` write enable, its re
 
 Every survivor of these draws lies in logic that the final revision already has, and none in the page filter.
 They pass every bar, and we leave them to the Mutants record.
+
+Layout (eco-1 to eco-3)
+-----------------------
+
+``flow/spare_eco.tcl`` reads the final revision's routed database (``build/final/pnr/12_final.odb``), applies the map ``eco/page_filter_map.tcl``, and routes again only the nets whose pins changed: incremental global route, the wires of those nets destroyed, then detailed routing.
+No cell is added, moved or resized, the fill stays, and the stage stops if any cell differs from its start.
+After the route it extracts and times every end at SS and FF, and an end under 10 ps of hold would get the nearest free spare buffer in a further round (at most three).
+The map names each spare cell and what its pins join, and stops if a named register or gate of the final's synthesis is missing or of another kind.
+
+.. list-table:: Spare cells in use
+   :header-rows: 1
+
+   * - Function
+     - Spare cells
+   * - ``rsrp_page`` held register, ``D = enable ? rst_n & r3_a0[16] : Q``
+     - ``spare_peer_1``: ff, select (AOI22), ffinv, inv0, nand0
+   * - ``rsrp_filter`` held register, from ``r3_a0[17]``
+     - ``spare_peer_2``: ff, select, ffinv, inv0, nand0
+   * - verdict ``measure & ~(filter & (r3_page ^ page))`` into ``u_peer.r4_rsrp``
+     - ``spare_peer_0``: xor, inv0, inv1, aoi
+   * - ``ID`` bit 0 set for a ``READ_DATA`` of register 0
+     - ``spare_cfg_1``: nand0, nand1, nor0, inv0, aoi
+
+The enable is the net on the ENA pin of the mask's clock gate (``rsrp_we | ~rst_n``), so the held registers load exactly when the mask does.
+
+Three tries were needed:
+
+* eco-1 hung both NAND gates on the ``rst_n`` port net, 80 um from the pin. The port's load rose to 18 fF, and setup at SS fell from +20.0 to -34.8 ps on the reset's paths into the store macros' chip enables. The map now takes the copy of ``rst_n`` in the block's own reset tree whose driver lies nearest (``net13268``), and setup stayed at +20.0 ps in the flow's timing.
+* eco-2 failed our equivalence check. The AO221 that the map cuts drives the complement of the response's data bit 0 (the entries' OAI22 selects invert it), so the ID gates set the wrong polarity. The map now gates the complement, which eco-3 carries.
+* eco-3 is the ECO revision: 19 spare cells, 35 nets with new pins, no route violation, no end under the hold margin, setup +20.0 ps at SS and hold +15.6 ps at FF in the flow's timing, the same as the final revision.
+
+The hold rounds were seen to work on a trial with the margin raised to 17 ps: 17 ends got spare buffers in one round, the route stayed clean, and hold at FF went from +15.6 to +17.0 ps.
+
+Sign-off
+--------
+
+``signoff run signoff/sloc_final_eco.toml`` (release-4) gives SIGNOFF PASS.
+Its ``[frozen]`` table starts from the final revision's routed DEF and keeps ``base_layers``, ``pins``, ``pin_order`` and ``outline``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frozen figure
+     - Value
+   * - cells_added
+     - 0
+   * - cells_removed
+     - 0
+   * - cells_resized
+     - 0
+   * - cells_moved
+     - 0
+   * - nets_rerouted
+     - 39
+
+Of the 39 nets, 35 are those whose pins changed, and the router moved four neighbours (``net14969``, ``_020584_``, ``_027042_``, ``net13316``), with their pins unchanged.
+
+.. list-table:: Slack before and after the ECO (sign-off)
+   :header-rows: 1
+
+   * - Figure
+     - Final
+     - ECO revision
+   * - Setup, SS ``func``
+     - +26.3 ps
+     - +25.5 ps
+   * - Hold, worst corner
+     - +15.1 ps
+     - +15.1 ps
+   * - Utilization, routed
+     - 57.1%
+     - 57.1%
+
+Both setup figures are set by ``rst_n`` into a store macro's chip enable; the ECO's two NAND loads on the reset tree cost that path 0.8 ps.
+The sign-off's equivalence check (against the patched RTL's synthesis) and its RTL check pass, and the LEF abstract equals the final revision's byte for byte.
+
+Our own routed-netlist equivalence check does not decide the ECO revision, which stays open:
+
+::
+
+    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; name the reset, which may be rst_n=0
+
+The prover pairs registers by name or behaviour, and finds no partner for the two page filter registers, which are spare flip-flops named ``spare_peer_1_ff`` and ``spare_peer_2_ff`` on the free-running clock, where the patched RTL has ``u_peer.rsrp_page`` and ``rsrp_filter`` behind the mask's clock gate.
+Three further tries stayed undecided: clock gates read as enables, a mode that starts both designs from ``rst_n`` low, and a copy of the netlist with the two flip-flops renamed to the RTL's names (the last ran for 84 minutes).
+The check is therefore bounded to 15 minutes in ``make signoff`` and fails there, as a listed miss.

@@ -399,3 +399,13 @@ That leaves 273 um2 for the tree, hold buffers and repairs to meet 55%.
 The base spends 635 um2 on them (0.107 of its synthesized area) and final-8 spends 486 um2 (0.072).
 Every cause that this release found is below 0.3 points on its own, and together they moved the final revision by 0.3 points.
 Reaching 55% still needs about 213 um2 less, which only less logic or denser storage in the received-power unit could give: a latch array (which leaves the scan chains) or a memory macro (which changes the frozen floorplan).
+
+Release 1.2
+-----------
+
+The final revision now carries 65 spare-cell groups (583 cells, 41.5 um2), and routes at 57.1% (7,913.6 um2), 74 um2 over release 1.1's 56.5% (runs/spares.rst).
+The spares are 41.5 um2 of that.
+Hold buffers at macro inputs grew by 47 um2, while setup repair, slew buffers and the tree moved by under 7 um2 each.
+The buffer groups in the pin channels sit beside the macro pins where those hold buffers go, which is the likely cause, but a run without channel groups was not made.
+The ECO revision rewires 19 of the spares and has the same cells, so it routes at 57.1% as well.
+The target of 55% stays open in signoff/pending, now 286 um2 away.

@@ -106,13 +106,17 @@ def main():
             continue
         if w > 5 and h > 5:
             box(x, y, x + w, y + h, (90, 90, 90))
-    for name, cell, x, y, orient in components:
+    def in_use(name):
+        return name in tied and not all(tied[name])
+
+    # Cells in use last, so that their neighbours do not cover them
+    for name, cell, x, y, orient in sorted(components, key=lambda entry: in_use(entry[0])):
         if not name.startswith("spare") or cell not in sizes:
             continue
         spares += 1
         unit = name.split("_")[1]
         colour = COLOURS.get(unit, COLOURS["buffer"])
-        if name in tied and not all(tied[name]):
+        if in_use(name):
             colour = COLOURS["used"]
         w, h = sizes[cell]
         box(x, y, x + w, y + h, colour, grow=2)

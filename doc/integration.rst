@@ -127,27 +127,30 @@ The table gives the models' values at the smallest clock slew, and the latencies
      - Macros, measured (ps)
    * - base
      - SS
-     - 147.7, 250.8
-     - 248.9 to 285.3, mean 265.7
-     - 188.2 to 252.8
+     - 144.3, 255.1
+     - 254.5 to 284.5, mean 265.7
+     - 176.5 to 284.0
    * - base
      - FF
-     - 98.0, 149.6
-     - 141.6 to 166.6, mean 152.9
-     - 117.9 to 152.2
-   * - final
+     - 96.1, 155.7
+     - 146.4 to 169.4, mean 156.1
+     - 113.8 to 171.0
+   * - final and ECO
      - SS
-     - 171.3, 281.7
-     - 283.3 to 313.1, mean 301.6
-     - 204.5 to 288.1
-   * - final
+     - 154.0, 285.1
+     - 277.1 to 318.3, mean 295.1
+     - 188.5 to 291.8
+   * - final and ECO
      - FF
-     - 106.0, 167.1
-     - 159.8 to 183.2, mean 175.0
-     - 122.7 to 175.3
+     - 102.7, 176.2
+     - 160.5 to 193.3, mean 174.8
+     - 121.3 to 182.2
+
+The memories' clock arrivals at SS spread over 107.4 ps (base) and 103.3 ps (final), more than the 94 ps that the clock check allows (signoff/pending): the two peer tables are clocked last.
+Setup and hold into the memories still meet at sign-off.
 
 The port budgets count from the mean register latency, so the top should balance the ``clk`` pin as a sink whose insertion delay is the model's latest value at the slew that the top delivers, and time its interface paths with the models rather than with an ideal clock.
-The final revision's tree is about 36 ps later at SS than the base's, so a top that takes one revision for the other must balance again.
+The final revision's tree is about 30 ps later at SS than the base's, so a top that takes one revision for the other must balance again. The ECO revision has the final's tree.
 
 Rules for the top
 -----------------
@@ -168,9 +171,9 @@ The reserved tracks are the vertical M7 tracks at x = 0.016 + 0.192 k um from th
 M8 and M9 carry the block's power mesh, and its VDD and VSS pins are the M9 straps, 0.48 um wide at a 4.8 um pitch for each net with VDD and VSS 2.4 um apart, over the height of the core.
 The die is 176.958 um by 156.600 um for both revisions; ``signoff/sloc.pins`` lists every pin shape.
 
-The block's own static drop, at SS with every memory active and the supply taken at the M9 pins, is 1.22% of the rail in both revisions, against the Specification's 2% for the block.
+The block's own static drop, at SS with every memory active and the supply taken at the M9 pins, is 1.22% of the rail in every revision, against the Specification's 2% for the block.
 The top budgets its own drop to the M9 pins apart and adds the block's figure to it.
-At the workload of the testbench the block takes 190.6 mW (base) and 191.2 mW (final revision) at the sign-off's power corner.
+At the workload of the testbench the block takes 190.5 mW (base), 191.2 mW (final revision) and 191.2 mW (ECO revision) at the sign-off's power corner.
 
 Memory views
 ------------

@@ -9,6 +9,7 @@ The mutation runs and the tests they called for are in `mutants`_.
 At commit 6b80044, ``make signoff`` ran both revisions' whole sign-off and every own check in one go: SIGNOFF PASS for ``sloc`` (29 checks, the recorded figures included) and for ``sloc-final`` (30 checks), and every own check passed.
 Release 1.0 was built and signed off from a clean clone of commit 00cf5c2 (`release`_): SIGNOFF PASS for both revisions, and every own check passed but the final revision's utilization.
 Release 1.1 was built and signed off the same way from commit 33f935f (release-3): SIGNOFF PASS for both revisions, and every own check passed but the final revision's utilization, now 56.5%.
+Release 1.2 was built from commit b727b0a (release-4): SIGNOFF PASS for the base, the final and the ECO revision; the own checks failed on the final revisions' utilization (57.1%), the memories' clock spread at SS in all three, and the undecided equivalence of the ECO revision.
 
 .. _mutants: mutants.rst
 
@@ -487,6 +488,18 @@ Release 1.1 was built and signed off the same way from commit 33f935f (release-3
      - 0
      - 48,926 and 51,601
      - 51.2% and 56.5%
+     - `release`_
+
+   * - release-4
+     - b727b0a
+     - release 1.2 from a clean clone: make signoff SIGNOFF_FLAGS=--record and make handoff (54 min), SIGNOFF PASS for the three revisions; failed own steps: floorplan (final, ECO), clock (macro spread at SS, all three), ECO equivalence (undecided)
+     - +44.7 (base), +26.3 (final), +25.5 (ECO)
+     - 0
+     - +9.0, +15.1, +15.1
+     - 0
+     - 0
+     - 46,444, 52,662, 52,662
+     - 49.9%, 57.1%, 57.1%
      - `release`_
 
    * - m1

@@ -1,6 +1,131 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Run release-4 built the three revisions from a clean clone of commit b727b0a beside the project's other folders, with ``build/`` linked to an empty folder, and ran:
+
+::
+
+    make signoff SIGNOFF_FLAGS=--record
+    make handoff
+
+The two commands took 54 minutes together.
+``--record`` wrote the three revisions' figures to ``runs/signoff.csv``.
+The layouts, GDS files and views of the clean clone are equal byte for byte to those of the working checkout (DEF SHA-256 beginning ``0a930e9e`` for the base, ``4eec199d`` for the final and ``bfbae3ef`` for the ECO revision).
+The three abstracts are equal byte for byte, since the abstract covers the outline and opens only the pins and the reserved tracks.
+``make handoff`` collected ``build/handoff/base``, ``final`` and ``final_eco``, each with ``sloc_spares.csv``.
+
+Verdicts
+~~~~~~~~
+
+::
+
+    SIGNOFF PASS sloc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sloc-final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sloc-final-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    make signoff: failed steps: base-clock final-floorplan final-clock eco-floorplan eco-clock eco-equivalence
+
+The lock check passed in all three sign-offs, and ``sloc-final-eco`` passed its frozen check (0 cells added, removed, resized or moved, 39 nets rerouted).
+Every other step of ``make signoff`` passed: the layouts, the pin, Vt, floorplan (base), scan enable, four-state reset, routed-netlist equivalence (base and final) and scan shift checks, the ECO revision's abstract against the final's, and the views of the three revisions in the top-level harness with the crossing case.
+The failed steps, each in signoff/pending:
+
+- final-floorplan and eco-floorplan: 57.1% against the 55% target.
+- base-clock, final-clock and eco-clock: the memories' clock arrivals at SS spread over 107.4 ps (base) and 103.3 ps (final and ECO revision), against 94 ps. The registers meet their 47 ps (30.0 and 41.2 ps), and at FF the memories spread over 57.3 and 60.9 ps. The two peer tables at the west end are clocked last. This appeared with this release's layouts and was found only here, because the working layouts were signed off but not clock-checked before the release run. The sign-off's own clock checks pass.
+- eco-equivalence: our own check of the ECO revision is undecided (``INCONCLUSIVE``, budget of 300 s used in both tries), as runs/eco.rst describes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Final
+     - ECO revision
+     - Base 1.1
+     - Final 1.1
+   * - Setup slack, SS (ps)
+     - +44.7
+     - +26.3
+     - +25.5
+     - +51.3
+     - +43.8
+   * - Hold slack, worst corner (ps)
+     - +9.0
+     - +15.1
+     - +15.1
+     - +12.3
+     - +15.4
+   * - Cell area (um2), utilization
+     - 6,917.4, 49.9%
+     - 7,913.6, 57.1%
+     - 7,913.6, 57.1%
+     - 7,096.8, 51.2%
+     - 7,840.1, 56.5%
+   * - Placed cells
+     - 46,444
+     - 52,662
+     - 52,662
+     - 48,926
+     - 51,601
+   * - Spare cells
+     - 523 (36.1 um2)
+     - 583 (41.5 um2)
+     - 583, 19 in use
+     - none
+     - none
+   * - Power at the workload (mW)
+     - 190.5
+     - 191.2
+     - 191.2
+     - 190.6
+     - 191.2
+   * - IR drop
+     - 1.22%
+     - 1.22%
+     - 1.22%
+     - 1.22%
+     - 1.22%
+   * - Mutants caught (all, control)
+     - 28 of 30, 19 of 20
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+     - same
+     - same
+   * - Lines and branches covered
+     - as in 1.1
+     - 665 of 668, 249 of 251
+     - 669 of 672, 249 of 251
+     - 
+     - 665 of 668, 249 of 251
+
+Mutants and coverage are unchanged for the base and the final revision, whose RTL did not change; the ECO revision keeps the final's one survivor (runs/eco.rst).
+
+Worst paths (``make worst-paths``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    base
+    setup func  SS   +44.7 ps  u_datapath.u_ramp -> u_datapath.u_lane1  20 stages (1 added by repair)
+    hold  func  FF    +9.0 ps  port -> u_ingress  2 stages (1 added by repair)
+    setup shift SS +2539.2 ps  port -> u_egress  8 stages (1 added by repair)
+    final
+    setup func  SS   +26.3 ps  port -> u_store  11 stages (9 added by repair)
+    hold  func  FF   +15.1 ps  u_store -> u_store  2 stages (1 added by repair)
+    setup shift SS +2509.9 ps  port -> u_egress  9 stages (2 added by repair)
+    final-eco
+    setup func  SS   +25.5 ps  port -> u_store  11 stages (9 added by repair)
+    hold  func  FF   +15.1 ps  u_store -> u_store  2 stages (1 added by repair)
+    setup shift SS +2509.0 ps  port -> u_egress  9 stages (2 added by repair)
+
+Losses against release 1.1, by path:
+
+- Base setup, +51.3 to +44.7 ps: the rotator's product into lane 1 is still the worst path, with one repair buffer; the base now leaves fewer buffers from early placement (runs/spares.rst).
+- Base hold, +12.3 to +9.0 ps: the input ``in_a1[3]`` into ``u_ingress.r1_a1[3]`` at FF. The flow times inputs without the sign-off's driving cell and reads that end over 15.5 ps, so its finishing hold round leaves it.
+- Final setup, +43.8 to +26.3 ps: ``rst_n`` through its fanout tree into a store memory's chip enable, rebuilt around the spare groups. The ECO revision's two loads on a leaf of that tree cost it 0.8 ps more.
+- Final hold, +15.4 to +15.1 ps: a store memory's data input at FF.
+
 Release 1.1
 -----------
 

@@ -50,9 +50,10 @@ Macro timing and power rest on typical-only SRAM views with a 10% derate, so eve
 
 ## Status
 
-- Closed: the three revisions sign off, and the project's own checks pass on each routed layout (pin positions against `signoff/sloc.pins`, Vt mix, the floorplan rules and the M7 reservation (the final revisions' utilization aside), clock spread and insertion delay, scan enable timing in the shift mode, the four-state reset check, the scan shift simulation through all eight chains with the spare flip-flops in them, equivalence of the routed netlist (the ECO revision aside), and the views read in a top-level harness with a bus routed over the block on the reserved M7 tracks and 64 nets routed across it). The ECO revision's abstract equals the final's byte for byte.
+- Closed: the three revisions sign off, and the project's own checks pass on each routed layout (pin positions against `signoff/sloc.pins`, Vt mix, the floorplan rules and the M7 reservation (the final revisions' utilization aside), the registers' clock spread and every clock pin's insertion delay, scan enable timing in the shift mode, the four-state reset check, the scan shift simulation through all eight chains with the spare flip-flops in them, equivalence of the routed netlist (the ECO revision aside), and the views read in a top-level harness with a bus routed over the block on the reserved M7 tracks and 64 nets routed across it). The ECO revision's abstract equals the final's byte for byte.
 - Closed: spare cells in both revisions (doc/spec.rst, section Spare cells; runs/spares.rst), and the first metal-only change, the ECO revision (runs/eco.rst).
-- Open: the final revision routes at 57.1% against the planned 55%, and the ECO revision with it, so `make signoff` names their floorplan steps as failed and exits nonzero. Synthesis and scan alone take 53.0% of the outline, and the received-power unit needs about 5 points. Release 1.2 adds the spares and more hold buffers at macro inputs (`signoff/pending`, runs/final_area.rst).
+- Open: the final revision routes at 57.1% against the planned 55%, and the ECO revision with it, so `make signoff` names their floorplan steps as failed and exits nonzero (with the clock and ECO equivalence steps below). Synthesis and scan alone take 53.0% of the outline, and the received-power unit needs about 5 points. Release 1.2 adds the spares and more hold buffers at macro inputs (`signoff/pending`, runs/final_area.rst).
+- Open: the memories' clock arrivals at SS spread over 107.4 ps (base) and 103.3 ps (final and ECO revisions) against the clock check's 94 ps; the two peer tables are clocked last. It came with this release's layouts, and the sign-off's clock checks pass (`signoff/pending`, runs/release.rst).
 - Open: our own routed-netlist equivalence check of the ECO revision is undecided, because the equivalence checker finds no partner for the page filter's spare flip-flops; the sign-off's equivalence and RTL checks of the ECO revision pass (`signoff/pending`, runs/eco.rst, tools/README.rst).
 - Open: mutants of the RTL that no stimulus at the ports can show survive, three in the base's draws and one in the final and ECO revisions' (runs/mutants.rst, runs/release.rst).
 - Not checked: DRC beyond the 58 of 288 windows that the deck samples; exact captured values in scan (there is no ATPG); the top-level harness has no power grid and an ideal clock, and its shapes were checked against the abstract only; the ECO map's gate names hold for the final revision's present synthesis only.

@@ -502,6 +502,18 @@ Release 1.2 was built from commit b727b0a (release-4): SIGNOFF PASS for the base
      - 49.9%, 57.1%, 57.1%
      - `release`_
 
+   * - eco-equiv
+     - e9288ba
+     - own routed-netlist equivalence of the ECO revision: NOT-EQUIVALENT on eco-2 (ID bit polarity, fixed), then INCONCLUSIVE on eco-3 with the default job, clock gates as enables, a named reset (1,324 s) and the page flip-flops renamed (84 min); listed open
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 52,662
+     - 57.1%
+     - `eco`_
+
    * - m1
      - 6ba3277 and the setting
      - base at global route with the scan order by clock net alone

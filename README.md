@@ -19,7 +19,7 @@ The routed base layout: antenna 0's store macros along the north edge, antenna 1
 
 Release 1.2 hands three revisions to chip integration (`make handoff`, with each revision's spare-cell list; doc/integration.rst describes each file and the rules for the top).
 Every figure below comes from run `release-4`, in which `make signoff` and `make handoff` ran from a clean clone of commit b727b0a (runs/release.rst).
-The commits after b727b0a change only records and documents, so they build the same layouts.
+The commits after b727b0a change records, documents and the map picture's make rule and drawing order (scripts/spare_map.py), so they build the same layouts.
 
 ## Targets and results
 

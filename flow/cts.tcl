@@ -75,8 +75,9 @@ clock_tree_synthesis \
 
 # Each macro gets a buffer of its own, fed from the tree net and placed where
 # the macro pin comes closest to CTS_MACRO_LEAD ahead of the registers' mean
-# late arrival, without making a register under that net the latest of all
-# and with every clock pin there under CTS_MACRO_SLEW at SS.
+# late arrival, without making a register under that net later than the
+# latest of all or than it was, and with every clock pin there under
+# CTS_MACRO_SLEW at SS.
 # A macro clocked a little early eases hold at its inputs and setup on its read
 # paths. Hung on a leaf directly, the pin's load (that of some 40 register
 # pins) would clock the macro and that leaf's registers late.
@@ -129,70 +130,171 @@ set target [expr {$mean - $::env(CTS_MACRO_LEAD)}]
 puts [format "register clock arrival: mean %.1f ps, latest %.1f ps; macro target %.1f ps" $mean $ceiling $target]
 
 set dbu [$block getDbUnitsPerMicron]
-set macro_buffers {}
-foreach {iterm root} $macro_clocks {
+
+# The nets above a tree net, through buffers and through clock gates up to
+# the root. Registers at the west end sit behind clock gates, so a walk that
+# stopped at the gates offered their macros only late nets.
+proc upstream_nets {net} {
+  set nets {}
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+    if {$input eq "NULL" || [set net [$input getNet]] eq "NULL" || [$net getFirstOutput] eq "NULL"} break
+    lappend nets $net
+  }
+  return $nets
+}
+
+# Macro buffers that a net feeds directly, other than the one being placed.
+# A net that fed seven of them, with their long wires, clocked all seven
+# 30 ps late.
+proc macros_fed {net buffer} {
+  global macro_buffers
+  set count 0
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm isInputSignal] && $name in $macro_buffers && $name ne [$buffer getName]} { incr count }
+  }
+  return $count
+}
+
+# Connects a macro's buffer to the candidate net, location and form that
+# bring the macro pin closest to the target, as described above. A buffer
+# sits at the macro pin or at the net's driver; or a small head buffer at the
+# driver feeds the macro buffer at the pin, which loads the tree net with one
+# small input and adds a stage of delay. Placed at the pins, buffers clocked
+# the macros at the west end either 60 ps early or 40 ps late, from the
+# clock gates' leaves or from the deep nets near them.
+proc place_macro_buffer {pin buffer head root} {
+  global block ceiling target macro_buffers
+  set iterm [sta::sta_to_db_pin $pin]
+  set input [$buffer findITerm A]
+  set head_input [$head findITerm A]
+  set head_net [[$head findITerm Y] getNet]
   lassign [$iterm getAvgXY] found x y
   set ranked {}
   foreach net [tree_nets $root] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [[$driver getInst] getName] in $macro_buffers} continue
     lassign [$driver getAvgXY] found dx dy
-    lappend ranked [list [expr {abs($dx - $x) + abs($dy - $y)}] $net $dx $dy]
+    lappend ranked [list [expr {abs($dx - $x) + abs($dy - $y)}] $net]
   }
+  # The nearest nets and every net above them.
+  set candidates {}
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 11] {
+    foreach net [concat [list [lindex $entry 1]] [upstream_nets [lindex $entry 1]]] {
+      if {[dict exists $candidates $net]} continue
+      set driver [$net getFirstOutput]
+      if {[[$driver getInst] getName] in $macro_buffers} continue
+      lassign [$driver getAvgXY] found dx dy
+      dict set candidates $net [list $dx $dy]
+    }
+  }
+  # The latest register under each candidate before the macro joins it: a
+  # candidate is charged only for what it adds above that and the ceiling.
+  $input disconnect
+  $head_input disconnect
+  estimate_parasitics -placement
+  set floor {}
+  dict for {net place} $candidates {
+    dict set floor $net [expr {max($ceiling, [latest [register_pins $net] arrival_max_rise])}]
+  }
+  set best_cost inf
+  dict for {net place} $candidates {
+    set options [list head]
+    if {[macros_fed $net $buffer] < $::env(CTS_MACROS_PER_NET)} { lappend options pin driver }
+    foreach option $options {
+      $input disconnect
+      $head_input disconnect
+      if {$option eq "head"} {
+        $head_input connect $net
+        $head setLocation {*}$place
+        $input connect $head_net
+        $buffer setLocation $x $y
+      } else {
+        $input connect $net
+        $buffer setLocation {*}[expr {$option eq "pin" ? [list $x $y] : $place}]
+      }
+      estimate_parasitics -placement
+      set pins [concat [list $pin] [register_pins $net]]
+      set cost [expr {abs([get_property $pin arrival_max_rise] - $target) +
+                      10 * max(0.0, [latest $pins arrival_max_rise] - [dict get $floor $net]) +
+                      10 * max(0.0, [latest $pins slew_max] - $::env(CTS_MACRO_SLEW))}]
+      if {$cost < $best_cost} {
+        set best [list $net $option $place]
+        set best_cost $cost
+      }
+    }
+  }
+  lassign $best net option place
+  $input disconnect
+  $head_input disconnect
+  if {$option eq "head"} {
+    $head_input connect $net
+    $head setLocation {*}$place
+    $input connect $head_net
+    $buffer setLocation $x $y
+  } else {
+    $input connect $net
+    $buffer setLocation {*}[expr {$option eq "pin" ? [list $x $y] : $place}]
+  }
+  estimate_parasitics -placement
+  return $best
+}
 
+set macro_buffers {}
+set macro_pins {}
+set head_master [[ord::get_db] findMaster $::env(CTS_MACRO_HEAD)]
+foreach {iterm root} $macro_clocks {
+  lassign [$iterm getAvgXY] found x y
   $iterm connect $root
   set pin [sta::db_to_sta_pin $iterm]
   set buffer [insert_buffer -buffer_cell $::env(CTS_MACRO_BUFFER) -load_pins $pin \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name clkbuf_macro -net_name clknet_macro]
   set buffer [$block findInst [get_full_name $buffer]]
-  set input [$buffer findITerm A]
-  lappend macro_buffers [$buffer getName]
-
-  # The nearest nets, the nets above the three nearest, and for each the
-  # buffer at the net's driver or at the macro pin.
-  set nearest [lrange [lsort -real -index 0 $ranked] 0 11]
-  set candidates {}
-  foreach entry $nearest {
-    lassign $entry distance net dx dy
-    dict set candidates $net [list $dx $dy]
-  }
-  foreach entry [lrange $nearest 0 2] {
-    set net [lindex $entry 1]
-    while {[set driver [$net getFirstOutput]] ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
-      set net [[[$driver getInst] findITerm A] getNet]
-      if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} break
-      lassign [[$net getFirstOutput] getAvgXY] found dx dy
-      dict set candidates $net [list $dx $dy]
-    }
-  }
-
-  set best $root
-  set best_cost inf
-  dict for {net place} $candidates {
-    foreach location [list $place [list $x $y]] {
-      $input disconnect
-      $input connect $net
-      $buffer setLocation {*}$location
-      estimate_parasitics -placement
-      set pins [concat [list $pin] [register_pins $net]]
-      set cost [expr {abs([get_property $pin arrival_max_rise] - $target) +
-                      10 * max(0.0, [latest $pins arrival_max_rise] - $ceiling) +
-                      10 * max(0.0, [latest $pins slew_max] - $::env(CTS_MACRO_SLEW))}]
-      if {$cost < $best_cost} {
-        set best $net
-        set best_cost $cost
-        set best_place $location
-      }
-    }
-  }
-  $input disconnect
-  $input connect $best
-  $buffer setLocation {*}$best_place
-  estimate_parasitics -placement
-  puts [format "%s fed from %s, late arrival %.1f ps, slew %.1f ps" [get_full_name $pin] [$best getName] \
+  set index [expr {[llength $macro_pins] / 4}]
+  set head [odb::dbInst_create $block $head_master clkbuf_macro_head$index]
+  set head_net [odb::dbNet_create $block clknet_macro_head$index]
+  $head_net setSigType CLOCK
+  [$head findITerm Y] connect $head_net
+  $head setLocation $x $y
+  $head setPlacementStatus PLACED
+  lappend macro_buffers [$buffer getName] [$head getName]
+  lappend macro_pins $pin $buffer $head $root
+  lassign [place_macro_buffer $pin $buffer $head $root] net option
+  puts [format "%s fed from %s (%s), late arrival %.1f ps, slew %.1f ps" [get_full_name $pin] [$net getName] $option \
     [get_property $pin arrival_max_rise] [get_property $pin slew_max]]
 }
+
+# A macro placed early changes its net's load once later ones join it, so
+# each macro that ended more than CTS_MACRO_TOLERANCE from the target is
+# placed again, once, with every other macro in place. Head buffers left
+# unused are then removed.
+foreach {pin buffer head root} $macro_pins {
+  if {abs([get_property $pin arrival_max_rise] - $target) <= $::env(CTS_MACRO_TOLERANCE)} continue
+  set before [get_property $pin arrival_max_rise]
+  lassign [place_macro_buffer $pin $buffer $head $root] net option
+  puts [format "%s placed again: fed from %s (%s), late arrival %.1f ps (was %.1f ps), slew %.1f ps" [get_full_name $pin] \
+    [$net getName] $option [get_property $pin arrival_max_rise] $before [get_property $pin slew_max]]
+}
+set heads 0
+foreach {pin buffer head root} $macro_pins {
+  if {[[$head findITerm A] getNet] ne "NULL"} {
+    incr heads
+    continue
+  }
+  set head_net [[$head findITerm Y] getNet]
+  odb::dbInst_destroy $head
+  odb::dbNet_destroy $head_net
+}
+estimate_parasitics -placement
+puts "macro head buffers kept: $heads"
+set arrivals {}
+foreach {pin buffer head root} $macro_pins { lappend arrivals [get_property $pin arrival_max_rise] }
+puts [format "macro clock arrival: %.1f to %.1f ps, spread %.1f ps" [tcl::mathfunc::min {*}$arrivals] \
+  [tcl::mathfunc::max {*}$arrivals] [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
 
 report_cts
 

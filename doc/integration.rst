@@ -127,27 +127,27 @@ The table gives the models' values at the smallest clock slew, and the latencies
      - Macros, measured (ps)
    * - base
      - SS
-     - 144.3, 255.1
-     - 254.5 to 284.5, mean 265.7
-     - 176.5 to 284.0
+     - 182.6, 248.3
+     - 256.5 to 277.2, mean 265.3
+     - 215.6 to 241.1
    * - base
      - FF
-     - 96.1, 155.7
-     - 146.4 to 169.4, mean 156.1
-     - 113.8 to 171.0
+     - 112.0, 152.7
+     - 148.9 to 167.8, mean 156.5
+     - 129.1 to 145.0
    * - final and ECO
      - SS
-     - 154.0, 285.1
-     - 277.1 to 318.3, mean 295.1
-     - 188.5 to 291.8
+     - 201.4, 275.7
+     - 278.4 to 308.4, mean 294.1
+     - 241.6 to 276.2
    * - final and ECO
      - FF
-     - 102.7, 176.2
-     - 160.5 to 193.3, mean 174.8
-     - 121.3 to 182.2
+     - 124.0, 168.8
+     - 161.6 to 185.7, mean 174.1
+     - 144.3 to 166.0
 
-The memories' clock arrivals at SS spread over 107.4 ps (base) and 103.3 ps (final), more than the 94 ps that the clock check allows (signoff/pending): the two peer tables are clocked last.
-Setup and hold into the memories still meet at sign-off.
+The figures are those of release 1.3 (run release-5); the ECO revision's differ from the final's by 0.1 ps at most.
+The memories' clock arrivals spread over 25.5 ps (base) and 34.5 ps (final) at SS, within the 94 ps that the clock check allows, and are clocked ahead of the registers' mean, as the Specification says (section Clocking, scan and clock gating).
 
 The port budgets count from the mean register latency, so the top should balance the ``clk`` pin as a sink whose insertion delay is the model's latest value at the slew that the top delivers, and time its interface paths with the models rather than with an ideal clock.
 The final revision's tree is about 30 ps later at SS than the base's, so a top that takes one revision for the other must balance again. The ECO revision has the final's tree.

@@ -270,7 +270,7 @@ There is one clock, ``clk``, with two modes: ``func`` at 941 ps and ``shift`` at
 There are no asynchronous inputs.
 Every pipeline stage group, the store's write and read registers, the tap window and the configuration registers sit behind an integrated clock gate.
 Its enable is the group's valid or ``~rst_n`` where the group holds reset registers, and its test enable is ``scan_en``.
-The macros' clock pins come off the register tree.
+The macros' clock pins come off the register tree, each through a buffer of its own that is fed from a tree net directly or through a small head buffer at that net's driver, chosen so that the macro is clocked about 30 ps ahead of the registers' mean arrival.
 At SS and at FF the clock reaches every register within 47 ps (5% of the period) of every other, every macro within 94 ps of every other, and no clock pin later than 350 ps after the port.
 The project's clock check measures this on the routed design with extracted parasitics.
 
@@ -319,7 +319,7 @@ The growth was 2.7 points before the base took the final revision's measures, wh
      - 13,128 um2
 
 The final revision adds about 8% of logic, about 560 um2, which routes near 55% in the same outline.
-Routed, it came to 56.5%, and to 57.1% with its spare cells, because the received-power unit needs more than planned (signoff/pending).
+Routed, it came to 56.5%, to 57.1% with its spare cells, and to 56.8% with the memories clocked at their target (release 1.3), because the received-power unit needs more than planned (signoff/pending).
 Pin positions are fixed in ``signoff/sloc.pins``, which the pin check compares with every layout.
 
 Spare cells

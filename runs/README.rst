@@ -10,6 +10,7 @@ At commit 6b80044, ``make signoff`` ran both revisions' whole sign-off and every
 Release 1.0 was built and signed off from a clean clone of commit 00cf5c2 (`release`_): SIGNOFF PASS for both revisions, and every own check passed but the final revision's utilization.
 Release 1.1 was built and signed off the same way from commit 33f935f (release-3): SIGNOFF PASS for both revisions, and every own check passed but the final revision's utilization, now 56.5%.
 Release 1.2 was built from commit b727b0a (release-4): SIGNOFF PASS for the base, the final and the ECO revision; the own checks failed on the final revisions' utilization (57.1%), the memories' clock spread at SS in all three, and the undecided equivalence of the ECO revision.
+Release 1.3 was built from commit a270908 (release-5): SIGNOFF PASS for the three revisions; every own check passed, the memories' clock spread among them, but the final revisions' utilization (56.8%) and the undecided equivalence of the ECO revision.
 
 .. _mutants: mutants.rst
 
@@ -646,6 +647,66 @@ Release 1.2 was built from commit b727b0a (release-4): SIGNOFF PASS for the base
      - 57.1%
      - `eco`_
 
+   * - cts-a to cts-d
+     - before 246a5ec
+     - the clock tree stage alone on release 1.2's placed base, four ways of hanging the memories on the tree; memories' spread at SS before repair 87.9, 42.8, 110.4 and 21.6 ps (98.8 as released)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `clock_tree`_
+
+   * - clk1
+     - 246a5ec
+     - base with memories fed through head buffers, to GDS; memories' clock spread at SS 25.5 ps (107.4 in release 1.2), clock check passes; whole sign-off passes but the record figures
+     - +44.7
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 46,264
+     - 49.8%
+     - `clock_tree`_
+
+   * - fclk1
+     - 246a5ec
+     - final revision and its ECO with the same change; memories' spread at SS 34.5 ps (103.3); whole sign-offs pass but the record figures; ECO map unchanged, frozen check passes
+     - +47.5
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 52,207
+     - 56.8%
+     - `clock_tree`_
+
+   * - eco-equiv-2
+     - a270908
+     - the ECO revision's own equivalence again: the checker's settled mode inconclusive after 24 minutes; open tools (ABC's dprove, dsec, scorr on a miter with clock gates read as enables; Yosys's induction) gave no answer; still open
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `eco`_
+
+   * - release-5
+     - a270908
+     - release 1.3 from a clean clone: make signoff SIGNOFF_FLAGS=--record and make handoff; SIGNOFF PASS for the three revisions; failed own steps final-floorplan, eco-floorplan, eco-equivalence
+     - +44.7, +47.5, +47.5
+     - 0
+     - +12.4, +13.4, +13.3
+     - 0
+     - 0
+     - 46,264, 52,207, 52,207
+     - 49.8%, 56.8%, 56.8%
+     - `release`_
+
 .. _ntaps: ntaps.rst
 .. _place: place.rst
 .. _fullpass: fullpass.rst
@@ -657,3 +718,4 @@ Release 1.2 was built from commit b727b0a (release-4): SIGNOFF PASS for the base
 .. _area: area.rst
 .. _spares: spares.rst
 .. _eco: eco.rst
+.. _clock_tree: clock_tree.rst

@@ -219,3 +219,15 @@ Our own routed-netlist equivalence check does not decide the ECO revision, which
 The prover pairs registers by name or behaviour, and finds no partner for the two page filter registers, which are spare flip-flops named ``spare_peer_1_ff`` and ``spare_peer_2_ff`` on the free-running clock, where the patched RTL has ``u_peer.rsrp_page`` and ``rsrp_filter`` behind the mask's clock gate.
 Three further tries stayed undecided: clock gates read as enables, a mode that starts both designs from ``rst_n`` low, and a copy of the netlist with the two flip-flops renamed to the RTL's names (the last ran for 84 minutes).
 The check is therefore bounded to 15 minutes in ``make signoff`` and fails there, as a listed miss.
+
+Release 1.3 tried again (run eco-equiv-2, on release 1.2's ECO netlists, which the ECO map rebuilds in the same form):
+
+- The checker in its default mode for free registers (alike after a few ticks), with clock gates read as enables: ``INCONCLUSIVE`` after 24 minutes; the diagnosis lists 14 spare flip-flops of the candidate without a partner and 2,333 registers of the golden that stayed unknown.
+- The checker's setting for spare registers that nothing shows: refused, since it needs every register to have a reset, and 7,977 of the ECO revision's 8,377 storage cells have none.
+- Open tools, the routed netlist against the ECO revision's synthesized netlist, which the checker proves equal to the patched RTL (the synthesis step's own equivalence check passes):
+
+  - A Yosys miter of the two netlists (the kit's Liberty for the logic, the memories turned into ports of each, ``scan_en`` held at 0, clock gates modelled as latches, every clock sampled as data), written as AIGER: 31,552 latches and 449,300 AND nodes; ABC's ``dprove`` gave no answer in 30 minutes.
+  - The same miter with the clock gates read as enables (each flip-flop traced through the clock buffers to its gate, then clocked from the port with the gate's enable): 8,295 and 8,309 flip-flops, of which 8,190 and 8,188 gated; ABC's ``dprove`` (25 minutes), ``dsec`` without retiming (20 minutes) and ``scorr`` with ``iprove`` (20 minutes) gave no answer.
+  - Yosys's ``equiv_make``, ``equiv_struct`` and ``equiv_induct`` on those copies, with the two spare flip-flops named as the RTL's registers: 0 of 35,727 points proved. On the final revision's netlists, which the checker proves equal, it proved 0 of 51,957 too, so the method does not serve at this size, and no conclusion is drawn from it on the ECO.
+
+The item stays open with these tries (signoff/pending).

@@ -409,3 +409,12 @@ Hold buffers at macro inputs grew by 47 um2, while setup repair, slew buffers an
 The buffer groups in the pin channels sit beside the macro pins where those hold buffers go, which is the likely cause, but a run without channel groups was not made.
 The ECO revision rewires 19 of the spares and has the same cells, so it routes at 57.1% as well.
 The target of 55% stays open in signoff/pending, now 286 um2 away.
+
+Release 1.3
+-----------
+
+Release 1.2's hold buffers at macro inputs (63.4 um2 in the final revision) did not come from the channel spare groups: with the memories clocked at their target by the changed clock tree stage (runs/clock_tree.rst), the same placement took 32.4 um2 of them, and the base 15.5 um2 against 27.6 (``make area-report`` on run release-5).
+The final revision routes at 56.8% (7,871.8 um2), 41.8 um2 under release 1.2; the tree gained 2.5 um2 (21 head buffers); setup repair buffers fell by 7.5 um2, remapped logic net of the cells it replaced by 8.3 um2, and slew buffers and resizing moved by under 3.1 um2 each.
+The ECO revision has the same cells, at 56.8%.
+The target of 55% stays open in signoff/pending, now 244 um2 away.
+

@@ -1,6 +1,169 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Run release-5 built the three revisions from a clean clone of commit a270908 beside the project's other folders, with ``build/`` linked to an empty folder, and ran:
+
+::
+
+    make signoff SIGNOFF_FLAGS=--record
+    make handoff
+
+The two commands took 57 minutes together.
+``--record`` wrote the three revisions' figures to ``runs/signoff.csv``.
+The release changes the way the memories are hung on the clock tree (runs/clock_tree.rst); nothing else in the flow, the RTL or the constraints changed since release 1.2.
+The layouts are equal byte for byte to those of runs clk1 and fclk1 (DEF SHA-256 beginning ``eb0b810e`` for the base, ``0333d6ff`` for the final and ``9e4bf712`` for the ECO revision).
+
+Verdicts
+~~~~~~~~
+
+::
+
+    SIGNOFF PASS sloc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sloc-final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sloc-final-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    make signoff: failed steps: final-floorplan eco-floorplan eco-equivalence
+
+The lock check passed in all three sign-offs, and ``sloc-final-eco`` passed its frozen check (0 cells added, removed, resized or moved, 38 nets rerouted).
+Every other step of ``make signoff`` passed, the clock check of each revision among them: the layouts, the pin, Vt, floorplan (base), clock, scan enable, four-state reset, routed-netlist equivalence (base and final) and scan shift checks, the ECO revision's abstract against the final's, and the views of the three revisions in the top-level harness with the crossing case.
+The failed steps, each in signoff/pending:
+
+- final-floorplan and eco-floorplan: 56.8% against the 55% target (7,871.8 um2, 244 um2 over).
+- eco-equivalence: our own check of the ECO revision stays undecided (``INCONCLUSIVE``, its 300 s budget used in both tries); the tries of this release are in runs/eco.rst.
+
+Clock check
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Registers at SS (ps), spread
+     - Memories at SS (ps), spread
+     - Spreads at FF (ps), registers and memories
+   * - base
+     - 256.5 to 277.2, 20.7
+     - 215.6 to 241.1, 25.5
+     - 18.9, 15.9
+   * - final
+     - 278.4 to 308.4, 30.0
+     - 241.6 to 276.2, 34.5
+     - 24.0, 21.8
+   * - ECO revision
+     - 278.5 to 308.5, 30.0
+     - 241.7 to 276.3, 34.5
+     - 24.1, 21.8
+
+The limits are 47 ps between registers, 94 ps between memories and 350 ps for any clock pin; release 1.2 had 107.4 ps (base) and 103.3 ps (final and ECO) between memories.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Final
+     - ECO revision
+     - Base 1.2
+     - Final 1.2
+   * - Setup slack, SS (ps)
+     - +44.7
+     - +47.5
+     - +47.5
+     - +44.7
+     - +26.3
+   * - Hold slack, worst corner (ps)
+     - +12.4
+     - +13.4
+     - +13.3
+     - +9.0
+     - +15.1
+   * - Cell area (um2), utilization
+     - 6,900.2, 49.8%
+     - 7,871.8, 56.8%
+     - 7,871.8, 56.8%
+     - 6,917.4, 49.9%
+     - 7,913.6, 57.1%
+   * - Placed cells
+     - 46,264
+     - 52,207
+     - 52,207
+     - 46,444
+     - 52,662
+   * - Spare cells
+     - 523 (36.1 um2)
+     - 583 (41.5 um2)
+     - 583, 19 in use
+     - same
+     - same
+   * - Power at the workload (mW)
+     - 190.6
+     - 191.7
+     - 191.7
+     - 190.5
+     - 191.2
+   * - IR drop
+     - 1.22%
+     - 1.22%
+     - 1.22%
+     - 1.22%
+     - 1.22%
+   * - SLVT share of cells
+     - 9.3%
+     - 11.7%
+     - 11.7%
+     - 8.3%
+     - 5.8%
+   * - Mutants caught (all, control)
+     - 28 of 30, 19 of 20
+     - 29 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+     - same
+     - same
+   * - Lines and branches covered
+     - 596 of 598, 232 of 233
+     - 665 of 668, 249 of 251
+     - 669 of 672, 249 of 251
+     - same
+     - same
+
+The RTL did not change, so the draws of mutants are the same as in release 1.2.
+The base keeps its three survivors and the final its one (``u_cfg.buf_state[0]`` stuck at 0).
+In the ECO revision's run the sign-off set that same mutant aside by rule, without proof (it changes only a memory's idle pins, unused reads, word order or scan mode), and drew another, which was caught; in release 1.2's run and in this release's final run its analysis did not finish and it counted as a survivor.
+
+By class (``make area-report``), the final revision's hold buffers at memory inputs fell from 63.4 to 32.4 um2 and the base's from 27.6 to 15.5 um2, with the memories clocked at their target; the clock tree gained 2.5 um2 in each (the 21 head buffers).
+This also answers release 1.2's open question on the final's area (runs/final_area.rst).
+The final revision's SLVT share rose from 5.8% to 11.7% (synthesis gives 15.0%), and its power at the workload by 0.5 mW; its repairs remapped 102 cells where release 1.2's remapped 631 (``make area-report``), and which cells kept SLVT was not traced. The share stays under its 25% limit.
+
+Worst paths (``make worst-paths``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    base
+    setup func  SS   +44.7 ps  u_peer -> u_datapath.u_lane1  24 stages (1 added by repair)
+    hold  func  FF   +12.4 ps  port -> u_ingress  2 stages (1 added by repair)
+    setup shift SS +2515.1 ps  port -> u_egress  9 stages (2 added by repair)
+    final
+    setup func  SS   +47.5 ps  u_datapath.u_ramp -> u_datapath.u_lane0  21 stages (3 added by repair)
+    hold  func  FF   +13.4 ps  port -> u_store  4 stages (3 added by repair)
+    setup shift SS +2544.7 ps  port -> u_egress  8 stages (1 added by repair)
+    final-eco
+    setup func  SS   +47.5 ps  u_datapath.u_ramp -> u_datapath.u_lane0  21 stages (3 added by repair)
+    hold  func  FF   +13.3 ps  port -> u_store  4 stages (3 added by repair)
+    setup shift SS +2542.5 ps  port -> u_egress  8 stages (1 added by repair)
+
+Against release 1.2:
+
+- Base setup is the same, +44.7 ps, now on a path from the peer lookup into lane 1 (release 1.2's was from the phase ramp into lane 1, at the same slack).
+- Base hold gains 3.4 ps: ``in_a1[3]`` is no longer the worst; ``in_a0[10]`` into ``u_ingress.r1_a0[10]`` at FF is, +12.4 ps.
+- Final setup gains 21.2 ps: the reset tree into a store memory's chip enable is no longer the worst path; a product of the phase ramp into lane 0 is.
+- Final hold loses 1.7 ps, +15.1 to +13.4 ps: ``scan_in[3]`` into the store's write data register ``u_store.wr_data0[59]`` at FF, through three hold buffers. It is an input path, of the kind that the flow times without the sign-off's driving cell (the base's worst hold path of release 1.2 was one too); how the flow read this end was not checked. The ECO revision has +13.3 ps on the same path.
+
 Release 1.2
 -----------
 

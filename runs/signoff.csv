@@ -1,43 +1,43 @@
 name,figure,value
 sloc,bench_live_latency_cycles,13
 sloc,bench_symbol_cycles,1284
-sloc,cell_area_um2,6917.39
+sloc,cell_area_um2,6900.22
 sloc,core_area_um2,26995.8
 sloc,die_area_um2,27711.6
 sloc,excepted_endpoints,0
 sloc,exceptions,4
-sloc,hold_slack_ns,0.009001
+sloc,hold_slack_ns,0.012361
 sloc,period_ns,0.941
-sloc,power_mw,190.459
-sloc,setup_slack_ns,0.044656
+sloc,power_mw,190.603
+sloc,setup_slack_ns,0.044681
 sloc,synth_cells,42257
 sloc,timed_endpoints,31304
-sloc,wire_length_um,352851
+sloc,wire_length_um,353012
 sloc-final,bench_live_latency_cycles,13
 sloc-final,bench_symbol_cycles,1284
-sloc-final,cell_area_um2,7913.56
+sloc-final,cell_area_um2,7871.76
 sloc-final,core_area_um2,26995.8
 sloc-final,die_area_um2,27711.6
 sloc-final,excepted_endpoints,0
 sloc-final,exceptions,4
-sloc-final,hold_slack_ns,0.015119
+sloc-final,hold_slack_ns,0.013364
 sloc-final,period_ns,0.941
-sloc-final,power_mw,191.196
-sloc-final,setup_slack_ns,0.026288
+sloc-final,power_mw,191.734
+sloc-final,setup_slack_ns,0.047523
 sloc-final,synth_cells,47506
 sloc-final,timed_endpoints,36440
-sloc-final,wire_length_um,407661
+sloc-final,wire_length_um,406092
 sloc-final-eco,bench_live_latency_cycles,13
 sloc-final-eco,bench_symbol_cycles,1284
-sloc-final-eco,cell_area_um2,7913.56
+sloc-final-eco,cell_area_um2,7871.76
 sloc-final-eco,core_area_um2,26995.8
 sloc-final-eco,die_area_um2,27711.6
 sloc-final-eco,excepted_endpoints,0
 sloc-final-eco,exceptions,4
-sloc-final-eco,hold_slack_ns,0.015118
+sloc-final-eco,hold_slack_ns,0.01332
 sloc-final-eco,period_ns,0.941
-sloc-final-eco,power_mw,191.2
-sloc-final-eco,setup_slack_ns,0.025472
+sloc-final-eco,power_mw,191.738
+sloc-final-eco,setup_slack_ns,0.047477
 sloc-final-eco,synth_cells,47246
 sloc-final-eco,timed_endpoints,36444
-sloc-final-eco,wire_length_um,408077
+sloc-final-eco,wire_length_um,406503

@@ -204,4 +204,4 @@ Timing at sign-off
 - The final's worst setup path is now ``rst_n`` through its fanout tree to the chip enable of a store macro (11 stages, 9 added by repair).
   The reset tree was rebuilt around the spare groups and is 17.5 ps slower there.
   Both stay above 0, and neither was tuned further in this release.
-- The release run's clock check then found the memories' clock arrivals at SS spread over 107.4 ps in the base and 103.3 ps in the final revision, over the 94 ps limit (64.7 ps in release 1.1's base). The peer tables at the west end are clocked last. The spare groups around them and the base's new scan order are the changes, and which of them moved the tree was not isolated (signoff/pending).
+- The release run's clock check then found the memories' clock arrivals at SS spread over 107.4 ps in the base and 103.3 ps in the final revision, over the 94 ps limit (64.7 ps in release 1.1's base). The peer tables at the west end are clocked last. The spare groups around them and the base's new scan order are the changes, and which of them moved the tree was not isolated. Release 1.3 changed the way the memories are hung on the tree and brought the spread to 25.5 ps and 34.5 ps (runs/clock_tree.rst).

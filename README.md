@@ -7,7 +7,7 @@ It is one flat hard macro in ASAP7 at 1.0625 GHz, with 21 SRAM macros and about 
 
 ![Routed layout](doc/layout.png)
 
-The routed base layout: antenna 0's store macros along the north edge, antenna 1's along the south edge, the peer and sine tables at the west end of the central band, and the two lanes between them.
+The routed base layout of run `release-5`: antenna 0's store macros along the north edge, antenna 1's along the south edge, the peer and sine tables at the west end of the central band, and the two lanes between them.
 
 ## Releases
 
@@ -16,46 +16,48 @@ The routed base layout: antenna 0's store macros along the north edge, antenna 1
 | 1.0 | a10ba8b | run `release-1`, a clean clone of 00cf5c2 | both revisions signed off and handed to chip integration (GDS, LEF abstract, Liberty models at SS and FF for `func` and `shift`, routed netlist, SPEF, SDC); views checked in a top-level harness |
 | 1.1 | 5a0e5f2 | run `release-3`, a clean clone of 33f935f | final revision down to 56.5% from 56.9% (scan enable timed over the shift cycle, no buffers kept from early placement, an output-port net renamed, a finishing hold round); abstract covering M1 to M7 over the whole outline, checked with nets routed across the block; scan enable check; worst paths of each sign-off in the release record |
 | 1.2 | 424d56e | run `release-4`, a clean clone of b727b0a | spare cells in both revisions; the base takes the final's area measures (49.9%); the ECO revision `final-eco`: the received-power page filter built on the final's spare cells in metal only, signed off with the final's base layers, pins and outline frozen |
+| 1.3 | RELEASE_COMMIT | run `release-5`, a clean clone of a270908 | the memories hung on the clock tree through head buffers: their clock spread at SS falls from 107.4 to 25.5 ps (base) and from 103.3 to 34.5 ps (final and ECO), within the 94 ps limit; final setup slack +47.5 ps and 56.8% |
 
-Release 1.2 hands three revisions to chip integration (`make handoff`, with each revision's spare-cell list; doc/integration.rst describes each file and the rules for the top).
-Every figure below comes from run `release-4`, in which `make signoff` and `make handoff` ran from a clean clone of commit b727b0a (runs/release.rst).
-The commits after b727b0a change records, documents and the map picture's make rule and drawing order (scripts/spare_map.py), so they build the same layouts.
+Release 1.3 hands three revisions to chip integration (`make handoff`, with each revision's spare-cell list; doc/integration.rst describes each file and the rules for the top).
+Every figure below comes from run `release-5`, in which `make signoff` and `make handoff` ran from a clean clone of commit a270908 (runs/release.rst).
+The commits after a270908 change records and documents only, so they build the same layouts.
 
 ## Targets and results
 
 | Target (specification) | Limit | Base | Final (SL-RSRP) | ECO revision (page filter) |
 |---|---|---|---|---|
-| Whole sign-off (release-4) | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| Clock, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps | setup slack +44.7 ps | +26.3 ps | +25.5 ps |
-| Hold at SS, TT and FF, 8 ps uncertainty | 0 ps | +9.0 ps | +15.1 ps | +15.1 ps |
+| Whole sign-off (release-5) | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Clock, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps | setup slack +44.7 ps | +47.5 ps | +47.5 ps |
+| Hold at SS, TT and FF, 8 ps uncertainty | 0 ps | +12.4 ps | +13.4 ps | +13.3 ps |
 | Live latency (bench figure `live_latency_cycles`) | 16 cycles | 13 | 13 | 13 |
 | Live symbol throughput (`symbol_cycles`) | 1,300 cycles | 1,284 | 1,284 | 1,284 |
-| Standard cells (estimate) | about 50,000 | 46,444 placed (42,257 synthesized, NTAPS = 2) | 52,662 placed (47,506 synthesized) | 52,662 (the final's cells) |
+| Standard cells (estimate) | about 50,000 | 46,264 placed (42,257 synthesized, NTAPS = 2) | 52,207 placed (47,506 synthesized) | 52,207 (the final's cells) |
 | Spare cells | none | 61 groups, 523 cells, 36.1 um2 | 65 groups, 583 cells, 41.5 um2 | 19 of the final's in use |
-| Metal-only change | base layers, pins, pin order and outline frozen | | | 0 cells added, removed, resized or moved; 39 nets rerouted |
+| Metal-only change | base layers, pins, pin order and outline frozen | | | 0 cells added, removed, resized or moved; 38 nets rerouted |
 | Die area (locked goal) | 27,712 um2 | 27,711.6 um2 | same (frozen) | same (frozen) |
-| Utilization, routed (cells over core less macros) | 51% base, 55% final | 49.9% | 57.1% (open) | 57.1% (open) |
-| SLVT share of cells | 25% | 8.4% | 5.8% | 5.8% |
+| Utilization, routed (cells over core less macros) | 51% base, 55% final | 49.8% | 56.8% (open) | 56.8% (open) |
+| SLVT share of cells | 25% | 9.3% | 11.7% | 11.7% |
 | Static IR drop per rail, SS, every macro active | 2% | 1.22% | 1.22% | 1.22% |
-| Power at the workload | none | 190.5 mW | 191.2 mW | 191.2 mW |
+| Power at the workload | none | 190.6 mW | 191.7 mW | 191.7 mW |
 | Signal and supply layers | M1-M7, M8-M9 | M2-M7, M8-M9 | same | same |
 | Every third M7 track free | no shape | 0 shapes on 922 tracks | same | same |
 | Outline and pins | frozen at the base | 176.958 um x 156.600 um die | identical (frozen check and pin check pass) | identical; LEF abstract equal to the final's |
 | DRC, LVS, routing, slew, capacitance, port buffers | clean | clean | clean | clean |
 | Equivalence of the routed netlist with the RTL | proved | proved | proved | sign-off's checks pass; our own check undecided (open) |
-| Testbench runs, coverage, mutants, gate-level runs | sign-off bars | pass (3 mutant survivors) | pass (1 mutant survivor) | pass (1 mutant survivor) |
+| Clock spread at SS, registers and memories (own check) | 47 ps and 94 ps | 20.7 ps and 25.5 ps | 30.0 ps and 34.5 ps | 30.0 ps and 34.5 ps |
+| Testbench runs, coverage, mutants, gate-level runs | sign-off bars | pass (3 mutant survivors) | pass (1 mutant survivor) | pass (0 survivors; the final's one set aside by the sign-off's rule) |
 | Views in a top-level harness | within 10 ps, routes clean, no top wire in the outline off the reserved M7 tracks | pass | pass | pass |
 
 Macro timing and power rest on typical-only SRAM views with a 10% derate, so every figure at a macro pin is an estimate.
 
 ## Status
 
-- Closed: the three revisions sign off, and the project's own checks pass on each routed layout (pin positions against `signoff/sloc.pins`, Vt mix, the floorplan rules and the M7 reservation (the final revisions' utilization aside), the registers' clock spread and every clock pin's insertion delay, scan enable timing in the shift mode, the four-state reset check, the scan shift simulation through all eight chains with the spare flip-flops in them, equivalence of the routed netlist (the ECO revision aside), and the views read in a top-level harness with a bus routed over the block on the reserved M7 tracks and 64 nets routed across it). The ECO revision's abstract equals the final's byte for byte.
+- Closed: the three revisions sign off, and the project's own checks pass on each routed layout (pin positions against `signoff/sloc.pins`, Vt mix, the floorplan rules and the M7 reservation (the final revisions' utilization aside), the registers' and memories' clock spread and every clock pin's insertion delay, scan enable timing in the shift mode, the four-state reset check, the scan shift simulation through all eight chains with the spare flip-flops in them, equivalence of the routed netlist (the ECO revision aside), and the views read in a top-level harness with a bus routed over the block on the reserved M7 tracks and 64 nets routed across it). The ECO revision's abstract equals the final's byte for byte.
 - Closed: spare cells in both revisions (doc/spec.rst, section Spare cells; runs/spares.rst), and the first metal-only change, the ECO revision (runs/eco.rst).
-- Open: the final revision routes at 57.1% against the planned 55%, and the ECO revision with it, so `make signoff` names their floorplan steps as failed and exits nonzero (with the clock and ECO equivalence steps below). Synthesis and scan alone take 53.0% of the outline, and the received-power unit needs about 5 points. Release 1.2 adds the spares and more hold buffers at macro inputs (`signoff/pending`, runs/final_area.rst).
-- Open: the memories' clock arrivals at SS spread over 107.4 ps (base) and 103.3 ps (final and ECO revisions) against the clock check's 94 ps; the two peer tables are clocked last. It came with this release's layouts, and the sign-off's clock checks pass (`signoff/pending`, runs/release.rst).
-- Open: our own routed-netlist equivalence check of the ECO revision is undecided, because the equivalence checker finds no partner for the page filter's spare flip-flops; the sign-off's equivalence and RTL checks of the ECO revision pass (`signoff/pending`, runs/eco.rst, tools/README.rst).
-- Open: mutants of the RTL that no stimulus at the ports can show survive, three in the base's draws and one in the final and ECO revisions' (runs/mutants.rst, runs/release.rst).
+- Closed in release 1.3: the memories' clock spread at SS, over the limit in release 1.2 (107.4 ps), is 25.5 ps in the base and 34.5 ps in the final and ECO revisions; each memory is now fed through a head buffer from an early tree net (runs/clock_tree.rst).
+- Open: the final revision routes at 56.8% against the planned 55%, and the ECO revision with it, so `make signoff` names their floorplan steps as failed and exits nonzero (with the ECO equivalence step below). Synthesis and scan alone take 53.0% of the outline, and the received-power unit needs about 5 points; the spares add 41.5 um2 (`signoff/pending`, runs/final_area.rst).
+- Open: our own routed-netlist equivalence check of the ECO revision is undecided, because the equivalence checker finds no partner for the page filter's spare flip-flops; the sign-off's equivalence and RTL checks of the ECO revision pass. Release 1.3 tried the checker's other modes and open tools (Yosys and ABC on the routed against the synthesized netlist) as a stand-in, and none decided it (`signoff/pending`, runs/eco.rst, tools/README.rst).
+- Open: mutants of the RTL that no stimulus at the ports can show survive, three in the base's draws and one in the final's; the ECO revision's run set that one aside by rule (runs/mutants.rst, runs/release.rst).
 - Not checked: DRC beyond the 58 of 288 windows that the deck samples; exact captured values in scan (there is no ATPG); the top-level harness has no power grid and an ideal clock, and its shapes were checked against the abstract only; the ECO map's gate names hold for the final revision's present synthesis only.
 
 ## Use

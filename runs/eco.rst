@@ -230,4 +230,6 @@ Release 1.3 tried again (run eco-equiv-2, on release 1.2's ECO netlists, which t
   - The same miter with the clock gates read as enables (each flip-flop traced through the clock buffers to its gate, then clocked from the port with the gate's enable): 8,295 and 8,309 flip-flops, of which 8,190 and 8,188 gated; ABC's ``dprove`` (25 minutes), ``dsec`` without retiming (20 minutes) and ``scorr`` with ``iprove`` (20 minutes) gave no answer.
   - Yosys's ``equiv_make``, ``equiv_struct`` and ``equiv_induct`` on those copies, with the two spare flip-flops named as the RTL's registers: 0 of 35,727 points proved. On the final revision's netlists, which the checker proves equal, it proved 0 of 51,957 too, so the method does not serve at this size, and no conclusion is drawn from it on the ECO.
 
-The item stays open with these tries (signoff/pending).
+- Last, the checker again on the netlist copy with the two spare flip-flops renamed to the RTL's registers, now with clock gates read as enables (the two had been tried only apart): ``INCONCLUSIVE`` after 10 minutes. The two page filter registers were paired; the diagnosis lists the 14 unused spare flip-flops without a partner, 2,333 golden registers unknown, and, as in every undecided try, a list of unproved points in the store's controls with no trace that shows a difference at a port.
+
+The sign-off's equivalence check of ``sloc-final-eco`` (the routed netlist against the ECO revision's synthesis) and its RTL check pass, as does our scan-exit simulation of the routed netlist; the item stays open with these tries (signoff/pending).

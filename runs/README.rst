@@ -685,7 +685,7 @@ Release 1.3 was built from commit a270908 (release-5): SIGNOFF PASS for the thre
 
    * - eco-equiv-2
      - a270908
-     - the ECO revision's own equivalence again: the checker's settled mode inconclusive after 24 minutes; open tools (ABC's dprove, dsec, scorr on a miter with clock gates read as enables; Yosys's induction) gave no answer; still open
+     - the ECO revision's own equivalence again: the checker's settled mode inconclusive after 24 minutes, and the renamed spare flip-flops with clock gates read as enables after 10; open tools (ABC's dprove, dsec, scorr on a miter with clock gates read as enables; Yosys's induction) gave no answer; still open
      - n/a
      - n/a
      - n/a

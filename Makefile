@@ -25,16 +25,32 @@ FORCE:
 # Settings that differ between revisions are chosen by the build folder, so
 # any target that builds into build/final builds the final revision's layout,
 # however make was called.
-REVISION ?= $(if $(filter %/final,$(BUILD)),final,$(if $(filter %/final_eco,$(BUILD)),final-eco,base))
+REVISION ?= $(if $(filter %/final,$(BUILD)),final,$(if $(filter %/final_eco,$(BUILD)),final-eco,$(if $(filter %/fast,$(BUILD)),fast,base)))
 
 SPARE_UNITS_base  = cfg u_cfg.* 4 peer u_peer.r4_* 4 egress u_egress.* 4
 SPARE_UNITS_final = $(SPARE_UNITS_base) rsrp u_rsrp.* 4
+SPARE_UNITS_fast  = $(SPARE_UNITS_base)
 SPARE_UNITS       = $(SPARE_UNITS_$(REVISION))
 
 UTILIZATION_TARGET_base  = 0.51
 UTILIZATION_TARGET_final = 0.55
 UTILIZATION_TARGET_final-eco = 0.55
+UTILIZATION_TARGET_fast  = 0.51
 UTILIZATION_TARGET       = $(UTILIZATION_TARGET_$(REVISION))
+
+# The fast grade (1.2 GHz) times every step against its own constraints in
+# constraints/fast. Synthesis reads one folder only, so it gets a copy with
+# the sourced files inlined.
+ifeq ($(REVISION),fast)
+override SDC_FILES := $(sort $(wildcard constraints/*.sdc constraints/fast/*.sdc constraints/fast/layout/*.sdc))
+SYNTH_SDC    = $(BUILD)/constraints/func.sdc
+PNR_SDC      = constraints/fast/layout/flow.sdc
+PNR_FUNC_SDC = constraints/fast/func.sdc
+FUNC_SDC     = $(BUILD)/constraints/func.sdc
+# Synthesis at 833 ps takes a quarter of its cells in SLVT, mostly off the
+# late paths, so the routed block gives them back down to 20%.
+VT_RECOVER_PCT = 20
+endif
 
 include tools/tools.mk
 include tools/scan.mk
@@ -43,6 +59,10 @@ include flow/flow.mk
 
 include flow/back.mk
 include flow/harness.mk
+
+ifeq ($(REVISION),fast)
+$(VIEWS_DIR)/$(DESIGN)_func_ss.lib $(VIEWS_DIR)/$(DESIGN)_func_ff.lib: $(BUILD)/constraints/func.sdc
+endif
 
 # CHECKS
 .PHONY: help ci-model ci-bench ci-final-bench ci-eco-bench ci-flow ci-equiv ci-early ci-floorplan ci xprop signoff
@@ -205,6 +225,70 @@ final-eco: final final-eco-synth
 final-eco-views: final-eco
 	$(ECO_REV_MAKE) views
 
+# FAST GRADE
+# The base RTL at 833 ps, in the base's outline with its pins and macro
+# placement, into build/fast.
+FAST_DIR := $(BUILD)/fast
+
+FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_DIR) \
+            SYNTH_DIR=$(FAST_DIR)/synth PNR_DIR=$(FAST_DIR)/pnr ECO_DIR=$(FAST_DIR)/pnr-eco \
+            SCAN_DIR=$(FAST_DIR)/scan XPROP_DIR=$(FAST_DIR)/xprop
+
+$(FAST_DIR)/design.json: $(call content_stamp,fast-design,$(RTL) scripts/design_json.py)
+	@mkdir -p $(@D)
+	python3 scripts/design_json.py --revision fast --out $@
+
+# The synthesis copy of the fast grade's functional constraints, in any
+# build folder of the fast grade.
+FAST_SDC_SOURCES = constraints/fast/func.sdc constraints/drivers.sdc constraints/environment.sdc constraints/func_ports.sdc
+
+%/constraints/func.sdc: $(call content_stamp,fast-sdc,$(FAST_SDC_SOURCES) scripts/inline_sdc.py)
+	python3 scripts/inline_sdc.py constraints/fast/func.sdc --var constraints=constraints -o $@
+
+ifeq ($(REVISION),fast)
+$(SYNTH_NETLIST): $(BUILD)/constraints/func.sdc
+endif
+
+# MEASUREMENT
+# The base's synthesized netlist and placed layout, as they are, timed at
+# 833 ps at SS, with their failing ends grouped by class (runs/fast.rst).
+MEASURE_DIR := $(FAST_DIR)/measure
+
+.PHONY: fast-measure
+fast-measure: $(SYNTH_NETLIST) $(PNR_DIR)/8_placed.odb
+	@mkdir -p $(MEASURE_DIR)
+	@PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(MEASURE_DIR) SDC_FILE=constraints/fast/func.sdc NETLIST=$(SYNTH_NETLIST) \
+	    OUT=$(MEASURE_DIR)/synth_ends.txt $(PNR_RUN) scripts/path_classes.tcl > $(MEASURE_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(MEASURE_DIR)/synth.log; exit 1; }
+	@PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(MEASURE_DIR) SDC_FILE=constraints/fast/func.sdc ODB=$(PNR_DIR)/8_placed.odb \
+	    OUT=$(MEASURE_DIR)/placed_ends.txt $(PNR_RUN) scripts/path_classes.tcl > $(MEASURE_DIR)/placed.log 2>&1 \
+	    || { tail -20 $(MEASURE_DIR)/placed.log; exit 1; }
+	@python3 scripts/path_classes.py $(MEASURE_DIR)/synth_ends.txt > $(MEASURE_DIR)/synth.txt
+	@python3 scripts/path_classes.py $(MEASURE_DIR)/placed_ends.txt > $(MEASURE_DIR)/placed.txt
+	@head -n 20 $(MEASURE_DIR)/synth.txt $(MEASURE_DIR)/placed.txt
+
+.PHONY: fast-design fast-synth fast-place fast fast-views fast-own-checks
+fast-design: $(FAST_DIR)/design.json $(FAST_DIR)/constraints/func.sdc
+
+fast-synth: fast-design
+	$(FAST_MAKE) synth
+
+fast-place: fast-design
+	$(FAST_MAKE) $(FAST_DIR)/pnr/8_placed.odb
+
+fast: fast-design
+	$(FAST_MAKE) $(FAST_DIR)/pnr/12_final.gds
+
+fast-views: fast
+	$(FAST_MAKE) views
+
+fast-own-checks: fast-views
+	python3 scripts/check_pins.py --def $(FAST_DIR)/pnr/12_final.def --reference signoff/sloc.pins
+	$(FAST_MAKE) check-vt check-routed check-clock check-scan-enable xprop
+	$(FAST_MAKE) scan-sim SCAN_NETLIST=$(FAST_DIR)/pnr/12_final.v
+	$(FAST_MAKE) equiv-placed NETLIST=$(FAST_DIR)/pnr/12_final.v
+	cmp $(PNR_DIR)/views/$(DESIGN).lef $(FAST_DIR)/pnr/views/$(DESIGN).lef
+
 # WHOLE SIGN-OFF
 # Every revision from this checkout to GDS, the command on each, then every own
 # check. Every step runs even when an earlier one failed, and the failed steps
@@ -269,8 +353,9 @@ handoff: gds views final-views final-eco-views
 # CLOCK CHECK
 # Limits: registers within 5% of the period of each other, macros within 10%,
 # and no clock pin later than the 350 ps that the port budgets leave the tree.
-REGISTER_SPREAD_PS ?= 47
-MACRO_SPREAD_PS    ?= 94
+# The fast grade's spreads are 5% and 10% of 833 ps, rounded down.
+REGISTER_SPREAD_PS ?= $(if $(filter fast,$(REVISION)),41,47)
+MACRO_SPREAD_PS    ?= $(if $(filter fast,$(REVISION)),83,94)
 CLOCK_LATENCY_PS   ?= 350
 
 .PHONY: check-clock

@@ -114,13 +114,26 @@ $(PNR_DIR)/11_route.odb: $(PNR_DIR)/10_grt.odb $(call content_stamp,back-route,f
 ROUTED_HOLD_FINISH ?= 15.5
 HOLD_FINISH_BUFFER ?= BUFx2_ASAP7_75t_R
 
-$(PNR_DIR)/11_repair.odb: $(PNR_DIR)/11_route.odb $(call content_stamp,back-repair,flow/eco.tcl $(BACK_SCRIPTS),$(ROUTED_HOLD_MARGIN)$(if $(ROUTED_HOLD_FINISH), $(ROUTED_HOLD_FINISH)))
+# With VT_RECOVER_PCT (percent of cells), SLVT cells with setup slack to spare
+# are then swapped to LVT until SLVT is at most that share, keeping setup at
+# VT_SLACK_FLOOR ps or the repaired block's own worst, whichever is lower.
+VT_RECOVER_PCT  ?=
+VT_SLACK_FLOOR  ?= 10
+VT_THRESHOLDS   ?= 150 100 70 50 35
+VT_SETTINGS      = $(if $(VT_RECOVER_PCT), vt $(VT_RECOVER_PCT) $(VT_SLACK_FLOOR) $(VT_THRESHOLDS))
+
+$(PNR_DIR)/11_repair.odb: $(PNR_DIR)/11_route.odb $(call content_stamp,back-repair,flow/eco.tcl $(if $(VT_RECOVER_PCT),flow/vt_recover.tcl) $(BACK_SCRIPTS),$(ROUTED_HOLD_MARGIN)$(if $(ROUTED_HOLD_FINISH), $(ROUTED_HOLD_FINISH))$(VT_SETTINGS))
 	$(call back_run,flow/eco.tcl,ECO_INPUT=$< ECO_OUTPUT=11_repair ECO_FILL=0 ECO_SPEF_SS= ECO_SPEF_FF= \
 	    SETUP_MARGIN=0 HOLD_MARGIN=$(ROUTED_HOLD_MARGIN),11_repair)
 	@grep -h 'cells added\|nets routed\|detailed route\|^  ss\|^  ff' $(PNR_DIR)/11_repair.log
 	$(if $(ROUTED_HOLD_FINISH),$(call back_run,flow/eco.tcl,ECO_INPUT=$@ ECO_OUTPUT=11_repair ECO_FILL=0 ECO_SPEF_SS= ECO_SPEF_FF= \
 	    HOLD_FINISH_PS=$(ROUTED_HOLD_FINISH) HOLD_FINISH_BUFFER=$(HOLD_FINISH_BUFFER),11_repair_finish))
 	$(if $(ROUTED_HOLD_FINISH),@grep -h 'hold finish\|cells added\|nets routed\|detailed route\|^  ss\|^  ff' $(PNR_DIR)/11_repair_finish.log)
+	$(if $(VT_RECOVER_PCT),$(call back_run,flow/vt_recover.tcl,VT_STEP=plan VT_INPUT=$@ VT_OUTPUT=11_repair \
+	    VT_RECOVER_PCT=$(VT_RECOVER_PCT) VT_SLACK_FLOOR=$(VT_SLACK_FLOOR) VT_THRESHOLDS='$(VT_THRESHOLDS)',11_vt_plan))
+	$(if $(VT_RECOVER_PCT),@grep -h '^vt recovery' $(PNR_DIR)/11_vt_plan.log)
+	$(if $(VT_RECOVER_PCT),$(call back_run,flow/vt_recover.tcl,VT_STEP=apply VT_INPUT=$@ VT_OUTPUT=11_repair,11_vt_apply))
+	$(if $(VT_RECOVER_PCT),@grep -h '^vt recovery\|^  ss\|^  ff' $(PNR_DIR)/11_vt_apply.log)
 
 ifeq ($(REVISION),final-eco)
 # The ECO revision's layout is the final revision's routed block with the map

@@ -11,9 +11,13 @@ HARNESS_ECO_LAYOUT   ?= $(ECO_REV_DIR)/pnr/12_final.odb
 HARNESS_BASE_OUT     ?= $(HARNESS_DIR)/base/check
 HARNESS_FINAL_OUT    ?= $(HARNESS_DIR)/final/check
 HARNESS_ECO_OUT      ?= $(HARNESS_DIR)/final_eco/check
+HARNESS_FAST_VIEWS   ?= $(FAST_DIR)/pnr/views
+HARNESS_FAST_LAYOUT  ?= $(FAST_DIR)/pnr/12_final.odb
+HARNESS_FAST_OUT     ?= $(HARNESS_DIR)/fast/check
 HARNESS_BUS          ?= 32
 HARNESS_CROSS        ?= 32
 HARNESS_TOLERANCE_PS ?= 10
+HARNESS_SDC_DIR      ?= constraints/harness
 HARNESS_THREADS      ?= 4
 HARNESS_VIEW_FILES    = $(DESIGN).lef $(DESIGN).v $(DESIGN)_ss.spef $(DESIGN)_ff.spef \
                         $(foreach mode,func shift,$(foreach corner,ss ff,$(DESIGN)_$(mode)_$(corner).lib))
@@ -22,13 +26,13 @@ harness_corner = $(call corner_libs,$(if $(filter ss,$(1)),SS,FF))
 
 # A timing session: $(1) folder, $(2) views, $(3) layout, $(4) mode, $(5) corner
 define harness_timing
-	@PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(5) MODE=$(4) HARNESS_SDC=constraints/harness/$(4).sdc \
+	@PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(5) MODE=$(4) HARNESS_SDC=$(HARNESS_SDC_DIR)/$(4).sdc \
 	    LIB_FILES='$(call harness_corner,$(5)) $(2)/$(DESIGN)_$(4)_$(5).lib' HARNESS_ODB=$(1)/harness.odb \
 	    OUT_FILE=$(1)/timing/model_$(4)_$(5).tsv \
 	    $(PNR_RUN) flow/harness_timing.tcl > $(1)/timing/model_$(4)_$(5).log 2>&1 \
 	    || { tail -20 $(1)/timing/model_$(4)_$(5).log; exit 1; }
 	@grep -h '^wrapper' $(1)/timing/model_$(4)_$(5).log
-	@PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(5) MODE=$(4) HARNESS_SDC=constraints/harness/$(4).sdc \
+	@PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(5) MODE=$(4) HARNESS_SDC=$(HARNESS_SDC_DIR)/$(4).sdc \
 	    LIB_FILES='$(call harness_corner,$(5))' BLOCK_ODB=$(3) SPEF_FILE=$(2)/$(DESIGN)_$(5).spef \
 	    MODEL_FILE=$(1)/timing/model_$(4)_$(5).tsv OUT_FILE=$(1)/timing/block_$(4)_$(5).tsv \
 	    $(PNR_RUN) flow/harness_block.tcl > $(1)/timing/block_$(4)_$(5).log 2>&1 \
@@ -62,10 +66,10 @@ define harness_check
 	    if [ -z "$$failed" ]; then echo "harness check: pass"; else echo "harness check: fail ($${failed# })"; exit 1; fi
 endef
 
-.PHONY: check-views check-views-base check-views-final check-views-eco check-views-bad
-check-views check-views-base check-views-final check-views-eco check-views-bad: THREADS = $(HARNESS_THREADS)
+.PHONY: check-views check-views-base check-views-final check-views-eco check-views-fast check-views-bad
+check-views check-views-base check-views-final check-views-eco check-views-fast check-views-bad: THREADS = $(HARNESS_THREADS)
 
-check-views: check-views-base check-views-final check-views-eco
+check-views: check-views-base check-views-final check-views-eco check-views-fast
 
 check-views-base:
 	$(call harness_check,$(HARNESS_BASE_OUT),$(HARNESS_BASE_VIEWS),$(HARNESS_BASE_LAYOUT))
@@ -75,6 +79,11 @@ check-views-final:
 
 check-views-eco:
 	$(call harness_check,$(HARNESS_ECO_OUT),$(HARNESS_ECO_VIEWS),$(HARNESS_ECO_LAYOUT))
+
+# The fast grade's harness runs at its own clock.
+check-views-fast: HARNESS_SDC_DIR = constraints/fast/harness
+check-views-fast:
+	$(call harness_check,$(HARNESS_FAST_OUT),$(HARNESS_FAST_VIEWS),$(HARNESS_FAST_LAYOUT))
 
 # NEGATIVE CASES
 # Each runs the whole check on a copy of the base views with one fault, and

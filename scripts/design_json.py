@@ -11,13 +11,14 @@ tests = ["workload", "boundary", "saturation", "store", "tables",
 
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--check", action="store_true", help="fail when design.json differs from what would be written")
-parser.add_argument("--revision", choices=("base", "final", "final-eco"), default="base")
+parser.add_argument("--revision", choices=("base", "final", "final-eco", "fast"), default="base")
 parser.add_argument("--root", help="folder whose rtl/ holds a patched revision's sources, relative to the project")
 parser.add_argument("--out", help="file to write (default: design.json)")
 args = parser.parse_args()
 
 # RUNS OF THE REVISION
-if args.revision != "base":
+# The fast grade is the base's RTL at its own clock.
+if args.revision not in ("base", "fast"):
     if not args.root:
         sys.exit(f"--revision {args.revision} needs --root, the folder that holds the patched rtl/")
     sources = root / args.root / "rtl"
@@ -35,6 +36,9 @@ else:
     cases = "tests/cases"
     plusargs = [f"+test={name}" for name in tests]
 
+period = 0.833 if args.revision == "fast" else 0.941
+sdc = "constraints/fast/func.sdc" if args.revision == "fast" else "constraints/func.sdc"
+
 rtl = sorted(str(p.relative_to(root)) for p in sources.glob("*.sv"))
 if not rtl:
     sys.exit(f"no RTL in {sources}")
@@ -43,7 +47,7 @@ design = {
     "top": "sloc",
     "files": rtl,
     "inc": [],
-    "clocks": [{"port": "clk", "period_ns": 0.941, "target_ns": 0.941}],
+    "clocks": [{"port": "clk", "period_ns": period, "target_ns": period}],
     "reset": {"port": "rst_n", "active": "low", "sync": True},
     "bench": {
         "top": "sloc_tb",
@@ -57,7 +61,7 @@ design = {
     "model": "model/sloc_model.py",
     "macros": ["fakeram_256x64", "fakeram_32x46", "fakeram7_256x32"],
     "platform": "asap7",
-    "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
+    "flow": {"config": "flow/settings.tcl", "sdc": [sdc]},
     "goal": {"figure": None, "claimed": None},
     "lineage": {"kind": "own", "documents": []},
 }

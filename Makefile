@@ -65,7 +65,8 @@ $(VIEWS_DIR)/$(DESIGN)_func_ss.lib $(VIEWS_DIR)/$(DESIGN)_func_ff.lib: $(BUILD)/
 endif
 
 # CHECKS
-.PHONY: help ci-model ci-bench ci-final-bench ci-eco-bench ci-flow ci-equiv ci-early ci-floorplan ci xprop signoff
+.PHONY: help ci-model ci-bench ci-final-bench ci-eco-bench ci-flow ci-equiv ci-early ci-floorplan ci xprop signoff \
+        ci-fast-flow ci-fast-equiv ci-fast-early ci-fast-floorplan
 
 help:
 	@echo "make ci         what CI runs (see .ci/run): model tests, bench checks, flow to placement, equivalence, early sign-off, floorplan check"
@@ -95,7 +96,22 @@ ci-early: $(PNR_DIR)/8_placed.odb
 
 ci-floorplan: $(PNR_DIR)/floorplan_check.txt
 
-ci: ci-model ci-bench ci-final-bench ci-eco-bench ci-flow ci-equiv ci-early ci-floorplan
+# The fast grade has the base's RTL, so the base's bench covers it; CI takes
+# its own flow to placement.
+ci-fast-flow: fast-design
+	$(FAST_MAKE) $(FAST_DIR)/pnr/8_placed.odb
+
+ci-fast-equiv: ci-fast-flow
+	$(FAST_MAKE) equiv-placed NETLIST=$(FAST_DIR)/pnr/8_placed.v
+
+ci-fast-early: ci-fast-flow
+	signoff run signoff/sloc_fast.toml --early $(FAST_DIR)/pnr/8_placed.def --out $(BUILD)/signoff-early-fast
+
+ci-fast-floorplan: ci-fast-flow
+	$(FAST_MAKE) $(FAST_DIR)/pnr/floorplan_check.txt
+
+ci: ci-model ci-bench ci-final-bench ci-eco-bench ci-flow ci-equiv ci-early ci-floorplan \
+    ci-fast-flow ci-fast-equiv ci-fast-early ci-fast-floorplan
 
 # OWN CHECKS OF THE ROUTED LAYOUT
 FINAL_DEF = $(PNR_DIR)/12_final.def
@@ -136,6 +152,7 @@ area-report:
 	@mkdir -p $(AREA_DIR)
 	@$(call area_report,base,$(SYNTH_NETLIST),$(PNR_DIR))
 	@$(call area_report,final,$(FINAL_DIR)/synth/sloc.v,$(FINAL_DIR)/pnr)
+	@$(call area_report,fast,$(FAST_DIR)/synth/sloc.v,$(FAST_DIR)/pnr)
 
 # PICTURE OF THE ROUTED LAYOUT
 $(PNR_DIR)/12_final.png: $(PNR_DIR)/12_final.def flow/picture.tcl
@@ -212,6 +229,17 @@ ECO_REV_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_REV_DIR) \
                RTL_FILES="$$(ls $(ECO_REV_DIR)/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" \
                SYNTH_DIR=$(ECO_REV_DIR)/synth PNR_DIR=$(ECO_REV_DIR)/pnr ECO_DIR=$(ECO_REV_DIR)/pnr-eco \
                SCAN_DIR=$(ECO_REV_DIR)/scan XPROP_DIR=$(ECO_REV_DIR)/xprop ECO_START_DIR=$(FINAL_DIR)/pnr
+
+# The routed netlist names the page filter's registers by their spare
+# flip-flops; the equivalence check reads a copy that gives them the names that
+# synthesis gives the RTL registers they hold (eco/page_filter_map.tcl).
+ECO_PAIRS = spare_peer_1_ff=u_peer.rsrp_page spare_peer_2_ff=u_peer.rsrp_filter
+
+.PHONY: final-eco-equiv-netlist
+final-eco-equiv-netlist: final-eco-synth
+	@mkdir -p $(ECO_REV_DIR)/equiv
+	python3 tools/equiv/pair_spares.py $(ECO_REV_DIR)/pnr/12_final.v --registers $(ECO_REV_DIR)/synth/registers.tsv \
+	    $(foreach pair,$(ECO_PAIRS),--pair $(pair)) -o $(ECO_REV_DIR)/equiv/12_final.v
 
 .PHONY: final-eco-rtl final-eco-synth final-eco final-eco-views
 final-eco-rtl: $(ECO_REV_DIR)/rtl.done
@@ -301,6 +329,7 @@ signoff:
 	step base-layout $(MAKE) --no-print-directory gds views; \
 	step final-layout $(MAKE) --no-print-directory final-views; \
 	step eco-layout $(MAKE) --no-print-directory final-eco-views; \
+	step fast-layout $(MAKE) --no-print-directory fast-views; \
 	step base-signoff signoff run signoff/sloc.toml -j 8 $(SIGNOFF_FLAGS); \
 	step base-pins $(MAKE) --no-print-directory check-pins; \
 	step base-vt $(MAKE) --no-print-directory check-vt; \
@@ -326,12 +355,24 @@ signoff:
 	step eco-clock $(ECO_REV_MAKE) check-clock; \
 	step eco-scan-enable $(ECO_REV_MAKE) check-scan-enable; \
 	step eco-xprop $(ECO_REV_MAKE) xprop; \
-	step eco-equivalence timeout -s KILL 900 $(ECO_REV_MAKE) EQUIV_WALL_S=300 equiv-placed NETLIST=$(ECO_REV_DIR)/pnr/12_final.v; \
+	step eco-equivalence-netlist $(MAKE) --no-print-directory final-eco-equiv-netlist; \
+	step eco-equivalence timeout -s KILL 900 $(ECO_REV_MAKE) EQUIV_WALL_S=300 equiv-placed NETLIST=$(ECO_REV_DIR)/equiv/12_final.v; \
 	step eco-scan $(ECO_REV_MAKE) scan-sim SCAN_NETLIST=$(ECO_REV_DIR)/pnr/12_final.v; \
 	step eco-abstract cmp $(FINAL_DIR)/pnr/views/$(DESIGN).lef $(ECO_REV_DIR)/pnr/views/$(DESIGN).lef; \
+	step fast-signoff signoff run signoff/sloc_fast.toml -j 8 $(SIGNOFF_FLAGS); \
+	step fast-pins python3 scripts/check_pins.py --def $(FAST_DIR)/pnr/12_final.def --reference signoff/sloc.pins; \
+	step fast-vt $(FAST_MAKE) check-vt; \
+	step fast-floorplan $(FAST_MAKE) check-routed; \
+	step fast-clock $(FAST_MAKE) check-clock; \
+	step fast-scan-enable $(FAST_MAKE) check-scan-enable; \
+	step fast-xprop $(FAST_MAKE) xprop; \
+	step fast-equivalence $(FAST_MAKE) equiv-placed NETLIST=$(FAST_DIR)/pnr/12_final.v; \
+	step fast-scan $(FAST_MAKE) scan-sim SCAN_NETLIST=$(FAST_DIR)/pnr/12_final.v; \
+	step fast-abstract cmp $(PNR_DIR)/views/$(DESIGN).lef $(FAST_DIR)/pnr/views/$(DESIGN).lef; \
 	step base-views-in-top $(MAKE) --no-print-directory check-views-base; \
 	step final-views-in-top $(MAKE) --no-print-directory check-views-final; \
 	step eco-views-in-top $(MAKE) --no-print-directory check-views-eco; \
+	step fast-views-in-top $(MAKE) --no-print-directory check-views-fast; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed steps:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
@@ -339,9 +380,9 @@ signoff:
 HANDOFF_DIR := $(BUILD)/handoff
 
 .PHONY: handoff
-handoff: gds views final-views final-eco-views
+handoff: gds views final-views final-eco-views fast-views
 	rm -rf $(HANDOFF_DIR)
-	@for revision in base:$(PNR_DIR) final:$(FINAL_DIR)/pnr final_eco:$(ECO_REV_DIR)/pnr; do \
+	@for revision in base:$(PNR_DIR) final:$(FINAL_DIR)/pnr final_eco:$(ECO_REV_DIR)/pnr fast:$(FAST_DIR)/pnr; do \
 	    name=$${revision%%:*}; layout=$${revision#*:}; \
 	    mkdir -p $(HANDOFF_DIR)/$$name; \
 	    cp $$layout/12_final.gds $(HANDOFF_DIR)/$$name/$(DESIGN).gds; \
@@ -395,3 +436,4 @@ worst-paths:
 	@echo "base"; python3 scripts/worst_paths.py $(BUILD)/signoff/sloc/timing
 	@echo "final"; python3 scripts/worst_paths.py $(BUILD)/signoff/sloc-final/timing
 	@echo "final-eco"; python3 scripts/worst_paths.py $(BUILD)/signoff/sloc-final-eco/timing
+	@echo "fast"; python3 scripts/worst_paths.py $(BUILD)/signoff/sloc-fast/timing

@@ -98,7 +98,7 @@ ECO revision: page filter
    * - File
      - Change
    * - ``sloc_peer.sv``
-     - ``rsrp_page`` and ``rsrp_filter`` beside the symbol mask, with its clock gate and reset, and ``page_hit`` in the verdict
+     - ``rsrp_page`` and ``rsrp_filter`` on the free-running clock, loaded and cleared when the symbol mask is (as the layout's spare flip-flops hold them), and ``page_hit`` in the verdict
    * - ``sloc_cfg.sv``
      - ``ID`` 0x534C0003
 

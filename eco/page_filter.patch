@@ -21,27 +21,23 @@
      logic [15:0] sym_mask;
      logic        comb_hit;
      logic        measure;
-@@ -196,11 +199,15 @@
- 
-     always_ff @(posedge rsrp_clk) begin
-         if (!rst_n) begin
--            rsrp_mask <= '0;
--            rsrp_comb <= '0;
-+            rsrp_mask   <= '0;
-+            rsrp_comb   <= '0;
-+            rsrp_page   <= 1'b0;
-+            rsrp_filter <= 1'b0;
-         end else begin
--            rsrp_mask <= r3_a0[13:0];
--            rsrp_comb <= r3_a0[15:14];
-+            rsrp_mask   <= r3_a0[13:0];
-+            rsrp_comb   <= r3_a0[15:14];
-+            rsrp_page   <= r3_a0[16];
-+            rsrp_filter <= r3_a0[17];
+@@ -204,6 +207,15 @@
          end
      end
  
-@@ -214,7 +221,8 @@
++    // The page and filter run on the free-running clock and hold unless the mask loads,
++    // because the layout builds them that way from spare flip-flops.
++    always_ff @(posedge clk) begin
++        if (rsrp_we | ~rst_n) begin
++            rsrp_page   <= rst_n & r3_a0[16];
++            rsrp_filter <= rst_n & r3_a0[17];
++        end
++    end
++
+     always_comb begin
+         case (rsrp_comb)
+             2'd0:    comb_hit = 1'b1;
+@@ -214,7 +226,8 @@
      end
  
      assign sym_mask = {2'd0, rsrp_mask};

@@ -4,6 +4,7 @@ SCAN_NETLIST      ?= build/pnr/8_placed.v
 SCAN_DIR     ?= build/scan
 SCAN_THREADS ?= 4
 SCAN_TIMEOUT ?= 1800
+SCAN_PERIOD_NS ?= $(if $(filter fast,$(REVISION)),0.833,0.941)
 POPPY        ?= poppy
 SIM_RUN      ?= $(POPPY) sim
 FLOW_HOME    ?= /opt/orfs/flow
@@ -38,6 +39,8 @@ $(SCAN_DIR)/netlist.txt: scan-force
 scan-force:
 
 # CHAINS AND VECTORS
+# The chain trace also writes the exit load (exit_load.bin, exit_flops.txt)
+# and the exit testbench's peeks into the netlist (exit_peek.sv).
 $(SCAN_DIR)/chains.f: $(SCAN_NETLIST) $(SCAN_DIR)/netlist.txt scripts/scan_chains.py
 	@test -f $(SCAN_NETLIST) || { echo "scan: no netlist $(SCAN_NETLIST)"; exit 1; }
 	@status=0; python3 scripts/scan_chains.py $(SCAN_NETLIST) --cells $(CELL_DIR) --out $(SCAN_DIR) \
@@ -48,13 +51,20 @@ $(SCAN_DIR)/chains.f: $(SCAN_NETLIST) $(SCAN_DIR)/netlist.txt scripts/scan_chain
 $(SCAN_DIR)/vectors/vectors.f: scripts/scan_vectors.py tests/gen_cases.py model/sloc_model.py
 	python3 scripts/scan_vectors.py --out $(SCAN_DIR)/vectors
 
+$(SCAN_DIR)/exit_vectors/vectors.f: scripts/scan_exit_vectors.py tests/gen_cases.py model/sloc_model.py
+	python3 scripts/scan_exit_vectors.py --out $(SCAN_DIR)/exit_vectors
+
+$(SCAN_DIR)/exit_files.f: $(SCAN_DIR)/netlist.txt $(SCAN_DIR)/chains.f $(SCAN_CELL_COPIES)
+	@printf '%s\n' $(SCAN_CELL_NAMES:%=$(CELL_DIR)/%.v) $(SCAN_CELL_COPIES) $(SCAN_NETLIST) \
+	    $(sort $(wildcard tb/models/*.sv)) $(SCAN_DIR)/exit_peek.sv tb/sloc_scan_exit_tb.sv > $@
+
 $(SCAN_DIR)/files.f: $(SCAN_DIR)/netlist.txt $(SCAN_CELL_COPIES)
 	@printf '%s\n' $(SCAN_CELL_NAMES:%=$(CELL_DIR)/%.v) $(SCAN_CELL_COPIES) $(SCAN_NETLIST) \
 	    $(sort $(wildcard tb/models/*.sv)) tb/sloc_scan_tb.sv > $@
 
 # SIMULATION
 # Only a last line of BENCH PASS with a clean exit passes; a time-out or crash fails.
-.PHONY: scan-chains scan-sim
+.PHONY: scan-chains scan-sim scan-exit-sim scan-sim-bad
 scan-chains: $(SCAN_DIR)/chains.f
 
 scan-sim: $(SCAN_DIR)/files.f $(SCAN_DIR)/chains.f $(SCAN_DIR)/vectors/vectors.f
@@ -64,3 +74,36 @@ scan-sim: $(SCAN_DIR)/files.f $(SCAN_DIR)/chains.f $(SCAN_DIR)/vectors/vectors.f
 	tail -n 16 $(SCAN_DIR)/sim.log; \
 	if [ $$status -ne 0 ]; then echo "scan-sim: the simulator exited with $$status"; exit 1; fi; \
 	test "$$(tail -n 1 $(SCAN_DIR)/sim.log)" = "BENCH PASS"
+
+# SCAN EXIT AND RESET IN TRAFFIC
+# Every macro enable flip-flop leaves shift at 1, the exit follows the
+# documented order, the tables are read back through the lanes, and a
+# two-cycle reset then cuts a live symbol.
+scan_exit_run = status=0; timeout $(SCAN_TIMEOUT) $(SIM_RUN) -nospecify --threads $(SCAN_THREADS) \
+                    --build-threads $(SCAN_THREADS) -f $(SCAN_DIR)/exit_files.f -f $(SCAN_DIR)/chains.f \
+                    -f $(SCAN_DIR)/exit_vectors/vectors.f +period_ns=$(SCAN_PERIOD_NS) $(2) --top sloc_scan_exit_tb \
+                    > $(SCAN_DIR)/$(1) 2>&1 || status=$$?; \
+                if [ $$status -ne 0 ]; then \
+                    tail -n 16 $(SCAN_DIR)/$(1); echo "$@: the simulator exited with $$status"; exit 1; \
+                fi
+
+scan-exit-sim: $(SCAN_DIR)/exit_files.f $(SCAN_DIR)/chains.f $(SCAN_DIR)/exit_vectors/vectors.f
+	@$(call scan_exit_run,exit.log); \
+	tail -n 20 $(SCAN_DIR)/exit.log; \
+	test "$$(tail -n 1 $(SCAN_DIR)/exit.log)" = "BENCH PASS"
+
+# WRONG EXIT ORDER
+# The same test with test_mode falling while rst_n is still high. It passes
+# only when every check up to the exit passed, a table was written at the
+# exit and the check after it then finds wrong bins.
+scan-sim-bad: $(SCAN_DIR)/exit_files.f $(SCAN_DIR)/chains.f $(SCAN_DIR)/exit_vectors/vectors.f
+	@$(call scan_exit_run,exit_bad.log,+exit_wrong_order); \
+	log=$(SCAN_DIR)/exit_bad.log; \
+	grep -E '^(ERROR|exit|shift and capture|macro writes|reset in traffic)' $$log | head -n 24; \
+	tail -n 1 $$log; \
+	test "$$(tail -n 1 $$log)" = "BENCH FAIL" && grep -q '^shift and capture: 0 errors$$' $$log && \
+	    grep -q '^exit load: .* 0 errors$$' $$log && grep -Eq '^exit check: .*, [1-9][0-9]* wrong,' $$log && \
+	    grep -Eq '^macro writes since the exit: .*(peer|sine) table [1-9]' $$log && \
+	    echo "scan-sim-bad: the wrong exit order is caught" || \
+	    { echo "scan-sim-bad: the wrong exit order went unseen"; exit 1; }
+

@@ -314,6 +314,8 @@ fast-own-checks: fast-views
 	python3 scripts/check_pins.py --def $(FAST_DIR)/pnr/12_final.def --reference signoff/sloc.pins
 	$(FAST_MAKE) check-vt check-routed check-clock check-scan-enable xprop
 	$(FAST_MAKE) scan-sim SCAN_NETLIST=$(FAST_DIR)/pnr/12_final.v
+	$(FAST_MAKE) scan-exit-sim SCAN_NETLIST=$(FAST_DIR)/pnr/12_final.v
+	$(FAST_MAKE) scan-sim-bad SCAN_NETLIST=$(FAST_DIR)/pnr/12_final.v
 	$(FAST_MAKE) equiv-placed NETLIST=$(FAST_DIR)/pnr/12_final.v
 	cmp $(PNR_DIR)/views/$(DESIGN).lef $(FAST_DIR)/pnr/views/$(DESIGN).lef
 
@@ -339,6 +341,7 @@ signoff:
 	step base-xprop $(MAKE) --no-print-directory xprop; \
 	step base-equivalence $(MAKE) --no-print-directory equiv-placed NETLIST=$(PNR_DIR)/12_final.v; \
 	step base-scan $(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(PNR_DIR)/12_final.v; \
+	step base-scan-exit $(MAKE) --no-print-directory scan-exit-sim SCAN_NETLIST=$(PNR_DIR)/12_final.v; \
 	step final-signoff signoff run signoff/sloc_final.toml -j 8 $(SIGNOFF_FLAGS); \
 	step final-pins python3 scripts/check_pins.py --def $(FINAL_DIR)/pnr/12_final.def --reference signoff/sloc.pins; \
 	step final-vt $(FINAL_MAKE) check-vt; \
@@ -348,6 +351,7 @@ signoff:
 	step final-xprop $(FINAL_MAKE) xprop; \
 	step final-equivalence $(FINAL_MAKE) equiv-placed NETLIST=$(FINAL_DIR)/pnr/12_final.v; \
 	step final-scan $(FINAL_MAKE) scan-sim SCAN_NETLIST=$(FINAL_DIR)/pnr/12_final.v; \
+	step final-scan-exit $(FINAL_MAKE) scan-exit-sim SCAN_NETLIST=$(FINAL_DIR)/pnr/12_final.v; \
 	step eco-signoff signoff run signoff/sloc_final_eco.toml -j 8 $(SIGNOFF_FLAGS); \
 	step eco-pins python3 scripts/check_pins.py --def $(ECO_REV_DIR)/pnr/12_final.def --reference signoff/sloc.pins; \
 	step eco-vt $(ECO_REV_MAKE) check-vt; \
@@ -358,6 +362,7 @@ signoff:
 	step eco-equivalence-netlist $(MAKE) --no-print-directory final-eco-equiv-netlist; \
 	step eco-equivalence timeout -s KILL 900 $(ECO_REV_MAKE) EQUIV_WALL_S=300 equiv-placed NETLIST=$(ECO_REV_DIR)/equiv/12_final.v; \
 	step eco-scan $(ECO_REV_MAKE) scan-sim SCAN_NETLIST=$(ECO_REV_DIR)/pnr/12_final.v; \
+	step eco-scan-exit $(ECO_REV_MAKE) scan-exit-sim SCAN_NETLIST=$(ECO_REV_DIR)/pnr/12_final.v; \
 	step eco-abstract cmp $(FINAL_DIR)/pnr/views/$(DESIGN).lef $(ECO_REV_DIR)/pnr/views/$(DESIGN).lef; \
 	step fast-signoff signoff run signoff/sloc_fast.toml -j 8 $(SIGNOFF_FLAGS); \
 	step fast-pins python3 scripts/check_pins.py --def $(FAST_DIR)/pnr/12_final.def --reference signoff/sloc.pins; \
@@ -368,6 +373,8 @@ signoff:
 	step fast-xprop $(FAST_MAKE) xprop; \
 	step fast-equivalence $(FAST_MAKE) equiv-placed NETLIST=$(FAST_DIR)/pnr/12_final.v; \
 	step fast-scan $(FAST_MAKE) scan-sim SCAN_NETLIST=$(FAST_DIR)/pnr/12_final.v; \
+	step fast-scan-exit $(FAST_MAKE) scan-exit-sim SCAN_NETLIST=$(FAST_DIR)/pnr/12_final.v; \
+	step fast-scan-exit-bad $(FAST_MAKE) scan-sim-bad SCAN_NETLIST=$(FAST_DIR)/pnr/12_final.v; \
 	step fast-abstract cmp $(PNR_DIR)/views/$(DESIGN).lef $(FAST_DIR)/pnr/views/$(DESIGN).lef; \
 	step base-views-in-top $(MAKE) --no-print-directory check-views-base; \
 	step final-views-in-top $(MAKE) --no-print-directory check-views-final; \

@@ -231,6 +231,7 @@ class Graph:
 def trace(graph, chain):
     errors = []
     order = []
+    entry = []   # inversions from scan_in to each flop's SI
     on_chain = set()
     parity = 0
     net = "scan_in[%d]" % chain
@@ -240,23 +241,24 @@ def trace(graph, chain):
             where = order[-1] if order else "scan_in[%d]" % chain
             what = "ends" if not loads else "forks to %s" % ", ".join(n for _, n, _ in loads[:4])
             errors.append("chain %d %s after %s (position %d)" % (chain, what, where, len(order)))
-            return order, parity, errors
+            return order, entry, parity, errors
         kind, name, inverted = loads[0]
         parity ^= inverted
         if kind == "port":
             if name != "scan_out[%d]" % chain:
                 errors.append("chain %d leaves at %s" % (chain, name))
-            return order, parity, errors
+            return order, entry, parity, errors
         if name in on_chain:
             errors.append("chain %d passes %s twice" % (chain, name))
-            return order, parity, errors
+            return order, entry, parity, errors
         on_chain.add(name)
         order.append(name)
+        entry.append(parity)
         parity ^= 1  # QN
         net = graph.pin_net(name, "QN")
         if net is None:
             errors.append("chain %d: %s has no QN net" % (chain, name))
-            return order, parity, errors
+            return order, entry, parity, errors
 
 
 # CAPTURE CONES
@@ -312,24 +314,149 @@ class Cones:
                 or self.net_unknown(graph.pin_net(instance, "SE")))
 
 
+# MACRO ENABLES
+
+ENABLE_PINS = ("ce_in", "we_in")
+BLOCK_PORTS = {"rst_n", "test_mode"}
+MACRO_ROLES = {"fakeram_32x46": "peer table", "fakeram7_256x32": "sine table", "fakeram_256x64": "store"}
+
+
+# Flops, input ports and other sources from which a net is reached through
+# gates only
+class Fanin:
+    def __init__(self, graph):
+        self.graph = graph
+        self.memo = {}
+
+    def sources(self, net):
+        graph = self.graph
+        if net is None or net.startswith("1'b"):
+            return frozenset()
+        if net in graph.netlist.inputs:
+            return frozenset([("port", net)])
+        if net in self.memo:
+            return self.memo[net]
+        self.memo[net] = frozenset()  # loop guard
+        driver = graph.driver.get(net)
+        if driver is None:
+            result = frozenset([("undriven", net)])
+        else:
+            instance, pin = driver
+            if instance == "assign":
+                result = self.sources(pin)
+            elif graph.cell(instance).startswith("fakeram"):
+                result = frozenset([("macro", instance)])
+            elif graph.is_flop(instance):
+                result = frozenset([("flop", instance)])
+            elif graph.cell(instance).startswith("ICG"):
+                result = frozenset([("clock gate", instance)])
+            else:
+                pins = graph.netlist.instances[instance][1]
+                result = frozenset().union(*(self.sources(pins[name][0]) for name in graph.input_pins[instance]
+                                             if pins[name]))
+        self.memo[net] = result
+        return result
+
+
+# Enable registers drive a macro's chip or write enable through gates.  Reset
+# registers hold a copy of rst_n: their D reaches that port alone, or another
+# reset register alone, as in a synchronizer.
+def macro_enables(graph):
+    fanin = Fanin(graph)
+    errors = []
+    roles = {role: {"macros": [], "flops": set(), "ports": set()} for role in MACRO_ROLES.values()}
+    for name, (cell, _) in sorted(graph.netlist.instances.items()):
+        if not cell.startswith("fakeram"):
+            continue
+        role = roles.setdefault(MACRO_ROLES.get(cell, cell), {"macros": [], "flops": set(), "ports": set()})
+        role["macros"].append(name)
+        for pin in ENABLE_PINS:
+            sources = fanin.sources(graph.pin_net(name, pin))
+            ports = {source for kind, source in sources if kind == "port"}
+            others = sorted("%s %s" % pair for pair in sources if pair[0] not in ("port", "flop"))
+            if not BLOCK_PORTS <= ports:
+                errors.append("%s %s is not blocked by %s" % (name, pin, " and ".join(sorted(BLOCK_PORTS - ports))))
+            if others:
+                errors.append("%s %s is reached from %s" % (name, pin, ", ".join(others[:4])))
+            role["flops"] |= {source for kind, source in sources if kind == "flop"}
+            role["ports"] |= ports
+    flops = [name for name in graph.netlist.instances if graph.is_flop(name)]
+    single = {}
+    for name in flops:
+        sources = fanin.sources(graph.pin_net(name, "D"))
+        if len(sources) == 1:
+            single[name] = next(iter(sources))
+    resets = set()
+    found = {("port", "rst_n")}
+    while found:
+        found = {name for name, source in single.items() if name not in resets and source in found}
+        resets |= found
+        found = {("flop", name) for name in found}
+    return roles, sorted(resets), errors
+
+
 # OUTPUT
 
-def write_files(out_dir, chains, masks):
+def verilog_name(name):
+    return "\\%s " % name
+
+
+def write_files(out_dir, chains, masks, roles, loaded):
     os.makedirs(out_dir, exist_ok=True)
     with open(os.path.join(out_dir, "chains.f"), "w") as f:
-        for number, (order, parity) in enumerate(chains):
+        for number, (order, _, parity) in enumerate(chains):
             f.write("+chain_length%d=%d\n+chain_invert%d=%d\n" % (number, len(order), number, parity))
         f.write("+capture_known=%s\n" % os.path.join(out_dir, "capture_known.bin"))
+        f.write("+exit_load=%s\n+exit_loaded=%d\n" % (os.path.join(out_dir, "exit_load.bin"), len(loaded)))
+
     # One line a shift cycle after capture, bit n for chain n: 1 where scan_out must be known.
-    longest = max(len(order) for order, _ in chains)
+    longest = max(len(order) for order, _, _ in chains)
     with open(os.path.join(out_dir, "capture_known.bin"), "w") as f:
         for cycle in range(longest):
             bits = 0
-            for number, (order, _) in enumerate(chains):
+            for number, (order, _, _) in enumerate(chains):
                 position = len(order) - 1 - cycle
                 if position >= 0 and masks[number][position]:
                     bits |= 1 << number
             f.write("%s\n" % format(bits, "08b"))
+
+    # The last longest cycles of the shift before the exit, one line a cycle:
+    # the chains that take a set bit, then the scan_in value that sets it.
+    with open(os.path.join(out_dir, "exit_load.bin"), "w") as f:
+        for cycle in range(longest):
+            position = longest - 1 - cycle
+            mask = value = 0
+            for number, (order, entry, _) in enumerate(chains):
+                if position < len(order) and order[position] in loaded:
+                    mask |= 1 << number
+                    value |= (1 ^ entry[position]) << number
+            f.write("%s%s\n" % (format(mask, "08b"), format(value, "08b")))
+
+    with open(os.path.join(out_dir, "exit_flops.txt"), "w") as f:
+        for number, (order, _, _) in enumerate(chains):
+            for position, name in enumerate(order):
+                if name in loaded:
+                    f.write("%d %d %s %s\n" % (number, position, loaded[name], name))
+
+    # Peeks into the netlist for the testbench: a set flop has QN low.
+    names = list(roles)
+    lines = ["module sloc_scan_peek;", "",
+             "    localparam int Roles = %d;" % len(names),
+             "    string role_name [Roles] = '{%s};" % ", ".join('"%s"' % name for name in names),
+             "    int    writes [Roles];", "",
+             "    function automatic int loaded_clear();", "        int count;", "        count = 0;"]
+    for name in sorted(loaded):
+        lines.append("        if (sloc_scan_exit_tb.dut.%s.QN !== 1'b0) count++;" % verilog_name(name))
+    lines += ["        return count;", "    endfunction", "",
+              "    // An unknown enable counts as a write.",
+              "    function automatic void sample_writes();"]
+    for index, name in enumerate(names):
+        for macro in roles[name]["macros"]:
+            pins = ["sloc_scan_exit_tb.dut.%s.%s !== 1'b0" % (verilog_name(macro), pin) for pin in ENABLE_PINS]
+            lines.append("        if (%s) writes[%d]++;" % (" && ".join(pins), index))
+    lines += ["    endfunction", "", "endmodule"]
+    with open(os.path.join(out_dir, "exit_peek.sv"), "w") as f:
+        f.write("\n".join(lines) + "\n")
 
 
 def main():
@@ -337,7 +464,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--cells", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                         "platforms/asap7/verilog/stdcell"))
-    parser.add_argument("--out", help="folder for chains.f and capture_known.bin")
+    parser.add_argument("--out", help="folder for chains.f, capture_known.bin and the exit load")
     parser.add_argument("--order", help="write every chain's flops in shift order to this file")
     args = parser.parse_args()
 
@@ -356,13 +483,13 @@ def main():
     flops = sorted(name for name in graph.netlist.instances if graph.is_flop(name))
     chains = []
     for number in range(CHAINS):
-        order, parity, chain_errors = trace(graph, number)
-        chains.append((order, parity))
+        order, entry, parity, chain_errors = trace(graph, number)
+        chains.append((order, entry, parity))
         errors += chain_errors
 
     # every flop exactly once
     seen = {}
-    for number, (order, _) in enumerate(chains):
+    for number, (order, _, _) in enumerate(chains):
         for name in order:
             if name in seen:
                 errors.append("%s is on chains %d and %d" % (name, seen[name], number))
@@ -376,23 +503,38 @@ def main():
         if cell.startswith(("SDF", "ICG")) and graph.source_port(graph.pin_net(name, "SE")) != ("scan_en", 0):
             errors.append("%s: SE is not driven from scan_en" % name)
 
-    lengths = [len(order) for order, _ in chains]
+    lengths = [len(order) for order, _, _ in chains]
     if max(lengths) - min(lengths) > 1:
         errors.append("chains differ by %d flops" % (max(lengths) - min(lengths)))
 
     cones = Cones(graph, set(seen))
-    masks = [[not cones.flop_unknown(name) for name in order] for order, _ in chains]
+    masks = [[not cones.flop_unknown(name) for name in order] for order, _, _ in chains]
 
     print("%-6s %7s %9s %10s  %-40s %s" % ("chain", "flops", "inverts", "capture X", "first", "last"))
-    for number, (order, parity) in enumerate(chains):
+    for number, (order, _, parity) in enumerate(chains):
         print("%-6d %7d %9s %10d  %-40s %s" % (number, len(order), "yes" if parity else "no",
                                                masks[number].count(False),
                                                order[0] if order else "-", order[-1] if order else "-"))
     print("%d flops, %d on chains, %d not on a chain" % (len(flops), len(seen), len(missing)))
 
+    # flops set before the exit
+    roles, resets, enable_errors = macro_enables(graph)
+    errors += enable_errors
+    loaded = {}
+    print("%-12s %7s %14s  %s" % ("macros", "count", "enable flops", "ports through gates"))
+    for name, role in roles.items():
+        print("%-12s %7d %14d  %s" % (name, len(role["macros"]), len(role["flops"]), " ".join(sorted(role["ports"]))))
+        for flop in role["flops"]:
+            loaded.setdefault(flop, "enable")
+    enables = len(loaded)
+    for flop in resets:
+        loaded.setdefault(flop, "reset")
+    print("%d macro enable flops, %d reset registers (copies of rst_n)%s" % (enables, len(resets),
+          ": " + ", ".join(resets[:4]) if resets else ""))
+
     if args.order:
         with open(args.order, "w") as f:
-            for number, (order, _) in enumerate(chains):
+            for number, (order, _, _) in enumerate(chains):
                 for position, name in enumerate(order):
                     f.write("%d %d %s\n" % (number, position, name))
 
@@ -404,7 +546,7 @@ def main():
         print("FAIL: %d errors" % len(errors))
         return 1
     if args.out:
-        write_files(args.out, chains, masks)
+        write_files(args.out, chains, masks, roles, loaded)
     print("PASS")
     return 0
 

@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work, by working concrete cases through it.
 Each row gives the failing case, its severity (S serious, M minor), the fix now in the specification, and the test or run that covers it.
-Rows R1 to R11 come from the first round on the plan, rows R12 to R16 from a second round on the plan and the interface, and rows E1 to E5 from the review of the release 1.2 plan (spare cells and the first metal-only change).
+Rows R1 to R11 come from the first round on the plan, rows R12 to R16 from a second round on the plan and the interface, rows E1 to E5 from the review of the release 1.2 plan (spare cells and the first metal-only change), and rows F1 to F4 from the review of the release 1.4 plan (the fast grade at 833 ps).
 A testbench run is named by its ``+test`` value.
 
 .. list-table::
@@ -120,3 +120,24 @@ A testbench run is named by its ``+test`` value.
      - The ECO's detailed route may also reroute untouched nets, so hold can move anywhere, and the tightest ends have few spare buffers near them.
      - Only the nets whose pins change lose their wires; buffer groups with hold buffers sit on a grid over the lanes, the tap window and the channels; hold is judged at every end after the ECO route.
      - The whole sign-off of ``sloc-final-eco`` at SS, TT and FF, and its frozen figures (runs/eco.rst).
+   * - F1
+     - S
+     - With ``rst_n`` registered for every unit, low at edges 1 and 2 and high at 3: bin 0 with ``in_sos`` at edge 3 meets ingress still in reset and is lost, bins 1 to 1,271 count as protocol errors, and on entry the output register loads a live bin at edge 1 that the equalizer takes at edge 2 with ``rst_n`` low.
+     - Ingress and the east output register keep the port's ``rst_n``, and only inner units may take a registered copy. The fast grade closed without one: every unit keeps the port's ``rst_n``.
+     - ``reset`` (two-cycle resets in mid-traffic, a beat in the first cycle after each) in the sign-off bench of ``sloc-fast``; the scan exit test on the routed fast netlist: a two-cycle reset cutting a live symbol, ``out_valid`` and ``out_live`` low after each reset edge, the first beat after reset taken and every bin after it as the model gives; its trace finds no reset register.
+   * - F2
+     - S
+     - A registered reset is a scan flip-flop: the last shift leaves it and a sine-table write enable at 1, ``test_mode`` falls, and at the first functional edge the force term is 0, so the table is written with scan data.
+     - The memory enables keep the port's ``rst_n`` beside ``test_mode`` through one gate at each memory, which the fast grade does unchanged from the base.
+     - The scan exit test on the routed fast netlist (and the other three): the 242 flip-flops that reach a memory enable through logic leave shift at 1, no memory is written from the exit on, and the tables are read back through all 16 peers and every sine entry; ``scan-sim-bad`` shows it failing with the wrong exit order. Its weakness: with every enable flip-flop at 1 the peer tables' opcode is 0xF, not a write, so their write enable is not driven true at the exit.
+   * - F3
+     - S
+     - The base routes at 6,906 um2 (49.8%), leaving 236 um2 to 51.5%; one stage across the rotator products of both lanes is 344 scan flip-flops (125 um2) before gates and hold buffers, so two overflow the band.
+     - An area budget of 236 um2; each stage priced from the measurement before it is chosen, and cut where the lane is narrowest. No stage was needed.
+     - runs/fast.rst (measurement by class with the price of a stage across each; fast-1 routes at 51.0%); the fast grade's floorplan check in CI (placed) and in ``make signoff`` (routed, band 48.0% to 51.5%).
+   * - F4
+     - M
+     - ``out_ready`` has about 370 ps inside the block against 335 ps at 833 ps; registering it takes a beat in a cycle with ``out_ready`` low, and a live bin is lost uncounted.
+     - ``out_ready`` is never registered. Synthesis at 833 ps closed its paths as the base has them, so it still reaches only the output register and the queue pops.
+     - ``backpressure`` in the sign-off bench of ``sloc-fast``; the sign-off's port timing of ``out_ready`` at SS in ``func`` (``out_ready`` at +31.3 ps, into ``u_egress.drain_count``, in fast-1).
+

@@ -2,13 +2,14 @@ Integration notes
 =================
 
 The block is delivered as one hardened macro, ``sloc``, in three revisions: the base, the final revision with SL-RSRP, and the ECO revision, which is the final revision with the page filter of its received-power measurement built in metal only.
-All have the same outline, pins and macro placement, and the ECO revision has the final revision's abstract byte for byte.
+The base also comes in a fast grade, closed at 1.2 GHz (section Fast grade below).
+All have the same outline, pins and macro placement, the ECO revision has the final revision's abstract byte for byte, and the fast grade the base's.
 Two instances serve the modem, one for each sidelink carrier.
 
 Views
 -----
 
-``make handoff`` builds the three revisions and collects their views in ``build/handoff/base/``, ``build/handoff/final/`` and ``build/handoff/final_eco/``.
+``make handoff`` builds the three revisions and the fast grade and collects their views in ``build/handoff/base/``, ``build/handoff/final/``, ``build/handoff/final_eco/`` and ``build/handoff/fast/``.
 Each folder holds the same file names, and a file belongs to its revision only.
 SS is the kit's slow corner (0.63 V, 100 C) and FF its fast corner (0.77 V, 0 C).
 
@@ -182,6 +183,46 @@ The three memory types have Liberty views at the typical corner only (0.7 V, 25 
 Sign-off and the flow use that view at SS and FF alike, with a 10% derate on the memories' cell delays (late 1.10, early 0.90).
 So every figure at a memory pin is an estimate: setup and hold into the memories, their clock-to-output on read paths, the memory clock arrivals in the table above, and the memories' power (6 mW for each 256x64 and 2 mW for each smaller memory in the IR-drop run).
 No port of the block reaches a memory without a register between, so the timing models' arcs do not rest on the memory views, but the block's internal slack does, and the top's memory library must be checked against these margins once it has corner views.
+
+Fast grade
+----------
+
+The fast grade is the base's RTL closed at 833 ps, in the base's outline with the same pins and memory placement and an abstract equal to the base's byte for byte.
+A top takes it into the same place as the base.
+What differs for the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Fast grade
+   * - ``clk`` in ``func``
+     - 941 ps
+     - 833 ps
+   * - Timing models, SPEF, netlist, GDS
+     - ``build/handoff/base/``
+     - ``build/handoff/fast/`` (the fast grade's own layout)
+   * - Clock model at SS, earliest and latest
+     - 182.6, 248.3 ps
+     - 186.7, 247.2 ps
+   * - Clock model at FF, earliest and latest
+     - 112.0, 152.7 ps
+     - 117.1, 153.6 ps
+   * - Registers at SS, measured
+     - 256.5 to 277.2 ps, mean 265.3 ps
+     - 270.4 to 287.9 ps, mean 279.7 ps
+   * - Power at the workload, sign-off's power corner
+     - 190.6 mW
+     - 217.1 mW
+   * - Static drop per rail
+     - 1.22%
+     - 1.39%
+
+Port budgets stay in ps, so each port has 108 ps less of the cycle inside the block and the top keeps its side as for the base.
+Reset, scan exit, ``out_ready`` and every other rule for the top are the base's.
+The fast grade's worst hold path at FF is ``rst_n`` into a store memory's enable, at +7.9 ps inside the block, so the top must not give ``rst_n`` a negative minimum input delay.
+Its register tree is about 14 ps later at SS than the base's, so a top that swaps one grade for the other must balance again.
 
 Views in a top
 --------------

@@ -454,6 +454,13 @@ To leave scan test, ``rst_n`` goes low before ``test_mode`` falls and stays low 
 There are eight scan chains, from ``scan_in[n]`` to ``scan_out[n]``, balanced within one flip-flop.
 Their flip-flops have only an inverting output, so each chain may invert the data that it shifts.
 
+Fast grade
+----------
+
+The fast grade runs ``clk`` at up to 1.2 GHz (833 ps) in functional operation; the scan shift clock stays at 200 MHz.
+Its ports, pins, beats, commands, responses, registers, cycle counts and reset and scan rules are the base's exactly, so a top built for the base takes either grade.
+The input and output budgets keep their values in ps (Integration notes, section Ports and budgets).
+
 Received power (final revision)
 -------------------------------
 

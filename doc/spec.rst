@@ -276,6 +276,46 @@ The project's clock check measures this on the routed design with extracted para
 
 Every flip-flop is a scan flip-flop in one of eight chains, stitched by placement after the first global placement.
 
+Fast grade
+----------
+
+The fast grade is the base at 1.2 GHz: ``func`` at 833 ps, ``shift`` at 5 ns as before, and the base's RTL, ports, pins, outline and macro placement.
+At SS with 5% OCV and 28 ps setup uncertainty, 833 ps leaves about 765 ps for logic and wire.
+The port budgets keep their values in ps, so ``in_*`` paths have about 475 ps inside the block and ``out_*``, ``out_ready`` and the north-edge inputs about 335 ps.
+Synthesis, placement, the clock tree and the repairs close every path at that clock, so no stage was added and no cycle count or reset rule differs from the base.
+
+.. list-table:: Cycle counts and rules of the fast grade
+   :header-rows: 1
+
+   * - Item
+     - Fast grade
+     - Base
+   * - Live latency, edge 1 to the east output register
+     - 13 cycles (edges as in the table of section Pipeline)
+     - 13 cycles
+   * - Live symbol of 1,272 bins, first bin in to last bin out
+     - 1,284 cycles
+     - 1,284 cycles
+   * - Minimum reset
+     - 2 cycles
+     - 2 cycles
+   * - Beat in the first cycle after reset
+     - taken
+     - taken
+   * - Units on the port's ``rst_n``
+     - every unit
+     - every unit
+   * - Memory enables forced low
+     - ``test_mode`` or ``rst_n`` low, one gate at each memory
+     - the same
+   * - Scan exit
+     - ``rst_n`` low before ``test_mode`` falls, for 2 cycles
+     - the same
+
+The clock check's limits follow the period: every register within 41 ps (5% of 833 ps) of every other, every memory within 83 ps (10%), and no clock pin later than 350 ps after the port.
+The floorplan check holds the fast grade to the base's band, 48.0% to 51.5% routed.
+Synthesis at 833 ps puts about a quarter of the cells in SLVT, most of them off the late paths, so after the routed repair the flow swaps SLVT cells with the most setup slack to LVT until SLVT is at most 20% of the cells, holding setup at the lower of 10 ps and the block's own worst.
+
 Physical plan
 -------------
 
@@ -297,7 +337,7 @@ The first full pass, on a core of 174.80 um by 150.12 um, routed 7,057 um2 of st
 At 51% that area needs 13,837 um2 beside the macros, so the core is (13,837 + 13,128) / 174.80 = 154.3 um tall.
 Rows are 0.27 um, and the macros' M4 pins sit on M4 tracks only when the core spans four rows more than a multiple of eight, which gives 572 rows.
 
-The floorplan check holds each revision to its target, 51% for the base and 55% for the final revision.
+The floorplan check holds each revision to its target, 51% for the base and the fast grade and 55% for the final revision.
 A routed layout passes from 3 points under its target to 0.5 points over it.
 The targets are whole percents, and the base moved by 0.3 points between its signed-off layouts, so half a point over still meets the target.
 Three points under it would mean some 420 um2 of cells gone, more than any flow setting moved in our runs, so such a layout points at a lost unit or stage.

@@ -707,6 +707,66 @@ Release 1.3 was built from commit a270908 (release-5): SIGNOFF PASS for the thre
      - 49.8%, 56.8%, 56.8%
      - `release`_
 
+   * - slvt-trace
+     - b727b0a, a270908
+     - the final revision's tree and route stages of release 1.2 rebuilt beside release 1.3's (DEFs equal to each release's): SLVT 7.6% after the tree in both, then 5.8% and 11.7% after global route, where the whole-block sizing set off by the memories' earlier clock moved 2,582 cells to SLVT
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 52,207
+     - 56.8%
+     - `final_area`_
+
+   * - fast-measure
+     - 79dae25
+     - the base's synthesized netlist and placed layout timed at 833 ps: 24 and 901 failing ends, the lanes' products and sums, ``rst_n`` and ``out_ready`` (``make fast-measure``)
+     - -24.9, -88.2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 42,257, 44,209
+     - 48.3% placed
+     - `fast`_
+
+   * - fast-noslvt
+     - 79dae25
+     - the fast grade synthesized without SLVT: 6,453.3 um2, 51.8% placed, global route after repair; rejected
+     - -22.3
+     - -293
+     - +14.6
+     - 0
+     - n/a
+     - n/a
+     - 51.8% placed
+     - `fast`_
+
+   * - fast-1
+     - 79dae25
+     - the fast grade at 833 ps, the base's RTL synthesized at 833 ps, with the Vt recovery (SLVT 26.3% to 20.0%); whole sign-off build/signoff-fast-1 passed every check but the record (no row yet)
+     - +16.4
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 48,491
+     - 51.0%
+     - `fast`_
+
+   * - eco-equiv-3
+     - 1d3547d
+     - the ECO patch states the page filter registers as the spares build them, and a netlist copy names the spare flip-flops as those registers: our own check proves the ECO revision in 13 s; two faults in the copy found
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 52,207
+     - 56.8%
+     - `eco`_
+
 .. _ntaps: ntaps.rst
 .. _place: place.rst
 .. _fullpass: fullpass.rst
@@ -719,3 +779,4 @@ Release 1.3 was built from commit a270908 (release-5): SIGNOFF PASS for the thre
 .. _spares: spares.rst
 .. _eco: eco.rst
 .. _clock_tree: clock_tree.rst
+.. _fast: fast.rst

@@ -233,3 +233,20 @@ Release 1.3 tried again (run eco-equiv-2, on release 1.2's ECO netlists, which t
 - Last, the checker again on the netlist copy with the two spare flip-flops renamed to the RTL's registers, now with clock gates read as enables (the two had been tried only apart): ``INCONCLUSIVE`` after 10 minutes. The two page filter registers were paired; the diagnosis lists the 14 unused spare flip-flops without a partner, 2,333 golden registers unknown, and, as in every undecided try, a list of unproved points in the store's controls with no trace that shows a difference at a port.
 
 The sign-off's equivalence check of ``sloc-final-eco`` (the routed netlist against the ECO revision's synthesis) and its RTL check pass, as does our scan-exit simulation of the routed netlist; the item stays open with these tries (signoff/pending).
+
+Release 1.4: the equivalence decided
+------------------------------------
+
+One form had not been tried: the patch stating the two page filter registers exactly as the spares build them, together with the spare flip-flops named as the registers they hold, with the checker in its default mode (run eco-equiv-3).
+
+- The patch now puts ``rsrp_page`` and ``rsrp_filter`` on the free-running clock, loaded with ``rst_n & data`` when the symbol mask loads or ``rst_n`` is low, and held otherwise. That is the function of the gated registers it replaces, as the map builds it.
+- A copy of the routed netlist gives ``spare_peer_1_ff`` and ``spare_peer_2_ff`` the instance names that synthesis gives those two registers (target ``final-eco-equiv-netlist``). Only these two lines differ from the routed netlist.
+
+Our own check (``make signoff`` step ``eco-equivalence``) proved the copy equal to the ECO RTL in 13 s (``EQUIVALENT``, exit 0), and the synthesis step's check proved the new synthesis equal to the RTL.
+To show that the pass has teeth, two faults put into the copy were found: the page register's data inverter fed from ``r3_a0[17]`` (``NOT-EQUIVALENT`` after 100 s, first difference at ``out_a0[17]``) and the select's enable pins swapped (after 455 s).
+The new RTL against the routed netlist without the renamed copy stays undecided (1,007 s, no partner for the spare flip-flops), so the two changes are needed together.
+
+The ECO layout did not change: its DEF and GDS keep the SHA-256 values of release 1.3 (``9e4bf712`` and ``fba1c852``).
+The ECO revision's bench passes on the new patch (12 of 12 runs, ``pagefilter`` among them), and its whole sign-off was run again on it (runs/release.rst, Release 1.4).
+The item is closed in signoff/pending.
+

@@ -418,3 +418,48 @@ The final revision routes at 56.8% (7,871.8 um2), 41.8 um2 under release 1.2; th
 The ECO revision has the same cells, at 56.8%.
 The target of 55% stays open in signoff/pending, now 244 um2 away.
 
+
+Release 1.4: the final revision's SLVT share
+--------------------------------------------
+
+Release 1.3's final revision routed with 11.7% SLVT (6,095 of 52,207 cells) where release 1.2 had 5.8%, and the rise was not traced then.
+We traced it on the layouts as released (run slvt-trace): release 1.2's tree and route stages were rebuilt from commit b727b0a on the present placed database, and their DEF equals release 1.2's byte for byte, as release 1.3's stages rerun equal release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Final, release 1.3
+     - Final, release 1.2
+     - Base, release 1.3
+   * - synthesis
+     - 15.0%
+     - 15.0%
+     - 13.7%
+   * - placed
+     - 12.9%
+     - 12.9%
+     - 12.1%
+   * - clock tree
+     - 7.6%
+     - 7.6%
+     - 8.6%
+   * - global route
+     - 11.7%
+     - 5.8%
+     - 9.3%
+   * - routed and final
+     - 11.7%
+     - 5.8%
+     - 9.3%
+
+The two releases part at the repair after global route, and no later stage changes a cell's Vt.
+That repair sizes every cell of the block together once any end is under the 15 ps setup margin.
+In release 1.3 five memory control inputs set it off, the peer table's chip enable at -0.1 ps among them, because the changed tree clocks the memories earlier (the peer table at 268.1 ps against 279.1 ps at that stage).
+The pass then moved 2,582 cells to SLVT, 2,194 of them in the two lanes and none on a path under 30 ps of slack (median +102 ps at SS on the global-route estimate); in release 1.2 the same pass, set off by 11 lane and store ends, moved more cells off SLVT than onto it.
+Setting the 2,358 same-footprint swaps back leaves the global-route block at +10.1 ps with no failing end, so the lanes did not need them.
+
+The cause is the whole-block sizing of that repair, set off by the memories' new clock arrival, and not tighter logic.
+We are sure of the stage, the cells and their slack, less so of why the pass chose faster Vt this time: a change of 0.2 ps of uncertainty moved the share to 10.0%.
+The final's layout stays as released (11.7%, within the 25% limit, about 0.5 mW of power).
+Not tried beyond global route: the repair there with ``-few_cells`` gave 7.5% SLVT and +24.4 ps at SS on release 1.3's tree, 14 um2 less, but it was not routed or signed off; the fast grade's Vt recovery step (runs/fast.rst) would serve too.

@@ -2,8 +2,9 @@
 """Write one SDC file with the project's sourced files inlined.
 
 A line 'source [file join $VAR NAME]' is replaced by the text of NAME in the
-folder that --var VAR=FOLDER gives, recursively; other lines, /opt/signoff's
-helper among them, are kept.  A sourced file that is missing is an error.
+folder that --var VAR=FOLDER gives, recursively; other lines, the source of
+/opt/signoff/sdc.tcl among them, are kept.  A sourced file that is missing is an
+error.
 """
 import argparse
 import pathlib

@@ -11,6 +11,7 @@ Release 1.0 was built and signed off from a clean clone of commit 00cf5c2 (`rele
 Release 1.1 was built and signed off the same way from commit 33f935f (release-3): SIGNOFF PASS for both revisions, and every own check passed but the final revision's utilization, now 56.5%.
 Release 1.2 was built from commit b727b0a (release-4): SIGNOFF PASS for the base, the final and the ECO revision; the own checks failed on the final revisions' utilization (57.1%), the memories' clock spread at SS in all three, and the undecided equivalence of the ECO revision.
 Release 1.3 was built from commit a270908 (release-5): SIGNOFF PASS for the three revisions; every own check passed, the memories' clock spread among them, but the final revisions' utilization (56.8%) and the undecided equivalence of the ECO revision.
+Release 1.4 was built from commit 5441cab (release-6): SIGNOFF PASS for the three revisions and the fast grade; every own check passed, the ECO revision's equivalence and the scan exit tests among them, but the final revisions' utilization (56.8%).
 
 .. _mutants: mutants.rst
 
@@ -766,6 +767,18 @@ Release 1.3 was built from commit a270908 (release-5): SIGNOFF PASS for the thre
      - 52,207
      - 56.8%
      - `eco`_
+
+   * - release-6
+     - 5441cab
+     - release 1.4 from a clean clone: make signoff SIGNOFF_FLAGS=--record and make handoff (67 minutes); SIGNOFF PASS for base, final, ECO and fast grade; failed own steps final-floorplan, eco-floorplan; base, final and ECO layouts equal to release-5's byte for byte
+     - +44.7, +47.5, +47.5, +16.4
+     - 0
+     - +12.4, +13.4, +13.3, +7.9
+     - 0
+     - 0
+     - 46,264, 52,207, 52,207, 48,491
+     - 49.8%, 56.8%, 56.8%, 51.0%
+     - `release`_
 
 .. _ntaps: ntaps.rst
 .. _place: place.rst

@@ -1,6 +1,156 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Run release-6 built the three released revisions and the fast grade from a clean clone of commit 5441cab beside the project's other folders, with ``build/`` linked to an empty folder, and ran:
+
+::
+
+    make signoff SIGNOFF_FLAGS=--record
+    make handoff
+
+The two commands took 67 minutes together, and ``--record`` wrote the four revisions' figures to ``runs/signoff.csv``.
+The release adds the fast grade (runs/fast.rst), the scan exit test, and the ECO patch's page filter registers stated as the spares build them (runs/eco.rst).
+The base, final and ECO layouts are those of release 1.3 byte for byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - DEF SHA-256
+     - GDS SHA-256
+     - Release 1.3 (release-5)
+   * - base
+     - ``eb0b810e``
+     - ``ccb6d65d``
+     - equal
+   * - final
+     - ``0333d6ff``
+     - ``8b1c7f70``
+     - equal
+   * - final-eco
+     - ``9e4bf712``
+     - ``fba1c852``
+     - equal
+   * - fast
+     - ``c1dbd8c7``
+     - ``ad5be84a``
+     - new (equal to run fast-1)
+
+Verdicts
+~~~~~~~~
+
+::
+
+    SIGNOFF PASS sloc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sloc-final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sloc-final-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sloc-fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    make signoff: failed steps: final-floorplan eco-floorplan
+
+Every other step passed: each revision's layout, pins, Vt, clock, scan enable, four-state reset, routed-netlist equivalence (now the ECO revision's too, ``EQUIVALENT`` in seconds), scan shift and scan exit tests, the fast grade's wrong-exit-order case (caught), the ECO abstract against the final's and the fast grade's against the base's, and the four revisions' views in the top-level harness.
+The two failed steps are the final revisions' utilization, 56.8% against 55% (signoff/pending).
+``sloc-final-eco`` was signed off on the changed patch: its synthesis has 46,845 cells where release 1.3's had 47,246, and its layout and frozen figures did not change.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Final
+     - ECO revision
+     - Fast grade
+   * - Clock (ps)
+     - 941
+     - 941
+     - 941
+     - 833
+   * - Setup slack, SS (ps)
+     - +44.7
+     - +47.5
+     - +47.5
+     - +16.4
+   * - Hold slack, worst corner (ps)
+     - +12.4
+     - +13.4
+     - +13.3
+     - +7.9
+   * - Cell area (um2), utilization
+     - 6,900.2, 49.8%
+     - 7,871.8, 56.8%
+     - 7,871.8, 56.8%
+     - 7,076.2, 51.0%
+   * - Synthesized and placed cells
+     - 42,257, 46,264
+     - 47,506, 52,207
+     - 46,845, 52,207
+     - 44,416, 48,491
+   * - SLVT share of cells
+     - 9.3%
+     - 11.7%
+     - 11.7%
+     - 20.0%
+   * - Clock spread at SS, registers and memories (ps)
+     - 20.7, 25.5
+     - 30.0, 34.5
+     - 30.0, 34.5
+     - 17.5, 20.5
+   * - Power at the workload (mW)
+     - 190.6
+     - 191.7
+     - 191.7
+     - 217.1
+   * - IR drop
+     - 1.22%
+     - 1.22%
+     - 1.22%
+     - 1.39%
+   * - Lines, branches covered
+     - 99.7%, 99.6%
+     - 99.6%, 99.2%
+     - 99.6%, 99.2%
+     - 99.7%, 99.6%
+   * - Mutants caught (all, control)
+     - 28 of 30, 19 of 20
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+     - 28 of 30, 19 of 20
+
+The fast grade has the base's RTL and bench, so its coverage and mutant draws are the base's, with the same three survivors (the clock gate's test enable held at 1, ``u_cfg.buf_state[0]`` and ``u_taps.valid9``).
+The final and ECO revisions keep the one survivor, ``u_cfg.buf_state[0]``; this time the ECO run counted it as a survivor, where release 1.3's set it aside by rule.
+Against the base, the fast grade spends 158.8 um2 more on the datapath's synthesized logic, 48.2 um2 more on setup repair buffers and 19.6 um2 more on hold buffers at memory inputs, and 44.4 um2 less on remapped logic (``make area-report``).
+
+Worst paths (``make worst-paths``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base's, final's and ECO revision's are those of release 1.3 (below). The fast grade's:
+
+::
+
+    fast
+    setup func  SS   +16.4 ps  port -> u_store  8 stages (5 added by repair)
+          from rst_n
+          to   u_store.g_buf[2].g_macro[0].u_sram_a1.u_macro
+    hold  func  FF    +7.9 ps  port -> u_store  8 stages (7 added by repair)
+          from rst_n
+          to   u_store.g_buf[1].g_macro[0].u_sram_a0.u_macro
+    setup shift SS +2615.1 ps  port -> u_egress  8 stages (1 added by repair)
+          from in_sos
+          to   u_egress.out_live$_SDFF_PP0_
+    hold  shift FF    +8.8 ps  port -> u_ingress  4 stages (3 added by repair)
+          from in_a0[31]
+          to   u_ingress.r1_a0[31]$_DFF_P_
+
+Both of the fast grade's worst ``func`` paths run from ``rst_n`` to a store memory's enable through the one gate that forces it low, at the end of the reset's tree across the die.
+Between registers the worst is a canceller tap product at +28.1 ps, and ``out_ready`` has +31.3 ps.
+
+Not checked in this release: DRC beyond the deck's sampled windows, ATPG, a harness with a power grid and a real clock, and the scan exit testbench in Verilator.
+
 Release 1.3
 -----------
 

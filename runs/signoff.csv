@@ -13,6 +13,20 @@ sloc,setup_slack_ns,0.044681
 sloc,synth_cells,42257
 sloc,timed_endpoints,31304
 sloc,wire_length_um,353012
+sloc-fast,bench_live_latency_cycles,13
+sloc-fast,bench_symbol_cycles,1284
+sloc-fast,cell_area_um2,7076.17
+sloc-fast,core_area_um2,26995.8
+sloc-fast,die_area_um2,27711.6
+sloc-fast,excepted_endpoints,0
+sloc-fast,exceptions,4
+sloc-fast,hold_slack_ns,0.007901
+sloc-fast,period_ns,0.833
+sloc-fast,power_mw,217.125
+sloc-fast,setup_slack_ns,0.016356
+sloc-fast,synth_cells,44416
+sloc-fast,timed_endpoints,31304
+sloc-fast,wire_length_um,355053
 sloc-final,bench_live_latency_cycles,13
 sloc-final,bench_symbol_cycles,1284
 sloc-final,cell_area_um2,7871.76
@@ -38,6 +52,6 @@ sloc-final-eco,hold_slack_ns,0.01332
 sloc-final-eco,period_ns,0.941
 sloc-final-eco,power_mw,191.738
 sloc-final-eco,setup_slack_ns,0.047477
-sloc-final-eco,synth_cells,47246
+sloc-final-eco,synth_cells,46845
 sloc-final-eco,timed_endpoints,36444
 sloc-final-eco,wire_length_um,406503

@@ -17,7 +17,7 @@ The routed base layout of run `release-5` (the same in `release-6`): antenna 0's
 | 1.1 | 5a0e5f2 | run `release-3`, a clean clone of 33f935f | final revision down to 56.5% from 56.9% (scan enable timed over the shift cycle, no buffers kept from early placement, an output-port net renamed, a finishing hold round); abstract covering M1 to M7 over the whole outline, checked with nets routed across the block; scan enable check; worst paths of each sign-off in the release record |
 | 1.2 | 424d56e | run `release-4`, a clean clone of b727b0a | spare cells in both revisions; the base takes the final's area measures (49.9%); the ECO revision `final-eco`: the received-power page filter built on the final's spare cells in metal only, signed off with the final's base layers, pins and outline frozen |
 | 1.3 | 8f56d94 | run `release-5`, a clean clone of a270908 | the memories hung on the clock tree through head buffers: their clock spread at SS falls from 107.4 to 25.5 ps (base) and from 103.3 to 34.5 ps (final and ECO), within the 94 ps limit; final setup slack +47.5 ps and 56.8% |
-| 1.4 | RELEASE_COMMIT | run `release-6`, a clean clone of 5441cab | the fast grade `sloc-fast`: the base at 833 ps (1.2 GHz) in the base's outline, pins and macros, setup +16.4 ps, 51.0%, abstract equal to the base's; the ECO revision's own equivalence proved; a scan exit test with every memory enable flip-flop loaded with 1; base, final and ECO layouts unchanged byte for byte |
+| 1.4 | e6af78c | run `release-6`, a clean clone of 5441cab | the fast grade `sloc-fast`: the base at 833 ps (1.2 GHz) in the base's outline, pins and macros, setup +16.4 ps, 51.0%, abstract equal to the base's; the ECO revision's own equivalence proved; a scan exit test with every memory enable flip-flop loaded with 1; base, final and ECO layouts unchanged byte for byte |
 
 Release 1.4 hands three revisions and the fast grade to chip integration (`make handoff`, with each revision's spare-cell list; doc/integration.rst describes each file and the rules for the top).
 Every figure below comes from run `release-6`, in which `make signoff` and `make handoff` ran from a clean clone of commit 5441cab (runs/release.rst).

@@ -768,6 +768,18 @@ Release 1.4 was built from commit 5441cab (release-6): SIGNOFF PASS for the thre
      - 56.8%
      - `eco`_
 
+   * - signoff-eco-2
+     - 1d3547d
+     - the ECO revision's whole sign-off on the changed patch in the working checkout: 29 checks passed, record included; the lock check failed because the locked scan testbench had been edited in that checkout (the edit was moved to a testbench of its own before release-6, whose lock check passed)
+     - +47.5
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 52,207
+     - 56.8%
+     - `eco`_
+
    * - release-6
      - 5441cab
      - release 1.4 from a clean clone: make signoff SIGNOFF_FLAGS=--record and make handoff (67 minutes); SIGNOFF PASS for base, final, ECO and fast grade; failed own steps final-floorplan, eco-floorplan; base, final and ECO layouts equal to release-5's byte for byte

@@ -105,3 +105,31 @@ ECO revision: page filter
 ``make final-eco-rtl`` copies ``rtl/`` to ``build/final_eco/rtl`` and applies both patches there.
 The change is built in metal only on the final revision's spare cells, by ``flow/spare_eco.tcl`` with the map ``page_filter_map.tcl``, which names each spare cell and what its pins join (runs/eco.rst).
 The map uses names of the final revision's synthesis, so a new synthesis of the final revision needs the map checked again; the stage stops on a name that is missing or a cell of another kind.
+
+Low-power version: gated memory clocks
+--------------------------------------
+
+``lp.patch`` on the base RTL gives each of the 21 memories a clock gate of its own (the Specification, section "Low-power version").
+Nothing changes at the ports or in any register, and the cycle counts stay the base's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change
+   * - ``sloc_macro_clock_gate.sv``
+     - new wrapper of the kit's x8 clock gate, test enable tied low
+   * - ``sloc_sram_256x64.sv``, ``sloc_sram_256x32.sv``
+     - the macro's clock through the gate, enabled by ``ce & ~test_mode``
+   * - ``sloc_sram_32x46.sv``
+     - the same, enabled by a ``clock_enable`` input and ``~test_mode``
+   * - ``sloc_peer.sv``
+     - the peer tables' ``clock_enable``: every beat at edge 3 (``r3_valid``) or the table's write
+   * - ``sloc_store.sv``, ``sloc_ramp.sv``, ``sloc_datapath.sv``, ``sloc.sv``
+     - ``test_mode`` wired to the wrappers
+
+The force on ``ce_in`` and ``we_in`` (``test_mode`` or reset) is the base's, so the exit order and the reset rules hold as before and a gate can't write a table.
+The peer tables' read enable comes through the subchannel map lookup, whose 15 levels of logic missed the gate's enable by 62.8 ps at placement, where the gate is clocked about 70 ps ahead of the registers.
+Their gates are therefore enabled by the superset, and ``ce`` still decides each access (runs/power.rst).
+
+``make lp-rtl`` copies ``rtl/`` to ``build/lp/rtl`` and applies the patch there.

@@ -11,26 +11,30 @@ tests = ["workload", "boundary", "saturation", "store", "tables",
 
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--check", action="store_true", help="fail when design.json differs from what would be written")
-parser.add_argument("--revision", choices=("base", "final", "final-eco", "fast"), default="base")
+parser.add_argument("--revision", choices=("base", "final", "final-eco", "fast", "lp"), default="base")
 parser.add_argument("--root", help="folder whose rtl/ holds a patched revision's sources, relative to the project")
 parser.add_argument("--out", help="file to write (default: design.json)")
 args = parser.parse_args()
 
 # RUNS OF THE REVISION
-# The fast grade is the base's RTL at its own clock.
+# The fast grade is the base's RTL at its own clock. The low-power version is
+# the base's RTL with gated memory clocks, held to the base's cases.
 if args.revision not in ("base", "fast"):
     if not args.root:
         sys.exit(f"--revision {args.revision} needs --root, the folder that holds the patched rtl/")
     sources = root / args.root / "rtl"
     if not sources.is_relative_to(root):
         sys.exit("--root must lie inside the project")
-    if args.revision == "final":
-        cases = "tests/cases_final"
-        runs = tests + ["rsrp"]
+    if args.revision == "lp":
+        cases = "tests/cases"
+        plusargs = [f"+test={name}" for name in tests]
     else:
-        cases = "tests/cases_eco"
+        if args.revision == "final":
+            cases = "tests/cases_final"
+        else:
+            cases = "tests/cases_eco"
         runs = tests + ["rsrp"]
-    plusargs = [f"+test={name} +cases={cases}" for name in runs]
+        plusargs = [f"+test={name} +cases={cases}" for name in runs]
 else:
     sources = root / "rtl"
     cases = "tests/cases"

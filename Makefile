@@ -25,17 +25,19 @@ FORCE:
 # Settings that differ between revisions are chosen by the build folder, so
 # any target that builds into build/final builds the final revision's layout,
 # however make was called.
-REVISION ?= $(if $(filter %/final,$(BUILD)),final,$(if $(filter %/final_eco,$(BUILD)),final-eco,$(if $(filter %/fast,$(BUILD)),fast,base)))
+REVISION ?= $(if $(filter %/final,$(BUILD)),final,$(if $(filter %/final_eco,$(BUILD)),final-eco,$(if $(filter %/fast,$(BUILD)),fast,$(if $(filter %/lp,$(BUILD)),lp,base))))
 
 SPARE_UNITS_base  = cfg u_cfg.* 4 peer u_peer.r4_* 4 egress u_egress.* 4
 SPARE_UNITS_final = $(SPARE_UNITS_base) rsrp u_rsrp.* 4
 SPARE_UNITS_fast  = $(SPARE_UNITS_base)
+SPARE_UNITS_lp    = $(SPARE_UNITS_base)
 SPARE_UNITS       = $(SPARE_UNITS_$(REVISION))
 
 UTILIZATION_TARGET_base  = 0.51
 UTILIZATION_TARGET_final = 0.55
 UTILIZATION_TARGET_final-eco = 0.55
 UTILIZATION_TARGET_fast  = 0.51
+UTILIZATION_TARGET_lp    = 0.51
 UTILIZATION_TARGET       = $(UTILIZATION_TARGET_$(REVISION))
 
 # The fast grade (1.2 GHz) times every step against its own constraints in
@@ -50,6 +52,16 @@ FUNC_SDC     = $(BUILD)/constraints/func.sdc
 # Synthesis at 833 ps takes a quarter of its cells in SLVT, mostly off the
 # late paths, so the routed block gives them back down to 20%.
 VT_RECOVER_PCT = 20
+endif
+
+# The low-power version (the base with gated memory clocks) places with the
+# memory clock gates' planned lead as clock latency (constraints/lp/layout),
+# and its tree feeds each gate early enough that the memory keeps the base's
+# lead (CTS_MACRO_GATES).
+ifeq ($(REVISION),lp)
+override SDC_FILES := $(sort $(wildcard constraints/*.sdc constraints/layout/*.sdc))
+PNR_SDC         = constraints/lp/layout/flow.sdc
+CTS_MACRO_GATES = 1
 endif
 
 include tools/tools.mk
@@ -323,6 +335,62 @@ fast-own-checks: fast-views
 	$(FAST_MAKE) scan-sim-bad SCAN_NETLIST=$(FAST_DIR)/pnr/12_final.v
 	$(FAST_MAKE) equiv-placed NETLIST=$(FAST_DIR)/pnr/12_final.v
 	cmp $(PNR_DIR)/views/$(DESIGN).lef $(FAST_DIR)/pnr/views/$(DESIGN).lef
+
+# LOW-POWER VERSION
+# The base RTL plus eco/lp.patch, which gates each memory's clock by its own
+# access, in a copy, through the base's flow, outline, pins and macro
+# placement, into build/lp.
+LP_DIR := $(BUILD)/lp
+
+LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_DIR) \
+          RTL_FILES="$$(ls $(LP_DIR)/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" \
+          SYNTH_DIR=$(LP_DIR)/synth PNR_DIR=$(LP_DIR)/pnr ECO_DIR=$(LP_DIR)/pnr-eco \
+          SCAN_DIR=$(LP_DIR)/scan XPROP_DIR=$(LP_DIR)/xprop
+
+$(LP_DIR)/rtl.done: $(call content_stamp,lp-rtl,$(RTL) eco/lp.patch scripts/design_json.py)
+	rm -rf $(LP_DIR)/rtl
+	mkdir -p $(LP_DIR)
+	cp -r rtl $(LP_DIR)/rtl
+	patch -p1 -s -d $(LP_DIR) < eco/lp.patch
+	python3 scripts/design_json.py --revision lp --root $(LP_DIR) --out $(LP_DIR)/design.json
+	touch $@
+
+.PHONY: lp-rtl lp-synth lp-place lp lp-views lp-own-checks
+lp-rtl: $(LP_DIR)/rtl.done
+
+lp-synth: lp-rtl
+	$(LP_MAKE) synth
+
+lp-place: lp-rtl
+	$(LP_MAKE) $(LP_DIR)/pnr/8_placed.odb
+
+lp: lp-rtl
+	$(LP_MAKE) $(LP_DIR)/pnr/12_final.gds
+
+lp-views: lp
+	$(LP_MAKE) views
+
+lp-own-checks: lp-views
+	python3 scripts/check_pins.py --def $(LP_DIR)/pnr/12_final.def --reference signoff/sloc.pins
+	$(LP_MAKE) check-vt check-routed check-clock check-scan-enable xprop
+	$(LP_MAKE) scan-sim SCAN_NETLIST=$(LP_DIR)/pnr/12_final.v
+	$(LP_MAKE) scan-exit-sim SCAN_NETLIST=$(LP_DIR)/pnr/12_final.v
+	$(LP_MAKE) equiv-placed NETLIST=$(LP_DIR)/pnr/12_final.v
+	cmp $(PNR_DIR)/views/$(DESIGN).lef $(LP_DIR)/pnr/views/$(DESIGN).lef
+
+# Setup slack of the memory clock gates' enables and of the memories' ce_in,
+# at placement (the planned lead as latency) and after the tree.
+gate_enables = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(LP_DIR)/pnr SDC_FILE=constraints/lp/layout/flow.sdc \
+               ODB=$(LP_DIR)/pnr/$(1).odb OUT=$(LP_DIR)/pnr/enables_$(1).tsv \
+               $(PNR_RUN) scripts/gate_enables.tcl > $(LP_DIR)/pnr/enables_$(1).log 2>&1 \
+               || { tail -20 $(LP_DIR)/pnr/enables_$(1).log; exit 1; }; \
+               column -t $(LP_DIR)/pnr/enables_$(1).tsv
+
+.PHONY: lp-enables
+lp-enables: lp-rtl
+	$(LP_MAKE) $(LP_DIR)/pnr/9_cts.odb
+	@$(call gate_enables,8_placed)
+	@$(call gate_enables,9_cts)
 
 # WHOLE SIGN-OFF
 # Every revision from this checkout to GDS, the command on each, then every own

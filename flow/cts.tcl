@@ -52,18 +52,42 @@ proc report_corners {title} {
 # ahead of the registers. Their clock pins are taken off before the tree is
 # built and hung on the register tree afterwards. The clock network is only
 # known to the timer after a first update.
+# With CTS_MACRO_GATES, each macro's clock pin is driven by a clock gate of
+# its own (the low-power version): the gate's clock input is taken off
+# instead, the gate is moved to the macro pin, and the macro pin is the one
+# measured below.
 sta::worst_slack_cmd max
+set macro_gates [expr {[info exists ::env(CTS_MACRO_GATES)] && $::env(CTS_MACRO_GATES)}]
 set macro_clocks {}
+set measured_pin [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
     if {![get_property $pin is_register_clock]} continue
     set iterm [sta::sta_to_db_pin $pin]
+    if {$macro_gates} {
+      set gate [[[$iterm getNet] getFirstOutput] getInst]
+      set gate_clock [$gate findITerm CLK]
+      if {$gate_clock eq "NULL"} { error "macro clock pin [$iterm getName] is not driven by a clock gate" }
+      lassign [$iterm getAvgXY] found x y
+      $gate setLocation $x $y
+      dict set measured_pin [$gate_clock getName] $pin
+      set iterm $gate_clock
+    }
     lappend macro_clocks $iterm [$iterm getNet]
     $iterm disconnect
   }
 }
 puts "macro clock pins taken off the tree: [expr {[llength $macro_clocks] / 2}]"
+if {$macro_gates} { puts "macro clock gates moved to their macro pins: [dict size $measured_pin]" }
+
+# The pin whose arrival is set: the macro pin itself, or behind its gate.
+proc measured {pin} {
+  global measured_pin
+  set name [[sta::sta_to_db_pin $pin] getName]
+  if {[dict exists $measured_pin $name]} { return [dict get $measured_pin $name] }
+  return $pin
+}
 
 # CLOCK TREE
 clock_tree_synthesis \
@@ -167,7 +191,7 @@ proc macros_fed {net buffer} {
 # the macros at the west end either 60 ps early or 40 ps late, from the
 # clock gates' leaves or from the deep nets near them.
 proc place_macro_buffer {pin buffer head root} {
-  global block ceiling target macro_buffers
+  global block ceiling target macro_buffers macro_gates
   set iterm [sta::sta_to_db_pin $pin]
   set input [$buffer findITerm A]
   set head_input [$head findITerm A]
@@ -218,7 +242,8 @@ proc place_macro_buffer {pin buffer head root} {
       }
       estimate_parasitics -placement
       set pins [concat [list $pin] [register_pins $net]]
-      set cost [expr {abs([get_property $pin arrival_max_rise] - $target) +
+      if {$macro_gates} { lappend pins [measured $pin] }
+      set cost [expr {abs([get_property [measured $pin] arrival_max_rise] - $target) +
                       10 * max(0.0, [latest $pins arrival_max_rise] - [dict get $floor $net]) +
                       10 * max(0.0, [latest $pins slew_max] - $::env(CTS_MACRO_SLEW))}]
       if {$cost < $best_cost} {
@@ -264,8 +289,8 @@ foreach {iterm root} $macro_clocks {
   lappend macro_buffers [$buffer getName] [$head getName]
   lappend macro_pins $pin $buffer $head $root
   lassign [place_macro_buffer $pin $buffer $head $root] net option
-  puts [format "%s fed from %s (%s), late arrival %.1f ps, slew %.1f ps" [get_full_name $pin] [$net getName] $option \
-    [get_property $pin arrival_max_rise] [get_property $pin slew_max]]
+  puts [format "%s fed from %s (%s), late arrival %.1f ps, slew %.1f ps" [get_full_name [measured $pin]] [$net getName] $option \
+    [get_property [measured $pin] arrival_max_rise] [get_property [measured $pin] slew_max]]
 }
 
 # A macro placed early changes its net's load once later ones join it, so
@@ -273,11 +298,11 @@ foreach {iterm root} $macro_clocks {
 # placed again, once, with every other macro in place. Head buffers left
 # unused are then removed.
 foreach {pin buffer head root} $macro_pins {
-  if {abs([get_property $pin arrival_max_rise] - $target) <= $::env(CTS_MACRO_TOLERANCE)} continue
-  set before [get_property $pin arrival_max_rise]
+  if {abs([get_property [measured $pin] arrival_max_rise] - $target) <= $::env(CTS_MACRO_TOLERANCE)} continue
+  set before [get_property [measured $pin] arrival_max_rise]
   lassign [place_macro_buffer $pin $buffer $head $root] net option
-  puts [format "%s placed again: fed from %s (%s), late arrival %.1f ps (was %.1f ps), slew %.1f ps" [get_full_name $pin] \
-    [$net getName] $option [get_property $pin arrival_max_rise] $before [get_property $pin slew_max]]
+  puts [format "%s placed again: fed from %s (%s), late arrival %.1f ps (was %.1f ps), slew %.1f ps" [get_full_name [measured $pin]] \
+    [$net getName] $option [get_property [measured $pin] arrival_max_rise] $before [get_property [measured $pin] slew_max]]
 }
 set heads 0
 foreach {pin buffer head root} $macro_pins {
@@ -292,7 +317,7 @@ foreach {pin buffer head root} $macro_pins {
 estimate_parasitics -placement
 puts "macro head buffers kept: $heads"
 set arrivals {}
-foreach {pin buffer head root} $macro_pins { lappend arrivals [get_property $pin arrival_max_rise] }
+foreach {pin buffer head root} $macro_pins { lappend arrivals [get_property [measured $pin] arrival_max_rise] }
 puts [format "macro clock arrival: %.1f to %.1f ps, spread %.1f ps" [tcl::mathfunc::min {*}$arrivals] \
   [tcl::mathfunc::max {*}$arrivals] [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
 

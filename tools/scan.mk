@@ -76,9 +76,12 @@ scan-sim: $(SCAN_DIR)/files.f $(SCAN_DIR)/chains.f $(SCAN_DIR)/vectors/vectors.f
 	test "$$(tail -n 1 $(SCAN_DIR)/sim.log)" = "BENCH PASS"
 
 # SCAN EXIT AND RESET IN TRAFFIC
-# Every macro enable flip-flop leaves shift at 1, the exit follows the
-# documented order, the tables are read back through the lanes, and a
-# two-cycle reset then cuts a live symbol.
+# Nine exit loads leave shift one after another, each in the documented
+# order.  Each sets every macro enable flip-flop at 1 but for the registers
+# that make the write enable of a peer table, the sine table and a pair of
+# store macros true at the exit; the testbench sees each of those enables at
+# the memory's pins.  No memory may be written; the tables are then read back
+# through the lanes, and a two-cycle reset cuts a live symbol.
 scan_exit_run = status=0; timeout $(SCAN_TIMEOUT) $(SIM_RUN) -nospecify --threads $(SCAN_THREADS) \
                     --build-threads $(SCAN_THREADS) -f $(SCAN_DIR)/exit_files.f -f $(SCAN_DIR)/chains.f \
                     -f $(SCAN_DIR)/exit_vectors/vectors.f +period_ns=$(SCAN_PERIOD_NS) $(2) --top sloc_scan_exit_tb \
@@ -89,21 +92,31 @@ scan_exit_run = status=0; timeout $(SCAN_TIMEOUT) $(SIM_RUN) -nospecify --thread
 
 scan-exit-sim: $(SCAN_DIR)/exit_files.f $(SCAN_DIR)/chains.f $(SCAN_DIR)/exit_vectors/vectors.f
 	@$(call scan_exit_run,exit.log); \
-	tail -n 20 $(SCAN_DIR)/exit.log; \
+	grep -E '^(ERROR|shift|exit|functional|macro writes|reset in traffic|[0-9]+ more errors)' $(SCAN_DIR)/exit.log \
+	    | head -n 48; \
+	tail -n 9 $(SCAN_DIR)/exit.log; \
 	test "$$(tail -n 1 $(SCAN_DIR)/exit.log)" = "BENCH PASS"
 
 # WRONG EXIT ORDER
-# The same test with test_mode falling while rst_n is still high. It passes
-# only when every check up to the exit passed, a table was written at the
-# exit and the check after it then finds wrong bins.
+# The same test with test_mode falling while rst_n is still high at every
+# exit. It passes only when the run fails, every check up to the exits passed
+# (each load's write enables among them), both peer tables, the sine table and
+# the store were written at the exits, and the check after them finds wrong
+# bins; it names each condition that is not met.
 scan-sim-bad: $(SCAN_DIR)/exit_files.f $(SCAN_DIR)/chains.f $(SCAN_DIR)/exit_vectors/vectors.f
 	@$(call scan_exit_run,exit_bad.log,+exit_wrong_order); \
 	log=$(SCAN_DIR)/exit_bad.log; \
-	grep -E '^(ERROR|exit|shift and capture|macro writes|reset in traffic)' $$log | head -n 24; \
+	grep -E '^(ERROR|exit|shift and capture|macro writes|reset in traffic)' $$log | head -n 36; \
 	tail -n 1 $$log; \
-	test "$$(tail -n 1 $$log)" = "BENCH FAIL" && grep -q '^shift and capture: 0 errors$$' $$log && \
-	    grep -q '^exit load: .* 0 errors$$' $$log && grep -Eq '^exit check: .*, [1-9][0-9]* wrong,' $$log && \
-	    grep -Eq '^macro writes since the exit: .*(peer|sine) table [1-9]' $$log && \
-	    echo "scan-sim-bad: the wrong exit order is caught" || \
-	    { echo "scan-sim-bad: the wrong exit order went unseen"; exit 1; }
-
+	unmet=; \
+	need() { grep -Eq "$$2" $$log || unmet="$$unmet; $$1"; }; \
+	test "$$(tail -n 1 $$log)" = "BENCH FAIL" || unmet="$$unmet; the run did not fail"; \
+	need "shift or capture failed" '^shift and capture: 0 errors$$'; \
+	need "an exit load or its write enables failed" '^exit loads: [0-9]+ loads, .* 0 errors$$'; \
+	need "no wrong bins after the exits" '^exit check: .*, [1-9][0-9]* wrong,'; \
+	need "peer table lo not written" '^macro writes since the first exit: .*peer table lo [1-9]'; \
+	need "peer table hi not written" '^macro writes since the first exit: .*peer table hi [1-9]'; \
+	need "sine table not written" '^macro writes since the first exit: .*sine table [1-9]'; \
+	need "store not written" '^macro writes since the first exit: .*store [1-9]'; \
+	if [ -z "$$unmet" ]; then echo "scan-sim-bad: the wrong exit order is caught through both peer tables, the sine table and the store"; \
+	else echo "scan-sim-bad: the wrong exit order went unseen: $${unmet#; }"; exit 1; fi

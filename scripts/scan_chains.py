@@ -314,6 +314,55 @@ class Cones:
                 or self.net_unknown(graph.pin_net(instance, "SE")))
 
 
+# MEMORY CLOCK GATES
+# A clock gate inside a memory's wrapper may hold SE low, since it clocks
+# nothing but memories: its SE net is tied low (a TIELO cell or a constant),
+# and GCLK reaches only the clk pins of memories through buffers and inverters.
+def constant_low(graph, net, limit=16):
+    inverted = 0
+    for _ in range(limit):
+        if net in ("1'b0", "1'b1"):
+            return (net == "1'b1") == bool(inverted)
+        driver = graph.driver.get(net)
+        if driver is None:
+            return False
+        instance, pin = driver
+        if instance == "assign":
+            net = pin
+            continue
+        cell = graph.cell(instance)
+        if cell.startswith(("TIELO", "TIEHI")):
+            return cell.startswith("TIEHI") == bool(inverted)
+        if not graph.is_pass(instance):
+            return False
+        inverted ^= cell.startswith(INVERTING_PREFIXES)
+        net = graph.pin_net(instance, "A")
+    return False
+
+
+def macro_clock_gate(graph, instance):
+    if not constant_low(graph, graph.pin_net(instance, "SE")):
+        return False
+    clocked = 0
+    stack = [graph.pin_net(instance, "GCLK")]
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for load, pin in graph.loads.get(net, []):
+            if load == "assign":
+                stack.append(pin)
+            elif graph.cell(load).startswith("fakeram") and pin == "clk":
+                clocked += 1
+            elif graph.is_pass(load):
+                stack.append(graph.output_net(load))
+            else:
+                return False
+    return clocked > 0
+
+
 # MACRO ENABLES
 
 ENABLE_PINS = ("ce_in", "we_in")
@@ -365,6 +414,7 @@ def macro_enables(graph):
     fanin = Fanin(graph)
     errors = []
     roles = {role: {"macros": [], "flops": set(), "ports": set()} for role in MACRO_ROLES.values()}
+    pin_flops = {}   # (macro, pin) -> flops that reach the pin through gates
     for name, (cell, _) in sorted(graph.netlist.instances.items()):
         if not cell.startswith("fakeram"):
             continue
@@ -378,7 +428,8 @@ def macro_enables(graph):
                 errors.append("%s %s is not blocked by %s" % (name, pin, " and ".join(sorted(BLOCK_PORTS - ports))))
             if others:
                 errors.append("%s %s is reached from %s" % (name, pin, ", ".join(others[:4])))
-            role["flops"] |= {source for kind, source in sources if kind == "flop"}
+            pin_flops[name, pin] = {source for kind, source in sources if kind == "flop"}
+            role["flops"] |= pin_flops[name, pin]
             role["ports"] |= ports
     flops = [name for name in graph.netlist.instances if graph.is_flop(name)]
     single = {}
@@ -392,7 +443,115 @@ def macro_enables(graph):
         found = {name for name, source in single.items() if name not in resets and source in found}
         resets |= found
         found = {("flop", name) for name in found}
-    return roles, sorted(resets), errors
+    return roles, sorted(resets), pin_flops, errors
+
+
+# EXIT LOADS
+# Each memory's functional write enable, the we of its wrapper before the
+# force we & ~block, is decided by registers (rtl/sloc_peer.sv, sloc_ramp.sv
+# and sloc_store.sv, the same after eco/rsrp.patch, eco/page_filter.patch and
+# eco/lp.patch):
+#   u_peer.u_table_lo             r3_cfg & (r3_a1[31:28] == 4'h1), WR_PEER_LO
+#   u_peer.u_table_hi             r3_cfg & (r3_a1[31:28] == 4'h2), WR_PEER_HI
+#   u_datapath.u_ramp.u_sine      sine_we6
+#   u_store.g_buf[b].g_macro[m]   wr_valid & (wr_buf == b) & (wr_word[9:8] == m),
+#                                 for both u_sram_a0 and u_sram_a1
+# The two tables' opcodes exclude each other, and so do the nine buffer and
+# macro pairs of the store, so no one load sets every write enable.  Nine
+# loads run in turn: load n sets buffer n / 3 and macro n % 3, the low table
+# in the even loads and the high table in the odd ones, and the sine table in
+# all.  Every other flop that reaches a memory enable stays at 1.
+PEER_OPCODES = (("lo", 0x1), ("hi", 0x2))
+STORE_BUFFERS = 3
+STORE_MACROS = 3
+
+# The write report's groups, by wrapper: every memory falls in one.
+MEMORY_GROUPS = (("peer table lo", "u_peer.u_table_lo"), ("peer table hi", "u_peer.u_table_hi"),
+                 ("sine table", "u_datapath.u_ramp.u_sine"), ("store", "u_store.g_buf["))
+MACRO_SUFFIX = ".u_macro"
+
+
+def field(register, msb, lsb, value):
+    return {"%s[%d]" % (register, b): (value >> (b - lsb)) & 1 for b in range(lsb, msb + 1)}
+
+
+def exit_loads():
+    loads = []
+    for number in range(STORE_BUFFERS * STORE_MACROS):
+        buf, macro = divmod(number, STORE_MACROS)
+        half, opcode = PEER_OPCODES[number % 2]
+        registers = {"u_peer.r3_cfg": 1}
+        registers.update(field("u_peer.r3_a1", 31, 28, opcode))
+        registers["u_datapath.u_ramp.sine_we6"] = 1
+        registers["u_store.wr_valid"] = 1
+        registers.update(field("u_store.wr_buf", 1, 0, buf))
+        registers.update(field("u_store.wr_word", 9, 8, macro))
+        targets = ["u_peer.u_table_%s" % half, "u_datapath.u_ramp.u_sine"]
+        targets += ["u_store.g_buf[%d].g_macro[%d].u_sram_%s" % (buf, macro, a) for a in ("a0", "a1")]
+        summary = "r3_cfg 1, r3_a1[31:28] %X, sine_we6 1, wr_valid 1, wr_buf %d, wr_word[9:8] %d" % (opcode, buf, macro)
+        loads.append({"registers": registers, "targets": targets, "summary": summary})
+    return loads
+
+
+def memory_wrappers(graph):
+    memories = {}
+    errors = []
+    for name, (cell, _) in sorted(graph.netlist.instances.items()):
+        if not cell.startswith("fakeram"):
+            continue
+        if not name.endswith(MACRO_SUFFIX):
+            errors.append("memory %s is not a wrapper's %s" % (name, MACRO_SUFFIX[1:]))
+            continue
+        wrapper = name[:-len(MACRO_SUFFIX)]
+        groups = [index for index, (_, prefix) in enumerate(MEMORY_GROUPS)
+                  if wrapper == prefix or (prefix.endswith("[") and wrapper.startswith(prefix))]
+        if len(groups) != 1:
+            errors.append("memory %s is in no group of the write report" % wrapper)
+            continue
+        memories[wrapper] = (name, groups[0])
+    for index, (group, _) in enumerate(MEMORY_GROUPS):
+        if not any(g == index for _, g in memories.values()):
+            errors.append("no memory is a %s" % group)
+    return memories, errors
+
+
+# Flop values of each load, by the register names that the routed netlist
+# keeps (a name up to its $ suffix).  Each named register must reach the
+# we_in pin of a memory that its load targets, and each target's we_in must
+# be reached from named registers only, so that the decode is the netlist's.
+def resolve_loads(graph, pin_flops, memories, loads):
+    errors = []
+    by_register = {}
+    for name in graph.netlist.instances:
+        if graph.is_flop(name):
+            by_register.setdefault(name.split("$", 1)[0], []).append(name)
+    covered = set()
+    for number, load in enumerate(loads, 1):
+        values = {}
+        for register, value in load["registers"].items():
+            flops = by_register.get(register)
+            if not flops:
+                errors.append("exit load %d: no flop %s in the netlist" % (number, register))
+            for flop in flops or []:
+                values[flop] = value
+        reached = set()
+        for target in load["targets"]:
+            if target not in memories:
+                errors.append("exit load %d: no memory %s in the netlist" % (number, target))
+                continue
+            flops = pin_flops[memories[target][0], "we_in"]
+            reached |= flops
+            others = sorted(flops - set(values))
+            if others:
+                errors.append("exit load %d: %s we_in is reached from %s, which the load does not name"
+                              % (number, target, ", ".join(others[:4])))
+            covered.add(target)
+        for flop in sorted(set(values) - reached):
+            errors.append("exit load %d: %s reaches the write enable of none of its memories" % (number, flop))
+        load["values"] = values
+    for wrapper in sorted(set(memories) - covered):
+        errors.append("no exit load sets the write enable of %s" % wrapper)
+    return errors
 
 
 # OUTPUT
@@ -401,13 +560,21 @@ def verilog_name(name):
     return "\\%s " % name
 
 
-def write_files(out_dir, chains, masks, roles, loaded):
+def sv_list(items, per_line, indent):
+    lines = []
+    for index in range(0, len(items), per_line):
+        lines.append(indent + ", ".join(items[index:index + per_line]))
+    return ",\n".join(lines)
+
+
+def write_files(out_dir, chains, masks, memories, loads, loaded):
     os.makedirs(out_dir, exist_ok=True)
     with open(os.path.join(out_dir, "chains.f"), "w") as f:
         for number, (order, _, parity) in enumerate(chains):
             f.write("+chain_length%d=%d\n+chain_invert%d=%d\n" % (number, len(order), number, parity))
         f.write("+capture_known=%s\n" % os.path.join(out_dir, "capture_known.bin"))
-        f.write("+exit_load=%s\n+exit_loaded=%d\n" % (os.path.join(out_dir, "exit_load.bin"), len(loaded)))
+        f.write("+exit_load=%s\n+exit_loads=%d\n+exit_loaded=%d\n"
+                % (os.path.join(out_dir, "exit_load.bin"), len(loads), len(loaded)))
 
     # One line a shift cycle after capture, bit n for chain n: 1 where scan_out must be known.
     longest = max(len(order) for order, _, _ in chains)
@@ -420,40 +587,88 @@ def write_files(out_dir, chains, masks, roles, loaded):
                     bits |= 1 << number
             f.write("%s\n" % format(bits, "08b"))
 
-    # The last longest cycles of the shift before the exit, one line a cycle:
-    # the chains that take a set bit, then the scan_in value that sets it.
-    with open(os.path.join(out_dir, "exit_load.bin"), "w") as f:
-        for cycle in range(longest):
-            position = longest - 1 - cycle
-            mask = value = 0
-            for number, (order, entry, _) in enumerate(chains):
-                if position < len(order) and order[position] in loaded:
-                    mask |= 1 << number
-                    value |= (1 ^ entry[position]) << number
-            f.write("%s%s\n" % (format(mask, "08b"), format(value, "08b")))
+    # For each load in turn, the last longest cycles of the shift before its
+    # exit, one line a cycle: the chains that take a loaded bit, then the
+    # scan_in value that loads it.
+    def value(flop, load):
+        return load["values"].get(flop, 1)
 
+    with open(os.path.join(out_dir, "exit_load.bin"), "w") as f:
+        for load in loads:
+            for cycle in range(longest):
+                position = longest - 1 - cycle
+                mask = bits = 0
+                for number, (order, entry, _) in enumerate(chains):
+                    if position < len(order) and order[position] in loaded:
+                        mask |= 1 << number
+                        bits |= (value(order[position], load) ^ entry[position]) << number
+                f.write("%s%s\n" % (format(mask, "08b"), format(bits, "08b")))
+
+    # chain, position, kind, the flop's value in each load (the first load first), name
     with open(os.path.join(out_dir, "exit_flops.txt"), "w") as f:
         for number, (order, _, _) in enumerate(chains):
             for position, name in enumerate(order):
                 if name in loaded:
-                    f.write("%d %d %s %s\n" % (number, position, loaded[name], name))
+                    f.write("%d %d %s %s %s\n" % (number, position, loaded[name],
+                                                   "".join(str(value(name, load)) for load in loads), name))
 
-    # Peeks into the netlist for the testbench: a set flop has QN low.
-    names = list(roles)
+    # Peeks into the netlist for the testbench: a flop holding 1 has QN low.
+    groups = [group for group, _ in MEMORY_GROUPS]
+    wrappers = sorted(memories)
+    flops = sorted(loaded)
+    dut = "sloc_scan_exit_tb.dut."
     lines = ["module sloc_scan_peek;", "",
-             "    localparam int Roles = %d;" % len(names),
-             "    string role_name [Roles] = '{%s};" % ", ".join('"%s"' % name for name in names),
+             "    localparam int Roles    = %d;" % len(groups),
+             "    localparam int Memories = %d;" % len(wrappers),
+             "    localparam int Loads    = %d;" % len(loads),
+             "    localparam int Loaded   = %d;" % len(flops), "",
+             "    string role_name [Roles] = '{%s};" % ", ".join('"%s"' % g for g in groups),
+             "    string memory_name [Memories] = '{",
+             sv_list(['"%s"' % w for w in wrappers], 2, "        "), "    };",
+             "    int    memory_role [Memories] = '{%s};" % ", ".join(str(memories[w][1]) for w in wrappers),
+             "    string load_summary [Loads] = '{",
+             sv_list(['"%s"' % load["summary"] for load in loads], 1, "        "), "    };",
+             "    // The memories whose write enable each load sets, bit m for memory m",
+             "    logic [Memories-1:0] load_targets [Loads] = '{",
+             sv_list(["%d'b%s" % (len(wrappers), "".join("1" if w in load["targets"] else "0"
+                                                         for w in reversed(wrappers))) for load in loads],
+                     3, "        "), "    };",
+             "    // Each loaded flop's value, bit n for load n",
+             "    string flop_name [Loaded] = '{",
+             sv_list(['"%s"' % name.replace("\\", "\\\\") for name in flops], 2, "        "), "    };",
+             "    logic [Loads-1:0] flop_value [Loaded] = '{",
+             sv_list(["%d'b%s" % (len(loads), "".join(str(value(name, load)) for load in reversed(loads)))
+                      for name in flops], 6, "        "), "    };",
              "    int    writes [Roles];", "",
-             "    function automatic int loaded_clear();", "        int count;", "        count = 0;"]
-    for name in sorted(loaded):
-        lines.append("        if (sloc_scan_exit_tb.dut.%s.QN !== 1'b0) count++;" % verilog_name(name))
-    lines += ["        return count;", "    endfunction", "",
+             "    // Loaded flops that do not hold the value of the load, and the first names",
+             "    function automatic int loaded_wrong(int load, output string first);",
+             "        logic [Loaded-1:0] qn;",
+             "        int count;"]
+    for index, name in enumerate(flops):
+        lines.append("        qn[%d] = %s%s.QN;" % (index, dut, verilog_name(name)))
+    lines += ["        count = 0;",
+              "        first = \"\";",
+              "        for (int i = 0; i < Loaded; i++)",
+              "            if (qn[i] !== ~flop_value[i][load]) begin",
+              "                if (count < 3)",
+              "                    first = {first, count == 0 ? \"\" : \", \", flop_name[i]};",
+              "                count++;",
+              "            end",
+              "        return count;",
+              "    endfunction", "",
+              "    // Chip enable and write enable together at each memory's pins, bit m for memory m",
+              "    function automatic logic [Memories-1:0] write_enables();",
+              "        logic [Memories-1:0] on;"]
+    for index, wrapper in enumerate(wrappers):
+        macro = dut + verilog_name(memories[wrapper][0])
+        lines.append("        on[%d] = %s.ce_in & %s.we_in;" % (index, macro, macro))
+    lines += ["        return on;", "    endfunction", "",
               "    // An unknown enable counts as a write.",
               "    function automatic void sample_writes();"]
-    for index, name in enumerate(names):
-        for macro in roles[name]["macros"]:
-            pins = ["sloc_scan_exit_tb.dut.%s.%s !== 1'b0" % (verilog_name(macro), pin) for pin in ENABLE_PINS]
-            lines.append("        if (%s) writes[%d]++;" % (" && ".join(pins), index))
+    for wrapper in wrappers:
+        macro, group = memories[wrapper]
+        pins = ["%s%s.%s !== 1'b0" % (dut, verilog_name(macro), pin) for pin in ENABLE_PINS]
+        lines.append("        if (%s) writes[%d]++;" % (" && ".join(pins), group))
     lines += ["    endfunction", "", "endmodule"]
     with open(os.path.join(out_dir, "exit_peek.sv"), "w") as f:
         f.write("\n".join(lines) + "\n")
@@ -464,7 +679,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--cells", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                         "platforms/asap7/verilog/stdcell"))
-    parser.add_argument("--out", help="folder for chains.f, capture_known.bin and the exit load")
+    parser.add_argument("--out", help="folder for chains.f, capture_known.bin and the exit loads")
     parser.add_argument("--order", help="write every chain's flops in shift order to this file")
     args = parser.parse_args()
 
@@ -498,10 +713,14 @@ def main():
     for name in missing:
         errors.append("not on a chain: %s (%s)" % (name, graph.cell(name)))
 
-    # scan enables
+    # scan enables; a memory's own clock gate holds SE low
+    macro_gates = 0
     for name, (cell, _) in sorted(graph.netlist.instances.items()):
         if cell.startswith(("SDF", "ICG")) and graph.source_port(graph.pin_net(name, "SE")) != ("scan_en", 0):
-            errors.append("%s: SE is not driven from scan_en" % name)
+            if cell.startswith("ICG") and macro_clock_gate(graph, name):
+                macro_gates += 1
+            else:
+                errors.append("%s: SE is not driven from scan_en" % name)
 
     lengths = [len(order) for order, _, _ in chains]
     if max(lengths) - min(lengths) > 1:
@@ -516,9 +735,11 @@ def main():
                                                masks[number].count(False),
                                                order[0] if order else "-", order[-1] if order else "-"))
     print("%d flops, %d on chains, %d not on a chain" % (len(flops), len(seen), len(missing)))
+    if macro_gates:
+        print("%d memory clock gates with SE held low, each clocking memories alone" % macro_gates)
 
     # flops set before the exit
-    roles, resets, enable_errors = macro_enables(graph)
+    roles, resets, pin_flops, enable_errors = macro_enables(graph)
     errors += enable_errors
     loaded = {}
     print("%-12s %7s %14s  %s" % ("macros", "count", "enable flops", "ports through gates"))
@@ -531,6 +752,18 @@ def main():
         loaded.setdefault(flop, "reset")
     print("%d macro enable flops, %d reset registers (copies of rst_n)%s" % (enables, len(resets),
           ": " + ", ".join(resets[:4]) if resets else ""))
+
+    # exit loads, one after another
+    memories, memory_errors = memory_wrappers(graph)
+    errors += memory_errors
+    loads = exit_loads()
+    errors += resolve_loads(graph, pin_flops, memories, loads)
+    for load in loads:
+        for flop in load["values"]:
+            loaded.setdefault(flop, "decode")
+    print("%d exit loads, each with the %d flops above at 1 but for:" % (len(loads), len(loaded)))
+    for number, load in enumerate(loads, 1):
+        print("  %d: %s; write enable of %s" % (number, load["summary"], ", ".join(load["targets"])))
 
     if args.order:
         with open(args.order, "w") as f:
@@ -546,7 +779,7 @@ def main():
         print("FAIL: %d errors" % len(errors))
         return 1
     if args.out:
-        write_files(args.out, chains, masks, roles, loaded)
+        write_files(args.out, chains, masks, memories, loads, loaded)
     print("PASS")
     return 0
 

@@ -1,4 +1,5 @@
-// Gate-level scan exit test of the stitched netlist: every macro enable flip-flop leaves shift at 1, then the tables are read back and a reset cuts live traffic.
+// Gate-level scan exit test of the stitched netlist: loads that set each memory's write enable leave shift one
+// after another, each in the documented exit order, then the tables are read back and a reset cuts live traffic.
 `timescale 1ns / 1ps
 
 module sloc_scan_exit_tb;
@@ -13,6 +14,9 @@ module sloc_scan_exit_tb;
     localparam int  TailCycles  = 64;       // idle cycles for the last bins to leave
     localparam int  ShownErrors = 12;
     localparam real ShiftPeriod = 5.0;
+    localparam int  MaxLoads    = 16;
+    localparam int  MaxMemories = 64;
+    localparam real Settle      = 0.1;      // ns for the netlist to settle while the clock is low
 
     localparam int Random = 0, Zeros = 1, Ones = 2, ExitLoad = 3;
 
@@ -81,6 +85,7 @@ module sloc_scan_exit_tb;
     int          reset_beats;
     int          reset_bins;
     string       exit_load_file;
+    int          exit_loads;
     int          exit_loaded;
     bit          wrong_order;           // test_mode falls before rst_n, to show that the check fails
     real         func_period;
@@ -89,7 +94,7 @@ module sloc_scan_exit_tb;
     logic [88:0] reset_stim [MaxCycles];
     logic [85:0] expected   [2 * MaxBins];
     logic [7:0]  capture_known [MaxLength];
-    logic [15:0] exit_load [MaxLength];
+    logic [15:0] exit_load [MaxLoads * MaxLength];
 
     // STATE
     int                error_count;
@@ -107,6 +112,7 @@ module sloc_scan_exit_tb;
     int                received;
     int                wrong_bins;
     int                skipped_bins;
+    int                exit_index;          // the exit load that the shift sets
 
     function automatic void fail(string message);
         error_count++;
@@ -159,6 +165,7 @@ module sloc_scan_exit_tb;
         end
         if (!$value$plusargs("vectors=%s", vectors) || !$value$plusargs("capture_known=%s", known_file) ||
             !$value$plusargs("exit_load=%s", exit_load_file) || !$value$plusargs("exit_loaded=%d", exit_loaded) ||
+            !$value$plusargs("exit_loads=%d", exit_loads) ||
             !$value$plusargs("load_beats=%d", load_beats) || !$value$plusargs("check_beats=%d", check_beats) ||
             !$value$plusargs("expect_bins=%d", expect_bins) || !$value$plusargs("reset_beats=%d", reset_beats) ||
             !$value$plusargs("reset_bins=%d", reset_bins)) begin
@@ -169,6 +176,12 @@ module sloc_scan_exit_tb;
             expect_bins < 1 || expect_bins > MaxBins || reset_beats < 1 || reset_beats > MaxCycles ||
             reset_bins < 1 || reset_bins > MaxBins) begin
             fail("vector counts out of range");
+            return 1'b0;
+        end
+        if (exit_loads != peek.Loads || exit_loaded != peek.Loaded || exit_loads > MaxLoads ||
+            peek.Memories > MaxMemories) begin
+            fail($sformatf("%0d exit loads of %0d flops, the peeks have %0d of %0d, at most %0d loads and %0d memories",
+                           exit_loads, exit_loaded, peek.Loads, peek.Loaded, MaxLoads, MaxMemories));
             return 1'b0;
         end
         if (!file_exists({vectors, "/load.hex"}) || !file_exists({vectors, "/check.hex"}) ||
@@ -185,11 +198,11 @@ module sloc_scan_exit_tb;
         $readmemh({vectors, "/reset_expect.hex"}, expected, expect_bins, expect_bins + reset_bins - 1);
         if (ok) begin
             $readmemb(known_file, capture_known, 0, longest - 1);
-            $readmemb(exit_load_file, exit_load, 0, longest - 1);
+            $readmemb(exit_load_file, exit_load, 0, exit_loads * longest - 1);
         end
         if ($isunknown(load_stim[load_beats - 1]) || $isunknown(check_stim[check_beats - 1]) ||
             $isunknown(reset_stim[reset_beats - 1]) || $isunknown(expected[expect_bins + reset_bins - 1]) ||
-            (ok && ($isunknown(capture_known[longest - 1]) || $isunknown(exit_load[longest - 1])))) begin
+            (ok && ($isunknown(capture_known[longest - 1]) || $isunknown(exit_load[exit_loads * longest - 1])))) begin
             fail("a vector file is shorter than its count");
             return 1'b0;
         end
@@ -311,9 +324,12 @@ module sloc_scan_exit_tb;
                 Zeros:   bits = '0;
                 Ones:    bits = '1;
                 default: begin
+                    logic [15:0] load;
                     bits = next_pattern();
-                    if (c >= cycles - longest)
-                        bits = (bits & ~exit_load[c - cycles + longest][15:8]) | exit_load[c - cycles + longest][7:0];
+                    if (c >= cycles - longest) begin
+                        load = exit_load[exit_index * longest + c - cycles + longest];
+                        bits = (bits & ~load[15:8]) | load[7:0];
+                    end
                 end
             endcase
             scan_in = bits;
@@ -328,7 +344,17 @@ module sloc_scan_exit_tb;
     initial begin : sequence_run
         bit settings_ok;
         int phase_start;
-        int clear;
+        int load_errors;
+        int differ;
+        string differ_names;
+        logic [MaxMemories-1:0] blocked;
+        logic [MaxMemories-1:0] reset_blocked;
+        logic [MaxMemories-1:0] enables;
+        logic [MaxMemories-1:0] covered;
+        int hit;
+        int others;
+        int writes_before;
+        int writes_after;
         int missing;
         int reset_checked;
         string written;
@@ -371,48 +397,120 @@ module sloc_scan_exit_tb;
             shift(Ones, longest + Spare);
             shift(Random, longest + Spare);
 
-            // CAPTURE
-            // The shift that unloads the capture also sets every macro enable
-            // and reset flop, so that each leaves scan test at 1.
+            // CAPTURE AND EXIT LOADS
+            // The shift that unloads the capture sets the first exit load:
+            // every macro enable flop at 1 but for the registers that decide
+            // the write enables of the load's memories.  Each later load is
+            // shifted in after the exit before it, from scan test entered again.
             scan_en = 1'b0;
             tick();
             scan_en = 1'b1;
             shift_cycle = 0;
             after_capture = 1'b1;
-            shift(ExitLoad, longest + Spare);
-            $display("shift and capture: %0d errors", error_count);
+            covered = '0;
+            load_errors = 0;
+            if (wrong_order)
+                $display("exit: test_mode falls while rst_n is high, at each of the %0d exits", exit_loads);
+            for (int load = 0; load < exit_loads; load++) begin
+                if (load > 0) begin
+                    idle_inputs();
+                    out_ready = 1'b0;
+                    test_mode = 1'b1;
+                    scan_en = 1'b1;
+                    period = ShiftPeriod;
+                    shift_cycle = 0;
+                    after_capture = 1'b0;
+                end
+                exit_index = load;
+                shift(ExitLoad, longest + Spare);
+                if (load == 0) begin
+                    $display("shift and capture: %0d errors", error_count);
+                    load_errors = error_count;
+                end
 
-            // EXIT LOAD
-            phase_start = error_count;
-            clear = peek.loaded_clear();
-            if (clear != 0)
-                fail($sformatf("%0d of the %0d flops set for the exit hold 0", clear, exit_loaded));
-            $display("exit load: %0d macro enable and reset flops set, %0d hold 0, %0d errors",
-                     exit_loaded, clear, error_count - phase_start);
+                // EXIT LOAD
+                phase_start = error_count;
+                differ = peek.loaded_wrong(load, differ_names);
+                if (differ != 0)
+                    fail($sformatf("exit load %0d: %0d of the %0d flops differ from the load: %s", load + 1, differ,
+                                   exit_loaded, differ_names));
 
-            // EXIT TO FUNCTIONAL OPERATION
-            phase_start = error_count;
-            watch_writes = 1'b1;
-            scan_en = 1'b0;
-            scan_in = '0;
-            if (wrong_order) begin
-                $display("exit: test_mode falls while rst_n is high");
+                // WRITE ENABLES AT THE EXIT CYCLE
+                // Before the exit's first edge, block is lifted for a moment
+                // with the clock low: test_mode falls and rises again with
+                // rst_n high and no edge between, so that each memory's pins
+                // show the wrapper's own ce and we.  In that moment rst_n
+                // also falls and rises, to see it hold them low alone.
+                scan_en = 1'b0;
+                scan_in = '0;
+                #(Settle);
+                blocked = peek.write_enables();
                 test_mode = 1'b0;
-                period = func_period;
-                tick();
+                #(Settle);
+                enables = peek.write_enables();
                 rst_n = 1'b0;
-                tick();
-                tick();
-            end else begin
-                rst_n = 1'b0;
-                tick();
-                test_mode = 1'b0;
-                period = func_period;
-                tick();
-                tick();
+                #(Settle);
+                reset_blocked = peek.write_enables();
+                rst_n = 1'b1;
+                test_mode = 1'b1;
+                #(Settle);
+                if (blocked !== '0)
+                    fail($sformatf("exit load %0d: chip and write enable not held low by test_mode: %b", load + 1,
+                                   blocked));
+                if (reset_blocked !== '0)
+                    fail($sformatf("exit load %0d: chip and write enable not held low by rst_n: %b", load + 1,
+                                   reset_blocked));
+                hit = 0;
+                others = 0;
+                for (int m = 0; m < peek.Memories; m++) begin
+                    if (enables[m] === 1'b1)
+                        covered[m] = 1'b1;
+                    if (peek.load_targets[load][m]) begin
+                        if (enables[m] === 1'b1)
+                            hit++;
+                        else
+                            fail($sformatf("exit load %0d: write enable of %s is %b at the exit, not 1", load + 1,
+                                           peek.memory_name[m], enables[m]));
+                    end else if (enables[m] !== 1'b0)
+                        others++;
+                end
+
+                // EXIT TO FUNCTIONAL OPERATION
+                writes_before = 0;
+                for (int role = 0; role < peek.Roles; role++)
+                    writes_before += peek.writes[role];
+                watch_writes = 1'b1;
+                if (wrong_order) begin
+                    test_mode = 1'b0;
+                    period = func_period;
+                    tick();
+                    rst_n = 1'b0;
+                    tick();
+                    tick();
+                end else begin
+                    rst_n = 1'b0;
+                    tick();
+                    test_mode = 1'b0;
+                    period = func_period;
+                    tick();
+                    tick();
+                end
+                writes_after = 0;
+                for (int role = 0; role < peek.Roles; role++)
+                    writes_after += peek.writes[role];
+                $display("exit load %0d of %0d (%s): %0d flops set, %0d differ, write enable 1 at the exit in %0d of %0d target memories and %0d others, %0d macro writes, %0d errors",
+                         load + 1, exit_loads, peek.load_summary[load], exit_loaded, differ, hit,
+                         $countones(peek.load_targets[load]), others, writes_after - writes_before,
+                         error_count - phase_start);
             end
+            for (int m = 0; m < peek.Memories; m++)
+                if (!covered[m])
+                    fail($sformatf("the write enable of %s was 1 at no exit", peek.memory_name[m]));
+            $display("exit loads: %0d loads, write enable 1 at an exit for %0d of %0d memories, %0d errors",
+                     exit_loads, $countones(covered), peek.Memories, error_count - load_errors);
 
-            // CHECK AFTER THE EXIT
+            // CHECK AFTER THE EXITS
+            phase_start = error_count;
             $display("functional after scan: %0d cycles, %0d bins expected", check_beats, expect_bins);
             start_bins(0, expect_bins);
             for (int t = 0; t < check_beats; t++) begin
@@ -431,14 +529,14 @@ module sloc_scan_exit_tb;
             missing = missing_bins();
             for (int role = 0; role < peek.Roles; role++)
                 if (peek.writes[role] != 0)
-                    fail($sformatf("%s written in %0d cycles since the exit", peek.role_name[role], peek.writes[role]));
+                    fail($sformatf("%s written in %0d cycles since the first exit", peek.role_name[role], peek.writes[role]));
             $display("exit check: %0d of %0d bins received, %0d wrong, %0d missing, %0d errors",
                      received, expect_bins, wrong_bins, missing, error_count - phase_start);
             written = "";
             for (int role = 0; role < peek.Roles; role++)
                 written = {written, role == 0 ? "" : ", ",
                            $sformatf("%s %0d", peek.role_name[role], peek.writes[role])};
-            $display("macro writes since the exit: %s", written);
+            $display("macro writes since the first exit: %s", written);
 
             // RESET IN LIVE TRAFFIC
             // The block's outputs must be low in the cycle after every edge with rst_n low.

@@ -78,7 +78,8 @@ endif
 
 # CHECKS
 .PHONY: help ci-model ci-bench ci-final-bench ci-eco-bench ci-flow ci-equiv ci-early ci-floorplan ci xprop signoff \
-        ci-fast-flow ci-fast-equiv ci-fast-early ci-fast-floorplan
+        ci-fast-flow ci-fast-equiv ci-fast-early ci-fast-floorplan \
+        ci-lp-bench ci-lp-flow ci-lp-equiv ci-lp-early ci-lp-floorplan
 
 help:
 	@echo "make ci         what CI runs (see .ci/run): model tests, bench checks, flow to placement, equivalence, early sign-off, floorplan check"
@@ -122,8 +123,26 @@ ci-fast-early: ci-fast-flow
 ci-fast-floorplan: ci-fast-flow
 	$(FAST_MAKE) $(FAST_DIR)/pnr/floorplan_check.txt
 
+# The low-power version's bench runs its own RTL, and CI takes its flow to
+# placement.
+ci-lp-bench: lp-rtl
+	signoff run signoff/sloc_lp.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff-ci-lp
+
+ci-lp-flow: lp-rtl
+	$(LP_MAKE) $(LP_DIR)/pnr/8_placed.odb
+
+ci-lp-equiv: ci-lp-flow
+	$(LP_MAKE) equiv-placed NETLIST=$(LP_DIR)/pnr/8_placed.v
+
+ci-lp-early: ci-lp-flow
+	signoff run signoff/sloc_lp.toml --early $(LP_DIR)/pnr/8_placed.def --out $(BUILD)/signoff-early-lp
+
+ci-lp-floorplan: ci-lp-flow
+	$(LP_MAKE) $(LP_DIR)/pnr/floorplan_check.txt
+
 ci: ci-model ci-bench ci-final-bench ci-eco-bench ci-flow ci-equiv ci-early ci-floorplan \
-    ci-fast-flow ci-fast-equiv ci-fast-early ci-fast-floorplan
+    ci-fast-flow ci-fast-equiv ci-fast-early ci-fast-floorplan \
+    ci-lp-bench ci-lp-flow ci-lp-equiv ci-lp-early ci-lp-floorplan
 
 # OWN CHECKS OF THE ROUTED LAYOUT
 FINAL_DEF = $(PNR_DIR)/12_final.def
@@ -165,6 +184,7 @@ area-report:
 	@$(call area_report,base,$(SYNTH_NETLIST),$(PNR_DIR))
 	@$(call area_report,final,$(FINAL_DIR)/synth/sloc.v,$(FINAL_DIR)/pnr)
 	@$(call area_report,fast,$(FAST_DIR)/synth/sloc.v,$(FAST_DIR)/pnr)
+	@$(call area_report,lp,$(LP_DIR)/synth/sloc.v,$(LP_DIR)/pnr)
 
 # PICTURE OF THE ROUTED LAYOUT
 $(PNR_DIR)/12_final.png: $(PNR_DIR)/12_final.def flow/picture.tcl
@@ -375,6 +395,7 @@ lp-own-checks: lp-views
 	$(LP_MAKE) check-vt check-routed check-clock check-scan-enable xprop
 	$(LP_MAKE) scan-sim SCAN_NETLIST=$(LP_DIR)/pnr/12_final.v
 	$(LP_MAKE) scan-exit-sim SCAN_NETLIST=$(LP_DIR)/pnr/12_final.v
+	$(LP_MAKE) scan-sim-bad SCAN_NETLIST=$(LP_DIR)/pnr/12_final.v
 	$(LP_MAKE) equiv-placed NETLIST=$(LP_DIR)/pnr/12_final.v
 	cmp $(PNR_DIR)/views/$(DESIGN).lef $(LP_DIR)/pnr/views/$(DESIGN).lef
 
@@ -405,6 +426,7 @@ signoff:
 	step final-layout $(MAKE) --no-print-directory final-views; \
 	step eco-layout $(MAKE) --no-print-directory final-eco-views; \
 	step fast-layout $(MAKE) --no-print-directory fast-views; \
+	step lp-layout $(MAKE) --no-print-directory lp-views; \
 	step base-signoff signoff run signoff/sloc.toml -j 8 $(SIGNOFF_FLAGS); \
 	step base-pins $(MAKE) --no-print-directory check-pins; \
 	step base-vt $(MAKE) --no-print-directory check-vt; \
@@ -415,6 +437,7 @@ signoff:
 	step base-equivalence $(MAKE) --no-print-directory equiv-placed NETLIST=$(PNR_DIR)/12_final.v; \
 	step base-scan $(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(PNR_DIR)/12_final.v; \
 	step base-scan-exit $(MAKE) --no-print-directory scan-exit-sim SCAN_NETLIST=$(PNR_DIR)/12_final.v; \
+	step base-scan-exit-bad $(MAKE) --no-print-directory scan-sim-bad SCAN_NETLIST=$(PNR_DIR)/12_final.v; \
 	step final-signoff signoff run signoff/sloc_final.toml -j 8 $(SIGNOFF_FLAGS); \
 	step final-pins python3 scripts/check_pins.py --def $(FINAL_DIR)/pnr/12_final.def --reference signoff/sloc.pins; \
 	step final-vt $(FINAL_MAKE) check-vt; \
@@ -425,6 +448,7 @@ signoff:
 	step final-equivalence $(FINAL_MAKE) equiv-placed NETLIST=$(FINAL_DIR)/pnr/12_final.v; \
 	step final-scan $(FINAL_MAKE) scan-sim SCAN_NETLIST=$(FINAL_DIR)/pnr/12_final.v; \
 	step final-scan-exit $(FINAL_MAKE) scan-exit-sim SCAN_NETLIST=$(FINAL_DIR)/pnr/12_final.v; \
+	step final-scan-exit-bad $(FINAL_MAKE) scan-sim-bad SCAN_NETLIST=$(FINAL_DIR)/pnr/12_final.v; \
 	step eco-signoff signoff run signoff/sloc_final_eco.toml -j 8 $(SIGNOFF_FLAGS); \
 	step eco-pins python3 scripts/check_pins.py --def $(ECO_REV_DIR)/pnr/12_final.def --reference signoff/sloc.pins; \
 	step eco-vt $(ECO_REV_MAKE) check-vt; \
@@ -436,6 +460,7 @@ signoff:
 	step eco-equivalence timeout -s KILL 900 $(ECO_REV_MAKE) EQUIV_WALL_S=300 equiv-placed NETLIST=$(ECO_REV_DIR)/equiv/12_final.v; \
 	step eco-scan $(ECO_REV_MAKE) scan-sim SCAN_NETLIST=$(ECO_REV_DIR)/pnr/12_final.v; \
 	step eco-scan-exit $(ECO_REV_MAKE) scan-exit-sim SCAN_NETLIST=$(ECO_REV_DIR)/pnr/12_final.v; \
+	step eco-scan-exit-bad $(ECO_REV_MAKE) scan-sim-bad SCAN_NETLIST=$(ECO_REV_DIR)/pnr/12_final.v; \
 	step eco-abstract cmp $(FINAL_DIR)/pnr/views/$(DESIGN).lef $(ECO_REV_DIR)/pnr/views/$(DESIGN).lef; \
 	step fast-signoff signoff run signoff/sloc_fast.toml -j 8 $(SIGNOFF_FLAGS); \
 	step fast-pins python3 scripts/check_pins.py --def $(FAST_DIR)/pnr/12_final.def --reference signoff/sloc.pins; \
@@ -449,10 +474,23 @@ signoff:
 	step fast-scan-exit $(FAST_MAKE) scan-exit-sim SCAN_NETLIST=$(FAST_DIR)/pnr/12_final.v; \
 	step fast-scan-exit-bad $(FAST_MAKE) scan-sim-bad SCAN_NETLIST=$(FAST_DIR)/pnr/12_final.v; \
 	step fast-abstract cmp $(PNR_DIR)/views/$(DESIGN).lef $(FAST_DIR)/pnr/views/$(DESIGN).lef; \
+	step lp-signoff signoff run signoff/sloc_lp.toml -j 8 $(SIGNOFF_FLAGS); \
+	step lp-pins python3 scripts/check_pins.py --def $(LP_DIR)/pnr/12_final.def --reference signoff/sloc.pins; \
+	step lp-vt $(LP_MAKE) check-vt; \
+	step lp-floorplan $(LP_MAKE) check-routed; \
+	step lp-clock $(LP_MAKE) check-clock; \
+	step lp-scan-enable $(LP_MAKE) check-scan-enable; \
+	step lp-xprop $(LP_MAKE) xprop; \
+	step lp-equivalence $(LP_MAKE) equiv-placed NETLIST=$(LP_DIR)/pnr/12_final.v; \
+	step lp-scan $(LP_MAKE) scan-sim SCAN_NETLIST=$(LP_DIR)/pnr/12_final.v; \
+	step lp-scan-exit $(LP_MAKE) scan-exit-sim SCAN_NETLIST=$(LP_DIR)/pnr/12_final.v; \
+	step lp-scan-exit-bad $(LP_MAKE) scan-sim-bad SCAN_NETLIST=$(LP_DIR)/pnr/12_final.v; \
+	step lp-abstract cmp $(PNR_DIR)/views/$(DESIGN).lef $(LP_DIR)/pnr/views/$(DESIGN).lef; \
 	step base-views-in-top $(MAKE) --no-print-directory check-views-base; \
 	step final-views-in-top $(MAKE) --no-print-directory check-views-final; \
 	step eco-views-in-top $(MAKE) --no-print-directory check-views-eco; \
 	step fast-views-in-top $(MAKE) --no-print-directory check-views-fast; \
+	step lp-views-in-top $(MAKE) --no-print-directory check-views-lp; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed steps:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
@@ -460,9 +498,9 @@ signoff:
 HANDOFF_DIR := $(BUILD)/handoff
 
 .PHONY: handoff
-handoff: gds views final-views final-eco-views fast-views
+handoff: gds views final-views final-eco-views fast-views lp-views
 	rm -rf $(HANDOFF_DIR)
-	@for revision in base:$(PNR_DIR) final:$(FINAL_DIR)/pnr final_eco:$(ECO_REV_DIR)/pnr fast:$(FAST_DIR)/pnr; do \
+	@for revision in base:$(PNR_DIR) final:$(FINAL_DIR)/pnr final_eco:$(ECO_REV_DIR)/pnr fast:$(FAST_DIR)/pnr lp:$(LP_DIR)/pnr; do \
 	    name=$${revision%%:*}; layout=$${revision#*:}; \
 	    mkdir -p $(HANDOFF_DIR)/$$name; \
 	    cp $$layout/12_final.gds $(HANDOFF_DIR)/$$name/$(DESIGN).gds; \
@@ -517,3 +555,4 @@ worst-paths:
 	@echo "final"; python3 scripts/worst_paths.py $(BUILD)/signoff/sloc-final/timing
 	@echo "final-eco"; python3 scripts/worst_paths.py $(BUILD)/signoff/sloc-final-eco/timing
 	@echo "fast"; python3 scripts/worst_paths.py $(BUILD)/signoff/sloc-fast/timing
+	@echo "lp"; python3 scripts/worst_paths.py $(BUILD)/signoff/sloc-lp/timing

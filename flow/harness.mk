@@ -14,6 +14,9 @@ HARNESS_ECO_OUT      ?= $(HARNESS_DIR)/final_eco/check
 HARNESS_FAST_VIEWS   ?= $(FAST_DIR)/pnr/views
 HARNESS_FAST_LAYOUT  ?= $(FAST_DIR)/pnr/12_final.odb
 HARNESS_FAST_OUT     ?= $(HARNESS_DIR)/fast/check
+HARNESS_LP_VIEWS     ?= $(LP_DIR)/pnr/views
+HARNESS_LP_LAYOUT    ?= $(LP_DIR)/pnr/12_final.odb
+HARNESS_LP_OUT       ?= $(HARNESS_DIR)/lp/check
 HARNESS_BUS          ?= 32
 HARNESS_CROSS        ?= 32
 HARNESS_TOLERANCE_PS ?= 10
@@ -66,10 +69,10 @@ define harness_check
 	    if [ -z "$$failed" ]; then echo "harness check: pass"; else echo "harness check: fail ($${failed# })"; exit 1; fi
 endef
 
-.PHONY: check-views check-views-base check-views-final check-views-eco check-views-fast check-views-bad
-check-views check-views-base check-views-final check-views-eco check-views-fast check-views-bad: THREADS = $(HARNESS_THREADS)
+.PHONY: check-views check-views-base check-views-final check-views-eco check-views-fast check-views-lp check-views-bad
+check-views check-views-base check-views-final check-views-eco check-views-fast check-views-lp check-views-bad: THREADS = $(HARNESS_THREADS)
 
-check-views: check-views-base check-views-final check-views-eco check-views-fast
+check-views: check-views-base check-views-final check-views-eco check-views-fast check-views-lp
 
 check-views-base:
 	$(call harness_check,$(HARNESS_BASE_OUT),$(HARNESS_BASE_VIEWS),$(HARNESS_BASE_LAYOUT))
@@ -84,6 +87,9 @@ check-views-eco:
 check-views-fast: HARNESS_SDC_DIR = constraints/fast/harness
 check-views-fast:
 	$(call harness_check,$(HARNESS_FAST_OUT),$(HARNESS_FAST_VIEWS),$(HARNESS_FAST_LAYOUT))
+
+check-views-lp:
+	$(call harness_check,$(HARNESS_LP_OUT),$(HARNESS_LP_VIEWS),$(HARNESS_LP_LAYOUT))
 
 # NEGATIVE CASES
 # Each runs the whole check on a copy of the base views with one fault, and

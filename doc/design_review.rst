@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work, by working concrete cases through it.
 Each row gives the failing case, its severity (S serious, M minor), the fix now in the specification, and the test or run that covers it.
-Rows R1 to R11 come from the first round on the plan, rows R12 to R16 from a second round on the plan and the interface, rows E1 to E5 from the review of the release 1.2 plan (spare cells and the first metal-only change), and rows F1 to F4 from the review of the release 1.4 plan (the fast grade at 833 ps).
+Rows R1 to R11 come from the first round on the plan, rows R12 to R16 from a second round on the plan and the interface, rows E1 to E5 from the review of the release 1.2 plan (spare cells and the first metal-only change), rows F1 to F4 from the review of the release 1.4 plan (the fast grade at 833 ps), and rows G1 to G4 from the review of the release 1.5 plan (the low-power version with gated memory clocks).
 A testbench run is named by its ``+test`` value.
 
 .. list-table::
@@ -129,7 +129,7 @@ A testbench run is named by its ``+test`` value.
      - S
      - A registered reset is a scan flip-flop: the last shift leaves it and a sine-table write enable at 1, ``test_mode`` falls, and at the first functional edge the force term is 0, so the table is written with scan data.
      - The memory enables keep the port's ``rst_n`` beside ``test_mode`` through one gate at each memory, which the fast grade does unchanged from the base.
-     - The scan exit test on the routed fast netlist (and the other three): the 242 flip-flops that reach a memory enable through logic leave shift at 1, no memory is written from the exit on, and the tables are read back through all 16 peers and every sine entry; ``scan-sim-bad`` shows it failing with the wrong exit order. Its weakness: with every enable flip-flop at 1 the peer tables' opcode is 0xF, not a write, so their write enable is not driven true at the exit.
+     - The scan exit test on every routed netlist: nine exit loads, each with the flip-flops that reach a memory enable at 1 but for the command and write registers (``r3_cfg``, opcode ``r3_a1[31:28]`` of 0x1 or 0x2, ``sine_we6``, ``wr_valid``, ``wr_buf``, ``wr_word[9:8]``), so that at each exit a peer table's, the sine table's and a pair of store memories' write enables are true, all 21 over the nine and each seen at the memory's pins. No memory is written from the first exit on, and the tables are read back through all 16 peers and every sine entry. ``scan-sim-bad`` shows the wrong exit order caught through both peer tables, the sine table and the store (runs/scan_exit.rst).
    * - F3
      - S
      - The base routes at 6,906 um2 (49.8%), leaving 236 um2 to 51.5%; one stage across the rotator products of both lanes is 344 scan flip-flops (125 um2) before gates and hold buffers, so two overflow the band.
@@ -140,4 +140,23 @@ A testbench run is named by its ``+test`` value.
      - ``out_ready`` has about 370 ps inside the block against 335 ps at 833 ps; registering it takes a beat in a cycle with ``out_ready`` low, and a live bin is lost uncounted.
      - ``out_ready`` is never registered. Synthesis at 833 ps closed its paths as the base has them, so it still reaches only the output register and the queue pops.
      - ``backpressure`` in the sign-off bench of ``sloc-fast``; the sign-off's port timing of ``out_ready`` at SS in ``func`` (``out_ready`` at +31.3 ps, into ``u_egress.drain_count``, in fast-1).
-
+   * - G1
+     - S
+     - A gate hung on the net that feeds its memory in the base adds its own delay (x8: 37 ps at SS, 20 ps at FF; x4: 61 and 32 ps), so the memory is clocked 7 to 31 ps after the registers: every memory read path loses 37 to 61 ps at SS against the base's +44.7 ps, and the 1,480 memory inputs lose 20 to 32 ps of hold at FF, about 120 to 160 um2 of hold buffers.
+     - The low-power tree feeds each gate (x8) where its memory pin lands about 30 ps ahead of the registers' mean at SS, so the gate is fed one gate delay earlier.
+     - The own clock check of the routed ``lp`` layout (memories 43.9 ps ahead of the registers' mean at SS, spread 19.4 ps against 94 ps); setup and hold in the whole sign-off ``sloc-lp`` (+37.5 ps, +15.3 ps); hold buffers at memory inputs 40.9 um2 against the base's 15.5 um2 in the area report (runs/power.rst).
+   * - G2
+     - M
+     - Placement times the gate's enable with an ideal clock, but the gate is clocked 70 to 90 ps ahead of the registers, so an enable with that much slack at placement fails after the tree, and a registered enable is chosen only after a full pass.
+     - Placement gives each gate's clock pin -70 ps and each memory's -30 ps of latency; the enables are judged at placement and after the tree.
+     - ``make lp-enables`` (runs/power.rst): at placement the peer tables' exact enables missed by 62.8 ps and took the superset; every enable then had +90.3 ps or more at placement and +16.7 ps after the tree.
+   * - G3
+     - M
+     - A drain read in cycle t depends on ``out_ready`` and the west port in cycle t-1, so an enable computed a cycle ahead and registered is low in a cycle where ``ce_in`` is high: the read is lost and the testbench fails.
+     - No enable is computed ahead. The store and sine gates take ``ce`` of the same cycle; the peer tables' gates take a superset of ``ce`` (``r3_valid`` or the table's write), with ``ce`` still deciding each access; ``out_ready`` reaches only the output stage.
+     - ``store`` and ``backpressure`` (and every other run) of the sign-off bench on the ``lp`` RTL and netlists in ``sloc-lp``; in its workload each store and sine clock pin's edges equal its ``ce_in`` cycles exactly, and each peer table's are a superset (runs/power.rst).
+   * - G4
+     - M
+     - With the test enable held low, the gate's enable is formed from scan flip-flops that are shifting, so the memories are clocked on many shift edges for nothing.
+     - The enable also needs ``test_mode`` low, which is constant in both modes.
+     - Shift-mode power is not judged. The scan shift test and the scan exit test on the routed ``lp`` netlist show no memory written; the chain trace finds each of the 21 gates with its test enable tied low, clocking memories alone.

@@ -2,14 +2,14 @@ Integration notes
 =================
 
 The block is delivered as one hardened macro, ``sloc``, in three revisions: the base, the final revision with SL-RSRP, and the ECO revision, which is the final revision with the page filter of its received-power measurement built in metal only.
-The base also comes in a fast grade, closed at 1.2 GHz (section Fast grade below).
-All have the same outline, pins and macro placement, the ECO revision has the final revision's abstract byte for byte, and the fast grade the base's.
+The base also comes in a fast grade, closed at 1.2 GHz, and in a low-power version with gated memory clocks (sections Fast grade and Low-power version below).
+All have the same outline, pins and macro placement, the ECO revision has the final revision's abstract byte for byte, and the fast grade and the low-power version the base's.
 Two instances serve the modem, one for each sidelink carrier.
 
 Views
 -----
 
-``make handoff`` builds the three revisions and the fast grade and collects their views in ``build/handoff/base/``, ``build/handoff/final/``, ``build/handoff/final_eco/`` and ``build/handoff/fast/``.
+``make handoff`` builds the three revisions, the fast grade and the low-power version and collects their views in ``build/handoff/base/``, ``build/handoff/final/``, ``build/handoff/final_eco/``, ``build/handoff/fast/`` and ``build/handoff/lp/``.
 Each folder holds the same file names, and a file belongs to its revision only.
 SS is the kit's slow corner (0.63 V, 100 C) and FF its fast corner (0.77 V, 0 C).
 
@@ -223,6 +223,56 @@ Port budgets stay in ps, so each port has 108 ps less of the cycle inside the bl
 Reset, scan exit, ``out_ready`` and every other rule for the top are the base's.
 The fast grade's worst hold path at FF is ``rst_n`` into a store memory's enable, at +7.9 ps inside the block, so the top must not give ``rst_n`` a negative minimum input delay.
 Its register tree is about 14 ps later at SS than the base's, so a top that swaps one grade for the other must balance again.
+
+Low-power version
+-----------------
+
+The low-power version is the base's RTL with each memory's clock gated by its own access, closed at 941 ps in the base's outline with the same pins and memory placement and an abstract equal to the base's byte for byte.
+A top takes it into the same place as the base, with the same rules.
+What differs for the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Low-power version
+   * - Timing models, SPEF, netlist, GDS
+     - ``build/handoff/base/``
+     - ``build/handoff/lp/`` (its own layout)
+   * - Clock model at SS, earliest and latest
+     - 182.6, 248.3 ps
+     - 180.5, 250.8 ps
+   * - Clock model at FF, earliest and latest
+     - 112.0, 152.7 ps
+     - 109.7, 151.9 ps
+   * - Registers at SS, measured
+     - 256.5 to 277.2 ps, mean 265.3 ps
+     - 254.4 to 279.7 ps, mean 269.1 ps
+   * - Power at the workload, sign-off's power corner
+     - 190.6 mW
+     - 139.6 mW
+   * - The same with the memories' sheet figures scaled by their enabled share (estimate)
+     - 85.0 mW
+     - 33.9 mW
+   * - Static drop per rail
+     - 1.22%
+     - 1.00%
+
+The sign-off adds the memory sheet's figure (6 mW for each store memory and 2 mW for each table, 114 mW) to every memory as if it were active in every cycle, and so does the drop analysis.
+In the workload the store memories are enabled in 2.5% to 5.1% of the cycles, the peer tables in 59.8% and the sine table in 69.4%, so the sheet figures scaled by each memory's enabled share come to 8.4 mW.
+That is the project's own estimate for the top's power budget, not a sign-off figure (runs/power.rst).
+
+The gain comes from the memories' clock energy, which the memory views charge on every clock edge whether or not the memory is enabled: 2.69 pJ a cycle and memory, 60.0 mW for the 21 memories of the base at 1.0625 GHz.
+With gated clocks it follows the enabled cycles.
+A stored symbol enables its buffer's memories for 636 writes and 636 drain reads in each antenna, 2,544 memory cycles or 6.8 nJ.
+Each beat through the lanes clocks both peer tables and the sine table, 8.1 pJ.
+In a real slot of 0.5 ms with fourteen symbols, three of them stored, that is 20.5 nJ for the store and 174.5 nJ for the tables (17 symbols of 1,272 beats, the drained ones included), 0.39 mW on average, where the base's memory clocks take 60.0 mW whatever the slot holds.
+Storing every symbol of a slot would add 0.15 mW, so the store's duty hardly moves the gain, and the beat rate through the tables sets what remains.
+These figures rest on the typical-only memory views and are estimates.
+
+The memories' clock pins are driven by clock gates inside the block, which a top never sees: the clock models and port budgets are formed as for the base.
+Its register tree is about 4 ps later at SS than the base's, so a top that swaps one version for the other must balance again.
 
 Views in a top
 --------------

@@ -461,6 +461,13 @@ The fast grade runs ``clk`` at up to 1.2 GHz (833 ps) in functional operation; t
 Its ports, pins, beats, commands, responses, registers, cycle counts and reset and scan rules are the base's exactly, so a top built for the base takes either grade.
 The input and output budgets keep their values in ps (Integration notes, section Ports and budgets).
 
+Low-power version
+-----------------
+
+The low-power version gates each memory's clock by its own access inside the block.
+Its ports, pins, beats, commands, responses, registers, cycle counts, reset and scan rules and port budgets are the base's exactly, so a top built for the base takes it unchanged.
+What a bench sees at the ports and in every register is the base's.
+
 Received power (final revision)
 -------------------------------
 

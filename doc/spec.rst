@@ -316,6 +316,68 @@ The clock check's limits follow the period: every register within 41 ps (5% of 8
 The floorplan check holds the fast grade to the base's band, 48.0% to 51.5% routed.
 Synthesis at 833 ps puts about a quarter of the cells in SLVT, most of them off the late paths, so after the routed repair the flow swaps SLVT cells with the most setup slack to LVT until SLVT is at most 20% of the cells, holding setup at the lower of 10 ps and the block's own worst.
 
+Low-power version
+-----------------
+
+The low-power version (``lp``) is the base with each memory's clock gated by its own access.
+It keeps the base's ports, pins, outline, memory placement, function, cycle counts, reset and scan rules, and its abstract equals the base's.
+
+Each memory's clock pin is driven by a clock gate of its own (the kit's x8 gate), whose test enable is tied low.
+The memory therefore sees a clock edge only in a cycle whose enable is high, writes and reads only on such an edge, and holds its output otherwise, as it does with ``ce_in`` low.
+
+.. list-table:: Memory clock enables
+   :header-rows: 1
+
+   * - Memories
+     - Gate enable
+     - ``ce_in``, ``we_in`` (as in the base)
+   * - 18 store memories
+     - ``ce`` and ``test_mode`` low
+     - ``ce`` and ``we`` with ``test_mode`` low and ``rst_n`` high
+   * - Sine table
+     - ``ce`` and ``test_mode`` low
+     - the same
+   * - Peer tables
+     - a beat at edge 3 (``r3_valid``) or the table's write, and ``test_mode`` low
+     - the same
+
+The force on ``ce_in`` and ``we_in`` stays where it is, so no gate can write a memory, and reset and the scan exit work as in the base.
+The gates stay closed while ``test_mode`` is high, so the memories are not clocked in scan shift.
+The peer tables' read enable comes through the subchannel map lookup, which is too deep for a gate clocked ahead of the registers, so their gates take the superset and ``ce_in`` still decides each access.
+
+The gate's own delay lies in the memory's clock (35 to 60 ps at SS).
+The low-power layout's tree therefore feeds each gate one gate delay earlier than the base feeds its memory, so that the memory keeps the base's lead of about 30 ps on the registers' mean at SS.
+Placement is timed with the gates' clock pins 70 ps and the memories' 30 ps ahead of the registers.
+The base's limits hold: registers within 47 ps, memories within 94 ps, every clock pin within 350 ps of the port, routed utilization 48.0% to 51.5%, and SLVT at most 25%.
+
+The sign-off still adds the sheet figure to every memory whatever its clock does, so of the 190.6 mW of the base only the memories' clock energy and the cells can change.
+The goal is ``power_mw`` at most 150 mW at the workload.
+
+.. list-table:: Figures of the low-power version (run sloc-lp)
+   :header-rows: 1
+
+   * - Figure
+     - Low-power version
+     - Base
+   * - Power at the workload, SS
+     - 139.6 mW
+     - 190.6 mW
+   * - Memories' Liberty power (clock energy and leakage)
+     - 10.8 mW
+     - 62.8 mW
+   * - Setup at SS, hold
+     - +37.5 ps, +15.3 ps
+     - +44.7 ps, +12.4 ps
+   * - Memories ahead of the registers' mean at SS, routed
+     - 43.9 ps
+     - 35.7 ps
+   * - Clock spread at SS, registers and memories
+     - 25.3 ps, 19.4 ps
+     - 20.7 ps, 25.5 ps
+   * - Routed utilization, SLVT
+     - 50.4%, 19.1%
+     - 49.8%, 9.3%
+
 Physical plan
 -------------
 
@@ -337,7 +399,7 @@ The first full pass, on a core of 174.80 um by 150.12 um, routed 7,057 um2 of st
 At 51% that area needs 13,837 um2 beside the macros, so the core is (13,837 + 13,128) / 174.80 = 154.3 um tall.
 Rows are 0.27 um, and the macros' M4 pins sit on M4 tracks only when the core spans four rows more than a multiple of eight, which gives 572 rows.
 
-The floorplan check holds each revision to its target, 51% for the base and the fast grade and 55% for the final revision.
+The floorplan check holds each revision to its target, 51% for the base, the fast grade and the low-power version and 55% for the final revision.
 A routed layout passes from 3 points under its target to 0.5 points over it.
 The targets are whole percents, and the base moved by 0.3 points between its signed-off layouts, so half a point over still meets the target.
 Three points under it would mean some 420 um2 of cells gone, more than any flow setting moved in our runs, so such a layout points at a lost unit or stage.

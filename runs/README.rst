@@ -792,7 +792,81 @@ Release 1.4 was built from commit 5441cab (release-6): SIGNOFF PASS for the thre
      - 49.8%, 56.8%, 56.8%, 51.0%
      - `release`_
 
+   * - power-base
+     - 802398e
+     - the power check alone on the base layout (build/signoff-power-base): 190.6 mW at the workload, 114.0 of it the memory sheet's figures and 60.0 the memories' clock energy; each memory clocked on every edge, the store memories enabled in 2.5% to 5.1% of the cycles
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 46,264
+     - 49.8%
+     - `power`_
+
+   * - lp-1
+     - 802398e, patch uncommitted
+     - the low-power version to placement with every memory gated by its exact ``ce``: the peer tables' gate enables miss by 62.8 ps through the map lookup with the gates clocked 70 ps ahead; the latency also reached the nine counters' gates (pattern too wide); the peer tables then take the superset
+     - -72.0
+     - -325.6
+     - n/a
+     - n/a
+     - n/a
+     - 44,369
+     - 48.6% placed
+     - `power`_
+
+   * - lp-2
+     - 802398e, patch uncommitted
+     - the same with the superset, through the tree: the tree stage kept the placement's pin latencies after the tree, so its repair saw -164.7 ps (``test_mode`` into a store gate) and added 1,028 hold buffers; the constraints now take the latencies off once the tree is built
+     - -164.7 at the tree
+     - -7,460
+     - +23.5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `power`_
+
+   * - lp-3
+     - e919c37
+     - the low-power version to GDS: tree stage +13.0 ps setup, +23.5 ps hold, 419 hold buffers; every gate enable +16.7 ps or more after the tree; routed 50.4%, SLVT 19.1%
+     - +30.2
+     - 0
+     - +15.6
+     - 0
+     - 0
+     - 47,166
+     - 50.4%
+     - `power`_
+
+   * - sloc-lp
+     - e919c37
+     - whole sign-off of lp-3 with --record: SIGNOFF PASS, 139.6 mW at the workload (goal 150), IR 1.00%; every own check passed, the abstract equal to the base's and the views in the top among them
+     - +37.5
+     - 0
+     - +15.3
+     - 0
+     - 0
+     - 47,166
+     - 50.4%
+     - `power`_
+
+   * - scan-exit-1
+     - bef087d
+     - the scan exit test with nine exit loads on the base's and the low-power version's routed netlists: every memory's write enable true at an exit, none written; the wrong exit order caught through both peer tables, the sine table and the store
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 46,264, 47,166
+     - n/a
+     - `scan_exit`_
+
 .. _ntaps: ntaps.rst
+.. _power: power.rst
+.. _scan_exit: scan_exit.rst
 .. _place: place.rst
 .. _fullpass: fullpass.rst
 .. _closure: closure.rst

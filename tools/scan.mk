@@ -76,12 +76,8 @@ scan-sim: $(SCAN_DIR)/files.f $(SCAN_DIR)/chains.f $(SCAN_DIR)/vectors/vectors.f
 	test "$$(tail -n 1 $(SCAN_DIR)/sim.log)" = "BENCH PASS"
 
 # SCAN EXIT AND RESET IN TRAFFIC
-# Nine exit loads leave shift one after another, each in the documented
-# order.  Each sets every macro enable flip-flop at 1 but for the registers
-# that make the write enable of a peer table, the sine table and a pair of
-# store macros true at the exit; the testbench sees each of those enables at
-# the memory's pins.  No memory may be written; the tables are then read back
-# through the lanes, and a two-cycle reset cuts a live symbol.
+# Nine exit loads, each write-enabling a peer table, the sine table and a
+# store pair at its exit.
 scan_exit_run = status=0; timeout $(SCAN_TIMEOUT) $(SIM_RUN) -nospecify --threads $(SCAN_THREADS) \
                     --build-threads $(SCAN_THREADS) -f $(SCAN_DIR)/exit_files.f -f $(SCAN_DIR)/chains.f \
                     -f $(SCAN_DIR)/exit_vectors/vectors.f +period_ns=$(SCAN_PERIOD_NS) $(2) --top sloc_scan_exit_tb \
@@ -98,11 +94,9 @@ scan-exit-sim: $(SCAN_DIR)/exit_files.f $(SCAN_DIR)/chains.f $(SCAN_DIR)/exit_ve
 	test "$$(tail -n 1 $(SCAN_DIR)/exit.log)" = "BENCH PASS"
 
 # WRONG EXIT ORDER
-# The same test with test_mode falling while rst_n is still high at every
-# exit. It passes only when the run fails, every check up to the exits passed
-# (each load's write enables among them), both peer tables, the sine table and
-# the store were written at the exits, and the check after them finds wrong
-# bins; it names each condition that is not met.
+# The same test with test_mode falling while rst_n is still high. It must fail
+# with wrong bins and with writes to both peer tables, the sine table and the
+# store, and it names each unmet condition.
 scan-sim-bad: $(SCAN_DIR)/exit_files.f $(SCAN_DIR)/chains.f $(SCAN_DIR)/exit_vectors/vectors.f
 	@$(call scan_exit_run,exit_bad.log,+exit_wrong_order); \
 	log=$(SCAN_DIR)/exit_bad.log; \

@@ -315,9 +315,8 @@ class Cones:
 
 
 # MEMORY CLOCK GATES
-# A clock gate inside a memory's wrapper may hold SE low, since it clocks
-# nothing but memories: its SE net is tied low (a TIELO cell or a constant),
-# and GCLK reaches only the clk pins of memories through buffers and inverters.
+# A memory's clock gate may tie SE low because its GCLK reaches only memory
+# clk pins, through buffers and inverters.
 def constant_low(graph, net, limit=16):
     inverted = 0
     for _ in range(limit):
@@ -447,20 +446,10 @@ def macro_enables(graph):
 
 
 # EXIT LOADS
-# Each memory's functional write enable, the we of its wrapper before the
-# force we & ~block, is decided by registers (rtl/sloc_peer.sv, sloc_ramp.sv
-# and sloc_store.sv, the same after eco/rsrp.patch, eco/page_filter.patch and
-# eco/lp.patch):
-#   u_peer.u_table_lo             r3_cfg & (r3_a1[31:28] == 4'h1), WR_PEER_LO
-#   u_peer.u_table_hi             r3_cfg & (r3_a1[31:28] == 4'h2), WR_PEER_HI
-#   u_datapath.u_ramp.u_sine      sine_we6
-#   u_store.g_buf[b].g_macro[m]   wr_valid & (wr_buf == b) & (wr_word[9:8] == m),
-#                                 for both u_sram_a0 and u_sram_a1
-# The two tables' opcodes exclude each other, and so do the nine buffer and
-# macro pairs of the store, so no one load sets every write enable.  Nine
-# loads run in turn: load n sets buffer n / 3 and macro n % 3, the low table
-# in the even loads and the high table in the odd ones, and the sine table in
-# all.  Every other flop that reaches a memory enable stays at 1.
+# Each memory's write enable is decoded from the registers below. The table
+# opcodes and the store's buffer and macro pairs exclude each other, so nine
+# loads run in turn (load n from 0 sets buffer n / 3 and macro n % 3, and the
+# low table when n is even).
 PEER_OPCODES = (("lo", 0x1), ("hi", 0x2))
 STORE_BUFFERS = 3
 STORE_MACROS = 3
@@ -478,17 +467,17 @@ def field(register, msb, lsb, value):
 def exit_loads():
     loads = []
     for number in range(STORE_BUFFERS * STORE_MACROS):
-        buf, macro = divmod(number, STORE_MACROS)
+        buffer, macro = divmod(number, STORE_MACROS)
         half, opcode = PEER_OPCODES[number % 2]
         registers = {"u_peer.r3_cfg": 1}
         registers.update(field("u_peer.r3_a1", 31, 28, opcode))
         registers["u_datapath.u_ramp.sine_we6"] = 1
         registers["u_store.wr_valid"] = 1
-        registers.update(field("u_store.wr_buf", 1, 0, buf))
+        registers.update(field("u_store.wr_buf", 1, 0, buffer))
         registers.update(field("u_store.wr_word", 9, 8, macro))
         targets = ["u_peer.u_table_%s" % half, "u_datapath.u_ramp.u_sine"]
-        targets += ["u_store.g_buf[%d].g_macro[%d].u_sram_%s" % (buf, macro, a) for a in ("a0", "a1")]
-        summary = "r3_cfg 1, r3_a1[31:28] %X, sine_we6 1, wr_valid 1, wr_buf %d, wr_word[9:8] %d" % (opcode, buf, macro)
+        targets += ["u_store.g_buf[%d].g_macro[%d].u_sram_%s" % (buffer, macro, a) for a in ("a0", "a1")]
+        summary = "r3_cfg 1, r3_a1[31:28] %X, sine_we6 1, wr_valid 1, wr_buf %d, wr_word[9:8] %d" % (opcode, buffer, macro)
         loads.append({"registers": registers, "targets": targets, "summary": summary})
     return loads
 
@@ -713,7 +702,7 @@ def main():
     for name in missing:
         errors.append("not on a chain: %s (%s)" % (name, graph.cell(name)))
 
-    # scan enables; a memory's own clock gate holds SE low
+    # scan enables, memory clock gates excepted
     macro_gates = 0
     for name, (cell, _) in sorted(graph.netlist.instances.items()):
         if cell.startswith(("SDF", "ICG")) and graph.source_port(graph.pin_net(name, "SE")) != ("scan_en", 0):

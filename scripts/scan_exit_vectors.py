@@ -85,8 +85,8 @@ def build(seed):
     load = list(case.stim)
     tables_written = model.last_table_write
 
-    # The testbench leaves scan test with its own reset of three cycles, after
-    # each of its exit loads; the tables keep their words through all of them.
+    # The testbench leaves scan test with a three-cycle reset after each exit
+    # load, and the tables keep their words through all of them.
     case.reset(3)
     start = len(case.stim)
 

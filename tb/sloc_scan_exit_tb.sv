@@ -1,5 +1,4 @@
-// Gate-level scan exit test of the stitched netlist: loads that set each memory's write enable leave shift one
-// after another, each in the documented exit order, then the tables are read back and a reset cuts live traffic.
+// Gate-level scan exit test of the stitched netlist.
 `timescale 1ns / 1ps
 
 module sloc_scan_exit_tb;
@@ -398,10 +397,7 @@ module sloc_scan_exit_tb;
             shift(Random, longest + Spare);
 
             // CAPTURE AND EXIT LOADS
-            // The shift that unloads the capture sets the first exit load:
-            // every macro enable flop at 1 but for the registers that decide
-            // the write enables of the load's memories.  Each later load is
-            // shifted in after the exit before it, from scan test entered again.
+            // The unload after capture also shifts in the first exit load.
             scan_en = 1'b0;
             tick();
             scan_en = 1'b1;
@@ -436,11 +432,9 @@ module sloc_scan_exit_tb;
                                    exit_loaded, differ_names));
 
                 // WRITE ENABLES AT THE EXIT CYCLE
-                // Before the exit's first edge, block is lifted for a moment
-                // with the clock low: test_mode falls and rises again with
-                // rst_n high and no edge between, so that each memory's pins
-                // show the wrapper's own ce and we.  In that moment rst_n
-                // also falls and rises, to see it hold them low alone.
+                // The block is lifted briefly with the clock low and no edge,
+                // so that the memory pins show the wrapper's ce and we. rst_n
+                // then drops alone, to see it hold them low by itself.
                 scan_en = 1'b0;
                 scan_in = '0;
                 #(Settle);

@@ -34,3 +34,16 @@ The final revision's run (final-1) caught 97% and 95%.
 
 After the new ``protocol`` case, the base run signoff-4 (commit dd42cda) caught 93% of the general draw and 95% of the control draw; the ``busy`` mutant is caught, and the first three survivors remain.
 The final revision's run final-2 caught 97% and 100%.
+
+Low-power version
+-----------------
+
+The low-power version's whole sign-off sloc-lp (commit e919c37, the base's bench on the ``lp`` RTL) caught 26 of 30 in the general draw and 19 of 20 in the control draw, both over their bars.
+Besides the base's three survivors it keeps two that come from the gated memory clocks:
+
+* ``u_store.g_buf[1].g_macro[2].u_sram_a0.u_gate.enable`` stuck at 1 at the clock gate: that store memory is then clocked on every edge, as in the base, and only power changes. The sign-off's proof that it changes no output did not finish within its time.
+* ``block`` stuck at 0 at ``u_store.g_buf[0].g_macro[0].u_sram_a0``: in test mode the memory's gate is closed, so no write reaches it, which is what ``testmode`` catches for the tables in the base.
+  By our reading of the store's RTL, in reset the memory can take one access at the first edge, into a buffer that the reset has freed and that the next capture writes from its first word before any drain reads it.
+
+No stimulus at the ports shows either of them, and the bench may not look inside the block.
+The scan exit test, which does look at each memory's pins on the routed netlist, checks that no memory is written in test mode or at an exit, but it is not one of the sign-off's benches.

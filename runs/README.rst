@@ -12,6 +12,7 @@ Release 1.1 was built and signed off the same way from commit 33f935f (release-3
 Release 1.2 was built from commit b727b0a (release-4): SIGNOFF PASS for the base, the final and the ECO revision; the own checks failed on the final revisions' utilization (57.1%), the memories' clock spread at SS in all three, and the undecided equivalence of the ECO revision.
 Release 1.3 was built from commit a270908 (release-5): SIGNOFF PASS for the three revisions; every own check passed, the memories' clock spread among them, but the final revisions' utilization (56.8%) and the undecided equivalence of the ECO revision.
 Release 1.4 was built from commit 5441cab (release-6): SIGNOFF PASS for the three revisions and the fast grade; every own check passed, the ECO revision's equivalence and the scan exit tests among them, but the final revisions' utilization (56.8%).
+Release 1.5 was built from commit 0bf8608 (release-8): SIGNOFF PASS for the three revisions, the fast grade and the low-power version (139.6 mW against its goal of 150 mW); every own check passed, the nine-load scan exit tests and the wrong exit order on every revision among them, but the final revisions' utilization (56.8%).
 
 .. _mutants: mutants.rst
 
@@ -863,6 +864,18 @@ Release 1.4 was built from commit 5441cab (release-6): SIGNOFF PASS for the thre
      - 46,264, 47,166
      - n/a
      - `scan_exit`_
+
+   * - release-8
+     - 0bf8608
+     - release 1.5 from a clean clone: make signoff SIGNOFF_FLAGS=--record and make handoff (96 minutes); SIGNOFF PASS for base, final, ECO, fast grade and low-power version (139.6 mW); failed own steps final-floorplan, eco-floorplan; base, final, ECO and fast layouts equal to release-6's byte for byte
+     - +44.7, +47.5, +47.5, +16.4, +37.5
+     - 0
+     - +12.4, +13.4, +13.3, +7.9, +15.3
+     - 0
+     - 0
+     - 46,264, 52,207, 52,207, 48,491, 47,166
+     - 49.8%, 56.8%, 56.8%, 51.0%, 50.4%
+     - `release`_
 
 .. _ntaps: ntaps.rst
 .. _power: power.rst

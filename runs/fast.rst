@@ -143,7 +143,7 @@ The worst setup path at SS and the worst hold path at FF are both ``rst_n`` into
 The worst path between registers at SS is a canceller tap product (``u_taps.tap_m1_8`` into lane 0's ``product8_ii``, +28.1 ps), and ``out_ready`` has +31.3 ps (into ``u_egress.drain_count``).
 Power rises with the clock.
 The fast grade's limits take the base's sheet figures scaled by 941/833 and rounded, 6.8 and 2.3 mW a macro, which give 129.3 of the 217.1 mW.
-The memories' Liberty clock energy adds 67.8 mW (the 60.0 mW of run power-base, in the record Power at the workload, scaled by 941/833) and their leakage 2.7 mW, which brings the memories to about 199.9 mW and leaves about 17.3 mW for the standard cells.
+The memories' Liberty clock energy adds 67.8 mW (the 60.0 mW of run power-base, in the record Power at the workload, scaled by 941/833) and their leakage 2.7 mW, which brings the memories to about 199.9 mW and leaves about 17.3 mW for the standard cells; release-8's fast report confirms a memory class of 199.875 mW and 17.25 mW for the cells.
 The three mutant survivors are the base's own (the clock gate's test enable held at 1, ``u_cfg.buf_state[0]`` and ``u_taps.valid9``), since the RTL is the same.
 
 Our own checks on fast-1 all passed: pins against signoff/sloc.pins, Vt (20.0%), floorplan band (51.0%, band 48.0% to 51.5%) and M7 reservation, clock spread and insertion (limits 41 and 83 ps from 833 ps), scan enable, routed-netlist equivalence, the LEF abstract byte for byte equal to the base's, and the views in the top-level harness at 833 ps (every figure within 10 ps).

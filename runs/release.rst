@@ -1,6 +1,212 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Run release-8 built the three released revisions, the fast grade and the low-power version from a clean clone of commit 0bf8608 beside the project's other folders, with ``build/`` linked to an empty folder, and ran:
+
+::
+
+    make signoff SIGNOFF_FLAGS=--record
+    make handoff
+
+The two commands took 96 minutes together, and ``--record`` wrote the five revisions' figures to ``runs/signoff.csv``.
+The release adds the low-power version (runs/power.rst) and the scan exit test's nine loads (runs/scan_exit.rst).
+The four layouts of release 1.4 are unchanged byte for byte, and the low-power version's equals the one of run sloc-lp:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - DEF SHA-256
+     - GDS SHA-256
+     - Release 1.4 (release-6)
+   * - base
+     - ``eb0b810e``
+     - ``ccb6d65d``
+     - equal
+   * - final
+     - ``0333d6ff``
+     - ``8b1c7f70``
+     - equal
+   * - final-eco
+     - ``9e4bf712``
+     - ``fba1c852``
+     - equal
+   * - fast
+     - ``c1dbd8c7``
+     - ``ad5be84a``
+     - equal
+   * - lp
+     - ``4f3857b4``
+     - ``c5996270``
+     - new (equal to run lp-3)
+
+Verdicts
+~~~~~~~~
+
+::
+
+    SIGNOFF PASS sloc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sloc-final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sloc-final-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sloc-fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sloc-lp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    make signoff: failed steps: final-floorplan eco-floorplan
+
+``sloc-lp`` meets its goal of 150 mW at 139.6 mW.
+Every other step passed: each revision's layout, pins, Vt, clock, scan enable, four-state reset, routed-netlist equivalence, scan shift test, scan exit test and wrong-exit-order case, the ECO abstract against the final's, the fast grade's and the low-power version's against the base's, and the five revisions' views in the top-level harness.
+The two failed steps are the final revisions' utilization, 56.8% against 55% (signoff/pending).
+
+The scan exit test ran its nine loads on all five routed netlists: every memory's write enable was true at an exit and none was written.
+With the wrong exit order every revision failed as it must, with writes to both peer tables (5 and 4), the sine table (9) and the store (18), and 630 (base), 631 (final and ECO), 894 (fast) and 826 (low-power) wrong bins.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Final
+     - ECO revision
+     - Fast grade
+     - Low-power
+   * - Clock (ps)
+     - 941
+     - 941
+     - 941
+     - 833
+     - 941
+   * - Setup slack, SS (ps)
+     - +44.7
+     - +47.5
+     - +47.5
+     - +16.4
+     - +37.5
+   * - Hold slack, worst corner (ps)
+     - +12.4
+     - +13.4
+     - +13.3
+     - +7.9
+     - +15.3
+   * - Cell area (um2), utilization
+     - 6,900.2, 49.8%
+     - 7,871.8, 56.8%
+     - 7,871.8, 56.8%
+     - 7,076.2, 51.0%
+     - 6,994.2, 50.4%
+   * - Synthesized and placed cells
+     - 42,257, 46,264
+     - 47,506, 52,207
+     - 46,845, 52,207
+     - 44,416, 48,491
+     - 43,420, 47,166
+   * - Hold buffers at memory inputs (area report)
+     - 199, 15.5 um2
+     -
+     -
+     -
+     - 515, 40.9 um2
+   * - IR drop
+     - 1.22%
+     - 1.22%
+     - 1.22%
+     - 1.39%
+     - 1.00%
+   * - Lines, branches covered
+     - 99.7%, 99.6%
+     - 99.6%, 99.2%
+     - 99.6%, 99.2%
+     - 99.7%, 99.6%
+     - 99.7%, 99.6%
+   * - Mutants caught (all, control)
+     - 28 of 30, 19 of 20
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+     - 28 of 30, 19 of 20
+     - 26 of 30, 19 of 20
+
+Power by the sign-off's classes, at the workload (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Base
+     - Final
+     - ECO revision
+     - Fast grade
+     - Low-power
+   * - ``power_mw``
+     - 190.603
+     - 191.734
+     - 191.738
+     - 217.125
+     - 139.583
+   * - ``macro_power_mw``
+     - 176.784
+     - 176.783
+     - 176.783
+     - 199.875
+     - 124.794
+   * - ``clock_power_mw``
+     - 2.559
+     - 2.930
+     - 2.930
+     - 3.062
+     - 2.437
+   * - ``sequential_power_mw``
+     - 4.400
+     - 4.426
+     - 4.428
+     - 4.851
+     - 4.326
+   * - ``combinational_power_mw``
+     - 6.860
+     - 7.595
+     - 7.596
+     - 9.338
+     - 8.027
+   * - ``internal_power_mw``
+     - 67.547
+     - 68.168
+     - 68.169
+     - 77.521
+     - 16.294
+   * - ``switching_power_mw``
+     - 5.931
+     - 6.300
+     - 6.302
+     - 6.873
+     - 5.907
+   * - ``leakage_power_mw``
+     - 3.125
+     - 3.267
+     - 3.267
+     - 3.432
+     - 3.383
+
+The memory class holds the sheet figures (114 mW at 941 ps, 129.3 mW at the fast grade's rounded 6.8 and 2.3 mW) and the memories' Liberty power.
+In the low-power version the memories' Liberty power is 10.8 mW against 62.8 mW in the base, because each memory's clock pin sees only its enabled cycles.
+The fast grade's memory class of 199.875 mW confirms the corrected sentence of runs/fast.rst (129.3 mW of sheet figures, 67.8 mW of clock energy, 2.7 mW of leakage).
+
+Worst paths
+~~~~~~~~~~~
+
+The base, final, ECO and fast grade's worst paths are those of release 1.4.
+The low-power version's worst setup path at SS runs from ``u_datapath.u_ramp.factor_im[10]`` to lane 0's ``product10_ii_high[31]`` (+37.5 ps, 22 stages), and its worst hold path at FF from the spare flip-flop ``spare_egress_1_ff`` into ``u_egress.drain_rd[1]`` (+15.3 ps).
+No memory clock gate's enable is among the worst paths.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+As in release 1.4: DRC beyond the deck's sampled windows, ATPG, a top-level harness with a power grid and a real clock.
+The low-power version's power rests on the typical-only memory views, and shift-mode power is not judged.
+CI passed from a clean clone of commit 976f2a7 with an empty HOME in 9 minutes (17 steps); the commits up to 0bf8608 after it changed records and the scan exit test's comments and names, which CI does not run.
+
 Release 1.4
 -----------
 

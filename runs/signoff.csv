@@ -55,3 +55,17 @@ sloc-final-eco,setup_slack_ns,0.047477
 sloc-final-eco,synth_cells,46845
 sloc-final-eco,timed_endpoints,36444
 sloc-final-eco,wire_length_um,406503
+sloc-lp,bench_live_latency_cycles,13
+sloc-lp,bench_symbol_cycles,1284
+sloc-lp,cell_area_um2,6995.09
+sloc-lp,core_area_um2,26995.8
+sloc-lp,die_area_um2,27711.6
+sloc-lp,excepted_endpoints,0
+sloc-lp,exceptions,4
+sloc-lp,hold_slack_ns,0.015298
+sloc-lp,period_ns,0.941
+sloc-lp,power_mw,139.583
+sloc-lp,setup_slack_ns,0.03751
+sloc-lp,synth_cells,43420
+sloc-lp,timed_endpoints,29855
+sloc-lp,wire_length_um,354312

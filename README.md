@@ -18,11 +18,11 @@ The routed base layout of run `release-5` (the same in `release-6` and `release-
 | 1.2 | 424d56e | run `release-4`, a clean clone of b727b0a | spare cells in both revisions; the base takes the final's area measures (49.9%); the ECO revision `final-eco`: the received-power page filter built on the final's spare cells in metal only, signed off with the final's base layers, pins and outline frozen |
 | 1.3 | 8f56d94 | run `release-5`, a clean clone of a270908 | the memories hung on the clock tree through head buffers: their clock spread at SS falls from 107.4 to 25.5 ps (base) and from 103.3 to 34.5 ps (final and ECO), within the 94 ps limit; final setup slack +47.5 ps and 56.8% |
 | 1.4 | e6af78c | run `release-6`, a clean clone of 5441cab | the fast grade `sloc-fast`: the base at 833 ps (1.2 GHz) in the base's outline, pins and macros, setup +16.4 ps, 51.0%, abstract equal to the base's; the ECO revision's own equivalence proved; a scan exit test with every memory enable flip-flop loaded with 1; base, final and ECO layouts unchanged byte for byte |
-| 1.5 | RELEASE_COMMIT | run `release-8`, a clean clone of 0bf8608 | the low-power version `sloc-lp`: each memory's clock gated by its access, 139.6 mW at the workload against the base's 190.6 mW (goal 150 mW), in the base's outline, pins and macros with an abstract equal to the base's; the scan exit test drives every memory's write enable true at an exit (nine loads); base, final, ECO and fast layouts unchanged byte for byte |
+| 1.5 | 005f068 | run `release-8`, a clean clone of 0bf8608 | the low-power version `sloc-lp`: each memory's clock gated by its access, 139.6 mW at the workload against the base's 190.6 mW (goal 150 mW), in the base's outline, pins and macros with an abstract equal to the base's; the scan exit test drives every memory's write enable true at an exit (nine loads); base, final, ECO and fast layouts unchanged byte for byte |
 
 Release 1.5 hands three revisions, the fast grade and the low-power version to chip integration (`make handoff`, with each revision's spare-cell list; doc/integration.rst describes each file and the rules for the top).
 Every figure below comes from run `release-8`, in which `make signoff` and `make handoff` ran from a clean clone of commit 0bf8608 (runs/release.rst).
-The commits after 0bf8608 change records, documents, the run table's figures file and tools/README.rst only, so they build the same layouts.
+The commits after 0bf8608 change records, documents, the run table's figures file, tools/README.rst and the make rule of the low-power version's picture only, so they build the same layouts.
 
 ## Targets and results
 

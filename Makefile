@@ -55,9 +55,9 @@ VT_RECOVER_PCT = 20
 endif
 
 # The low-power version (the base with gated memory clocks) places with the
-# memory clock gates' planned lead as clock latency (constraints/lp/layout),
+# memory clock gates' planned advance as clock latency (constraints/lp/layout),
 # and its tree feeds each gate early enough that the memory keeps the base's
-# lead (CTS_MACRO_GATES).
+# advance (CTS_MACRO_GATES).
 ifeq ($(REVISION),lp)
 override SDC_FILES := $(sort $(wildcard constraints/*.sdc constraints/layout/*.sdc))
 PNR_SDC         = constraints/lp/layout/flow.sdc
@@ -405,7 +405,7 @@ lp-own-checks: lp-views
 	cmp $(PNR_DIR)/views/$(DESIGN).lef $(LP_DIR)/pnr/views/$(DESIGN).lef
 
 # Setup slack of the memory clock gates' enables and of the memories' ce_in,
-# at placement (the planned lead as latency) and after the tree.
+# at placement (the planned advance as latency) and after the tree.
 gate_enables = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(LP_DIR)/pnr SDC_FILE=constraints/lp/layout/flow.sdc \
                ODB=$(LP_DIR)/pnr/$(1).odb OUT=$(LP_DIR)/pnr/enables_$(1).tsv \
                $(PNR_RUN) scripts/gate_enables.tcl > $(LP_DIR)/pnr/enables_$(1).log 2>&1 \

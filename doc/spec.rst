@@ -346,7 +346,7 @@ The gates stay closed while ``test_mode`` is high, so the memories are not clock
 The peer tables' read enable comes through the subchannel map lookup, which is too deep for a gate clocked ahead of the registers, so their gates take the superset and ``ce_in`` still decides each access.
 
 The gate's own delay lies in the memory's clock (35 to 60 ps at SS).
-The low-power layout's tree therefore feeds each gate one gate delay earlier than the base feeds its memory, so that the memory keeps the base's lead of about 30 ps on the registers' mean at SS.
+The low-power layout's tree therefore feeds each gate one gate delay earlier than the base feeds its memory, so that the memory stays about 30 ps ahead of the registers' mean at SS, as in the base.
 Placement is timed with the gates' clock pins 70 ps and the memories' 30 ps ahead of the registers.
 The base's limits hold: registers within 47 ps, memories within 94 ps, every clock pin within 350 ps of the port, routed utilization 48.0% to 51.5%, and SLVT at most 25%.
 

@@ -38,7 +38,7 @@ CTS_MACROS_PER_NET   ?= 2
 CTS_MACRO_TOLERANCE  ?= 15
 # With 1, each macro's clock pin is driven by its own clock gate (the
 # low-power version): the tree feeds the gate, and the macro pin behind it is
-# held to the same lead, so the gate is fed one gate delay earlier.
+# held to the same clock advance, so the gate is fed one gate delay earlier.
 CTS_MACRO_GATES      ?= 0
 # A setup margin of 15 ps at the tree and at global route took the routed
 # block from +6.1 to +44.1 ps at SS for 173 more cells.

@@ -392,7 +392,7 @@ The project's estimate of the sheet figures scaled by the enabled share stays at
 Enable paths
 ------------
 
-Placement times with ideal clocks, so the low-power layout constraints (constraints/lp/layout/flow.sdc) give each gate's clock pin a latency of -70 ps and each memory's -30 ps, the lead that the tree builds.
+Placement times with ideal clocks, so the low-power layout constraints (constraints/lp/layout/flow.sdc) give each gate's clock pin a latency of -70 ps and each memory's -30 ps, the advance that the tree builds.
 ``make lp-enables`` reports the setup slack at SS of each gate's enable and each memory's ``ce_in`` on the placed database and after the tree (estimated wires).
 
 .. list-table::
@@ -451,9 +451,9 @@ Against the base
      - 50.4%, 19.1%
 
 The tree balances the memory pins against the registers at SS, where the gate takes 35 to 60 ps.
-At FF the gate is faster in proportion, and at the tree stage, where hold is repaired, the memories' lead on the estimated wires was 3.4 ps against the base's 9.9 ps, with the memories spread over 21.5 ps against 10.6 ps.
+At FF the gate is faster in proportion, and at the tree stage, where hold is repaired, the memories were ahead by 3.4 ps on the estimated wires against the base's 9.9 ps, with the memories spread over 21.5 ps against 10.6 ps.
 So the memory inputs took 316 more hold buffers, 25.4 um2, well under the 120 to 160 um2 that a gate hung where the base feeds its memory would have cost.
-Once routed and extracted, the lead at FF is 21.4 ps (base 18.7 ps).
+Once routed and extracted, they are 21.4 ps ahead at FF (base 18.7 ps).
 
 Scripts
 -------

@@ -1,5 +1,5 @@
 # Layout constraints of the low-power version: the base's layout constraints,
-# and the memory clock gates' planned lead while the clock is ideal.
+# and the memory clock gates' planned advance while the clock is ideal.
 set constraints_lp_layout [file dirname [file normalize [info script]]]
 source [file join $constraints_lp_layout .. .. layout flow.sdc]
 
@@ -8,8 +8,8 @@ source [file join $constraints_lp_layout .. .. layout flow.sdc]
 # as in the base, and feeds the macro's clock gate one gate delay earlier
 # (about 37 ps at SS for the x8 gate): the gate is clocked about 70 ps ahead
 # of the registers. Placement times with ideal clocks, so it is given these
-# latencies, and judges the gates' enable paths against the lead that the
-# tree will build. A pin's latency also overrides the propagated clock, so
+# latencies, and judges the gates' enable paths against the advance that
+# the tree will build. A pin's latency also overrides the propagated clock, so
 # once the tree is built it is taken off again, for the stage that read these
 # constraints before its tree.
 set memories {*.u_sram_a0 *.u_sram_a1 *.u_table_lo *.u_table_hi *.u_sine}

@@ -22,7 +22,7 @@ The routed base layout of run `release-5` (the same in `release-6` and `release-
 
 Release 1.5 hands three revisions, the fast grade and the low-power version to chip integration (`make handoff`, with each revision's spare-cell list; doc/integration.rst describes each file and the rules for the top).
 Every figure below comes from run `release-8`, in which `make signoff` and `make handoff` ran from a clean clone of commit 0bf8608 (runs/release.rst).
-The commits after 0bf8608 change records, documents, the run table's figures file, tools/README.rst and the make rule of the low-power version's picture only, so they build the same layouts.
+The commits after 0bf8608 change records, documents, the run table's figures file, tools/README.rst, the make rule of the low-power version's picture and comments in the make files and the low-power layout constraints only, so they build the same layouts (the low-power layout, rebuilt from placement after the comment change, has the same DEF and GDS digests).
 
 ## Targets and results
 
@@ -65,7 +65,7 @@ Macro timing and power rest on typical-only SRAM views with a 10% derate, so eve
 - Closed in release 1.5: the scan exit test drives both peer tables', the sine table's and all 18 store memories' write enables true at an exit and sees each at the memory's pins, and the wrong exit order is caught through both peer tables, the sine table and the store on every revision (runs/scan_exit.rst).
 - Open: the final revision routes at 56.8% against the planned 55%, and the ECO revision with it, so `make signoff` names their floorplan steps as failed and exits nonzero. Synthesis and scan alone take 53.0% of the outline, and the received-power unit needs about 5 points; the spares add 41.5 um2 (`signoff/pending`, runs/final_area.rst).
 - Open: mutants of the RTL that no stimulus at the ports can show survive, three in the base's draws (and so the fast grade's), one in the final's and the ECO revision's, and in the low-power version's the base's three and two of its gated memory clocks (runs/mutants.rst, runs/release.rst).
-- Weakness: the exit testbench has run only in the team's simulator. The low-power version's memory inputs took 40.9 um2 of hold buffers against the base's 15.5 um2, because the tree balances the gates at SS and the memories' lead at FF was smaller at the tree stage.
+- Weakness: the exit testbench has run only in the team's simulator. The low-power version's memory inputs took 40.9 um2 of hold buffers against the base's 15.5 um2, because the tree balances the gates at SS and the memories were less far ahead at FF at the tree stage.
 - Not checked: DRC beyond the 58 of 288 windows that the deck samples; exact captured values in scan (there is no ATPG); the top-level harness has no power grid and an ideal clock, and its shapes were checked against the abstract only; the ECO map's gate names hold for the final revision's present synthesis only.
 
 ## Use

@@ -206,6 +206,8 @@ What was not checked
 As in release 1.4: DRC beyond the deck's sampled windows, ATPG, a top-level harness with a power grid and a real clock.
 The low-power version's power rests on the typical-only memory views, and shift-mode power is not judged.
 CI passed from a clean clone of commit 976f2a7 with an empty HOME in 9 minutes (17 steps); the commits up to 0bf8608 after it changed records and the scan exit test's comments and names, which CI does not run.
+After the release, CI passed again from a clean clone of commit 81cbf5c with an empty HOME (17 steps, 9 min 20 s).
+Commit 15bddfa then changed a comment in the low-power layout constraints, which are an input of its placement. The low-power layout rebuilt from placement in the working build has the same DEF and GDS digests (``4f3857b4``, ``c5996270``).
 
 Release 1.4
 -----------

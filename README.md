@@ -66,7 +66,7 @@ Macro timing and power rest on typical-only SRAM views with a 10% derate, so eve
 - Open: the final revision routes at 56.8% against the planned 55%, and the ECO revision with it, so `make signoff` names their floorplan steps as failed and exits nonzero. Synthesis and scan alone take 53.0% of the outline, and the received-power unit needs about 5 points; the spares add 41.5 um2 (`signoff/pending`, runs/final_area.rst).
 - Open: mutants of the RTL that no stimulus at the ports can show survive, three in the base's draws (and so the fast grade's), one in the final's and the ECO revision's, and in the low-power version's the base's three and two of its gated memory clocks (runs/mutants.rst, runs/release.rst).
 - Weakness: the exit testbench has run only in the team's simulator. The low-power version's memory inputs took 40.9 um2 of hold buffers against the base's 15.5 um2, because the tree balances the gates at SS and the memories were less far ahead at FF at the tree stage.
-- Not checked: DRC beyond the 58 of 288 windows that the deck samples; exact captured values in scan (there is no ATPG); the top-level harness has no power grid and an ideal clock, and its shapes were checked against the abstract only; the ECO map's gate names hold for the final revision's present synthesis only.
+- Not checked: DRC beyond the 58 of 288 windows that the deck samples; exact captured values in scan (there is no ATPG); the top-level harness has no power grid and an ideal clock, and its shapes were checked against the abstract only; the ECO map's gate names hold for the final revision's present synthesis only. The low-power version's power in the shift mode is not judged, and its memory power rests on typical-only views.
 
 ## Use
 

@@ -143,15 +143,30 @@ proc latest {pins property} {
 
 estimate_parasitics -placement
 set arrivals {}
+set early_arrivals {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival ne ""} { lappend arrivals $arrival }
+  set arrival [get_property $pin arrival_min_rise]
+  if {$arrival ne ""} { lappend early_arrivals $arrival }
 }
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set ceiling [tcl::mathfunc::max {*}$arrivals]
 set target [expr {$mean - $::env(CTS_MACRO_LEAD)}]
 puts [format "register clock arrival: mean %.1f ps, latest %.1f ps; macro target %.1f ps" $mean $ceiling $target]
+
+# With CTS_MACRO_LEAD_FF (ps), a macro pin's early arrival at FF is also held
+# at least that far ahead of the registers' mean early arrival there, and a
+# candidate is charged ten times each ps it falls short. Behind a clock gate, the
+# macro's lead at SS alone left it 3.4 ps ahead at FF, where its inputs' hold
+# is repaired.
+set lead_ff [expr {[info exists ::env(CTS_MACRO_LEAD_FF)] ? $::env(CTS_MACRO_LEAD_FF) : ""}]
+if {$lead_ff ne ""} {
+  set mean_ff [expr {[tcl::mathop::+ {*}$early_arrivals] / [llength $early_arrivals]}]
+  set target_ff [expr {$mean_ff - $lead_ff}]
+  puts [format "register early clock arrival at FF: mean %.1f ps; macro early target at most %.1f ps" $mean_ff $target_ff]
+}
 
 set dbu [$block getDbUnitsPerMicron]
 
@@ -191,7 +206,7 @@ proc macros_fed {net buffer} {
 # the macros at the west end either 60 ps early or 40 ps late, from the
 # clock gates' leaves or from the deep nets near them.
 proc place_macro_buffer {pin buffer head root} {
-  global block ceiling target macro_buffers macro_gates
+  global block ceiling target macro_buffers macro_gates lead_ff target_ff
   set iterm [sta::sta_to_db_pin $pin]
   set input [$buffer findITerm A]
   set head_input [$head findITerm A]
@@ -246,6 +261,9 @@ proc place_macro_buffer {pin buffer head root} {
       set cost [expr {abs([get_property [measured $pin] arrival_max_rise] - $target) +
                       10 * max(0.0, [latest $pins arrival_max_rise] - [dict get $floor $net]) +
                       10 * max(0.0, [latest $pins slew_max] - $::env(CTS_MACRO_SLEW))}]
+      if {$lead_ff ne ""} {
+        set cost [expr {$cost + 10 * max(0.0, [get_property [measured $pin] arrival_min_rise] - $target_ff)}]
+      }
       if {$cost < $best_cost} {
         set best [list $net $option $place]
         set best_cost $cost
@@ -320,6 +338,12 @@ set arrivals {}
 foreach {pin buffer head root} $macro_pins { lappend arrivals [get_property [measured $pin] arrival_max_rise] }
 puts [format "macro clock arrival: %.1f to %.1f ps, spread %.1f ps" [tcl::mathfunc::min {*}$arrivals] \
   [tcl::mathfunc::max {*}$arrivals] [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+if {$lead_ff ne ""} {
+  set arrivals {}
+  foreach {pin buffer head root} $macro_pins { lappend arrivals [get_property [measured $pin] arrival_min_rise] }
+  puts [format "macro early clock arrival at FF: %.1f to %.1f ps, mean lead %.1f ps" [tcl::mathfunc::min {*}$arrivals] \
+    [tcl::mathfunc::max {*}$arrivals] [expr {$mean_ff - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+}
 
 report_cts
 

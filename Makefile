@@ -25,12 +25,13 @@ FORCE:
 # Settings that differ between revisions are chosen by the build folder, so
 # any target that builds into build/final builds the final revision's layout,
 # however make was called.
-REVISION ?= $(if $(filter %/final,$(BUILD)),final,$(if $(filter %/final_eco,$(BUILD)),final-eco,$(if $(filter %/fast,$(BUILD)),fast,$(if $(filter %/lp,$(BUILD)),lp,base))))
+REVISION ?= $(if $(filter %/final,$(BUILD)),final,$(if $(filter %/final_eco,$(BUILD)),final-eco,$(if $(filter %/fast,$(BUILD)),fast,$(if $(filter %/lp,$(BUILD)),lp,$(if $(filter %/final_lp,$(BUILD)),final-lp,base)))))
 
 SPARE_UNITS_base  = cfg u_cfg.* 4 peer u_peer.r4_* 4 egress u_egress.* 4
 SPARE_UNITS_final = $(SPARE_UNITS_base) rsrp u_rsrp.* 4
 SPARE_UNITS_fast  = $(SPARE_UNITS_base)
 SPARE_UNITS_lp    = $(SPARE_UNITS_base)
+SPARE_UNITS_final-lp = $(SPARE_UNITS_final)
 SPARE_UNITS       = $(SPARE_UNITS_$(REVISION))
 
 UTILIZATION_TARGET_base  = 0.51
@@ -38,6 +39,7 @@ UTILIZATION_TARGET_final = 0.55
 UTILIZATION_TARGET_final-eco = 0.55
 UTILIZATION_TARGET_fast  = 0.51
 UTILIZATION_TARGET_lp    = 0.51
+UTILIZATION_TARGET_final-lp = 0.55
 UTILIZATION_TARGET       = $(UTILIZATION_TARGET_$(REVISION))
 
 # The fast grade (1.2 GHz) times every step against its own constraints in
@@ -64,6 +66,20 @@ PNR_SDC         = constraints/lp/layout/flow.sdc
 CTS_MACRO_GATES = 1
 endif
 
+# The low-power version of the received-power revision places and builds its
+# tree as the low-power version does. Its tree also keeps the memories ahead
+# of the registers at FF (CTS_MACRO_LEAD_FF), where the low-power version's
+# memories were 3.4 ps ahead at the hold repair against the base's 9.9 ps, and
+# its routed block gives SLVT cells back to LVT, as the fast grade's does,
+# since a fresh synthesis took the low-power version's SLVT from 9.3% to 19.1%.
+ifeq ($(REVISION),final-lp)
+override SDC_FILES := $(sort $(wildcard constraints/*.sdc constraints/layout/*.sdc))
+PNR_SDC           = constraints/lp/layout/flow.sdc
+CTS_MACRO_GATES   = 1
+CTS_MACRO_LEAD_FF = 10
+VT_RECOVER_PCT    = 12
+endif
+
 include tools/tools.mk
 include tools/scan.mk
 include tools/xprop.mk
@@ -79,7 +95,7 @@ endif
 # CHECKS
 .PHONY: help ci-model ci-bench ci-final-bench ci-eco-bench ci-flow ci-equiv ci-early ci-floorplan ci xprop signoff \
         ci-fast-flow ci-fast-equiv ci-fast-early ci-fast-floorplan \
-        ci-lp-bench ci-lp-flow ci-lp-equiv ci-lp-early ci-lp-floorplan
+        ci-lp-bench ci-lp-flow ci-lp-equiv ci-lp-early ci-lp-floorplan ci-final-lp-bench ci-final-lp-early
 
 help:
 	@echo "make ci         what CI runs (see .ci/run): model tests, bench checks, flow to placement, equivalence, early sign-off, floorplan check"
@@ -140,9 +156,21 @@ ci-lp-early: ci-lp-flow
 ci-lp-floorplan: ci-lp-flow
 	$(LP_MAKE) $(LP_DIR)/pnr/floorplan_check.txt
 
+# The low-power received-power revision has its bench and an early sign-off
+# of its synthesized netlist. Like the final revision, it has no placed
+# floorplan check here: its utilization is over the final's 55% band, a listed
+# miss that make signoff judges.
+ci-final-lp-bench: final-lp-rtl
+	signoff run signoff/sloc_final_lp.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff-ci-final-lp
+
+ci-final-lp-early: final-lp-rtl
+	$(FINAL_LP_MAKE) synth
+	signoff run signoff/sloc_final_lp.toml --early $(FINAL_LP_DIR)/synth/sloc.v --out $(BUILD)/signoff-early-final-lp
+
 ci: ci-model ci-bench ci-final-bench ci-eco-bench ci-flow ci-equiv ci-early ci-floorplan \
     ci-fast-flow ci-fast-equiv ci-fast-early ci-fast-floorplan \
-    ci-lp-bench ci-lp-flow ci-lp-equiv ci-lp-early ci-lp-floorplan
+    ci-lp-bench ci-lp-flow ci-lp-equiv ci-lp-early ci-lp-floorplan \
+    ci-final-lp-bench ci-final-lp-early
 
 # OWN CHECKS OF THE ROUTED LAYOUT
 FINAL_DEF = $(PNR_DIR)/12_final.def
@@ -185,6 +213,7 @@ area-report:
 	@$(call area_report,final,$(FINAL_DIR)/synth/sloc.v,$(FINAL_DIR)/pnr)
 	@$(call area_report,fast,$(FAST_DIR)/synth/sloc.v,$(FAST_DIR)/pnr)
 	@$(call area_report,lp,$(LP_DIR)/synth/sloc.v,$(LP_DIR)/pnr)
+	@$(call area_report,final-lp,$(FINAL_LP_DIR)/synth/sloc.v,$(FINAL_LP_DIR)/pnr)
 
 # PICTURE OF THE ROUTED LAYOUT
 $(PNR_DIR)/12_final.png: $(PNR_DIR)/12_final.def flow/picture.tcl
@@ -406,17 +435,69 @@ lp-own-checks: lp-views
 
 # Setup slack of the memory clock gates' enables and of the memories' ce_in,
 # at placement (the planned advance as latency) and after the tree.
-gate_enables = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(LP_DIR)/pnr SDC_FILE=constraints/lp/layout/flow.sdc \
-               ODB=$(LP_DIR)/pnr/$(1).odb OUT=$(LP_DIR)/pnr/enables_$(1).tsv \
-               $(PNR_RUN) scripts/gate_enables.tcl > $(LP_DIR)/pnr/enables_$(1).log 2>&1 \
-               || { tail -20 $(LP_DIR)/pnr/enables_$(1).log; exit 1; }; \
-               column -t $(LP_DIR)/pnr/enables_$(1).tsv
+# Arguments: the layout folder and the stage.
+gate_enables = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(1) SDC_FILE=constraints/lp/layout/flow.sdc \
+               ODB=$(1)/$(2).odb OUT=$(1)/enables_$(2).tsv \
+               $(PNR_RUN) scripts/gate_enables.tcl > $(1)/enables_$(2).log 2>&1 \
+               || { tail -20 $(1)/enables_$(2).log; exit 1; }; \
+               column -t $(1)/enables_$(2).tsv
 
 .PHONY: lp-enables
 lp-enables: lp-rtl
 	$(LP_MAKE) $(LP_DIR)/pnr/9_cts.odb
-	@$(call gate_enables,8_placed)
-	@$(call gate_enables,9_cts)
+	@$(call gate_enables,$(LP_DIR)/pnr,8_placed)
+	@$(call gate_enables,$(LP_DIR)/pnr,9_cts)
+
+# LOW-POWER VERSION OF THE RECEIVED-POWER REVISION
+# The base RTL plus eco/rsrp.patch, eco/lp.patch and eco/final_lp.patch (the
+# page filter beside the symbol mask, and ID as in the ECO revision), in a
+# copy, through the final revision's flow, outline, pins and macro placement
+# with the low-power version's gated memory clocks, into build/final_lp.
+FINAL_LP_DIR := $(BUILD)/final_lp
+
+FINAL_LP_MAKE = $(MAKE) --no-print-directory BUILD=$(FINAL_LP_DIR) \
+                RTL_FILES="$$(ls $(FINAL_LP_DIR)/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" \
+                SYNTH_DIR=$(FINAL_LP_DIR)/synth PNR_DIR=$(FINAL_LP_DIR)/pnr ECO_DIR=$(FINAL_LP_DIR)/pnr-eco \
+                SCAN_DIR=$(FINAL_LP_DIR)/scan XPROP_DIR=$(FINAL_LP_DIR)/xprop
+
+$(FINAL_LP_DIR)/rtl.done: $(call content_stamp,final-lp-rtl,$(RTL) eco/rsrp.patch eco/lp.patch eco/final_lp.patch scripts/design_json.py)
+	rm -rf $(FINAL_LP_DIR)/rtl
+	mkdir -p $(FINAL_LP_DIR)
+	cp -r rtl $(FINAL_LP_DIR)/rtl
+	patch -p1 -s -d $(FINAL_LP_DIR) < eco/rsrp.patch
+	patch -p1 -s --no-backup-if-mismatch -d $(FINAL_LP_DIR) < eco/lp.patch
+	patch -p1 -s -d $(FINAL_LP_DIR) < eco/final_lp.patch
+	python3 scripts/design_json.py --revision final-lp --root $(FINAL_LP_DIR) --out $(FINAL_LP_DIR)/design.json
+	touch $@
+
+.PHONY: final-lp-rtl final-lp-synth final-lp-place final-lp final-lp-views final-lp-own-checks final-lp-enables
+final-lp-rtl: $(FINAL_LP_DIR)/rtl.done
+
+final-lp-synth: final-lp-rtl
+	$(FINAL_LP_MAKE) synth
+
+final-lp-place: final-lp-rtl
+	$(FINAL_LP_MAKE) $(FINAL_LP_DIR)/pnr/8_placed.odb
+
+final-lp: final-lp-rtl
+	$(FINAL_LP_MAKE) $(FINAL_LP_DIR)/pnr/12_final.gds
+
+final-lp-views: final-lp
+	$(FINAL_LP_MAKE) views
+
+final-lp-own-checks: final-lp-views
+	python3 scripts/check_pins.py --def $(FINAL_LP_DIR)/pnr/12_final.def --reference signoff/sloc.pins
+	$(FINAL_LP_MAKE) check-vt check-routed check-clock check-scan-enable xprop
+	$(FINAL_LP_MAKE) scan-sim SCAN_NETLIST=$(FINAL_LP_DIR)/pnr/12_final.v
+	$(FINAL_LP_MAKE) scan-exit-sim SCAN_NETLIST=$(FINAL_LP_DIR)/pnr/12_final.v
+	$(FINAL_LP_MAKE) scan-sim-bad SCAN_NETLIST=$(FINAL_LP_DIR)/pnr/12_final.v
+	$(FINAL_LP_MAKE) equiv-placed NETLIST=$(FINAL_LP_DIR)/pnr/12_final.v
+	cmp $(PNR_DIR)/views/$(DESIGN).lef $(FINAL_LP_DIR)/pnr/views/$(DESIGN).lef
+
+final-lp-enables: final-lp-rtl
+	$(FINAL_LP_MAKE) $(FINAL_LP_DIR)/pnr/9_cts.odb
+	@$(call gate_enables,$(FINAL_LP_DIR)/pnr,8_placed)
+	@$(call gate_enables,$(FINAL_LP_DIR)/pnr,9_cts)
 
 # WHOLE SIGN-OFF
 # Every revision from this checkout to GDS, the command on each, then every own
@@ -432,6 +513,7 @@ signoff:
 	step eco-layout $(MAKE) --no-print-directory final-eco-views; \
 	step fast-layout $(MAKE) --no-print-directory fast-views; \
 	step lp-layout $(MAKE) --no-print-directory lp-views; \
+	step final-lp-layout $(MAKE) --no-print-directory final-lp-views; \
 	step base-signoff signoff run signoff/sloc.toml -j 8 $(SIGNOFF_FLAGS); \
 	step base-pins $(MAKE) --no-print-directory check-pins; \
 	step base-vt $(MAKE) --no-print-directory check-vt; \
@@ -491,11 +573,24 @@ signoff:
 	step lp-scan-exit $(LP_MAKE) scan-exit-sim SCAN_NETLIST=$(LP_DIR)/pnr/12_final.v; \
 	step lp-scan-exit-bad $(LP_MAKE) scan-sim-bad SCAN_NETLIST=$(LP_DIR)/pnr/12_final.v; \
 	step lp-abstract cmp $(PNR_DIR)/views/$(DESIGN).lef $(LP_DIR)/pnr/views/$(DESIGN).lef; \
+	step final-lp-signoff signoff run signoff/sloc_final_lp.toml -j 8 $(SIGNOFF_FLAGS); \
+	step final-lp-pins python3 scripts/check_pins.py --def $(FINAL_LP_DIR)/pnr/12_final.def --reference signoff/sloc.pins; \
+	step final-lp-vt $(FINAL_LP_MAKE) check-vt; \
+	step final-lp-floorplan $(FINAL_LP_MAKE) check-routed; \
+	step final-lp-clock $(FINAL_LP_MAKE) check-clock; \
+	step final-lp-scan-enable $(FINAL_LP_MAKE) check-scan-enable; \
+	step final-lp-xprop $(FINAL_LP_MAKE) xprop; \
+	step final-lp-equivalence $(FINAL_LP_MAKE) equiv-placed NETLIST=$(FINAL_LP_DIR)/pnr/12_final.v; \
+	step final-lp-scan $(FINAL_LP_MAKE) scan-sim SCAN_NETLIST=$(FINAL_LP_DIR)/pnr/12_final.v; \
+	step final-lp-scan-exit $(FINAL_LP_MAKE) scan-exit-sim SCAN_NETLIST=$(FINAL_LP_DIR)/pnr/12_final.v; \
+	step final-lp-scan-exit-bad $(FINAL_LP_MAKE) scan-sim-bad SCAN_NETLIST=$(FINAL_LP_DIR)/pnr/12_final.v; \
+	step final-lp-abstract cmp $(PNR_DIR)/views/$(DESIGN).lef $(FINAL_LP_DIR)/pnr/views/$(DESIGN).lef; \
 	step base-views-in-top $(MAKE) --no-print-directory check-views-base; \
 	step final-views-in-top $(MAKE) --no-print-directory check-views-final; \
 	step eco-views-in-top $(MAKE) --no-print-directory check-views-eco; \
 	step fast-views-in-top $(MAKE) --no-print-directory check-views-fast; \
 	step lp-views-in-top $(MAKE) --no-print-directory check-views-lp; \
+	step final-lp-views-in-top $(MAKE) --no-print-directory check-views-final-lp; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed steps:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
@@ -503,9 +598,9 @@ signoff:
 HANDOFF_DIR := $(BUILD)/handoff
 
 .PHONY: handoff
-handoff: gds views final-views final-eco-views fast-views lp-views
+handoff: gds views final-views final-eco-views fast-views lp-views final-lp-views
 	rm -rf $(HANDOFF_DIR)
-	@for revision in base:$(PNR_DIR) final:$(FINAL_DIR)/pnr final_eco:$(ECO_REV_DIR)/pnr fast:$(FAST_DIR)/pnr lp:$(LP_DIR)/pnr; do \
+	@for revision in base:$(PNR_DIR) final:$(FINAL_DIR)/pnr final_eco:$(ECO_REV_DIR)/pnr fast:$(FAST_DIR)/pnr lp:$(LP_DIR)/pnr final_lp:$(FINAL_LP_DIR)/pnr; do \
 	    name=$${revision%%:*}; layout=$${revision#*:}; \
 	    mkdir -p $(HANDOFF_DIR)/$$name; \
 	    cp $$layout/12_final.gds $(HANDOFF_DIR)/$$name/$(DESIGN).gds; \
@@ -561,3 +656,4 @@ worst-paths:
 	@echo "final-eco"; python3 scripts/worst_paths.py $(BUILD)/signoff/sloc-final-eco/timing
 	@echo "fast"; python3 scripts/worst_paths.py $(BUILD)/signoff/sloc-fast/timing
 	@echo "lp"; python3 scripts/worst_paths.py $(BUILD)/signoff/sloc-lp/timing
+	@echo "final-lp"; python3 scripts/worst_paths.py $(BUILD)/signoff/sloc-final-lp/timing

@@ -17,6 +17,9 @@ HARNESS_FAST_OUT     ?= $(HARNESS_DIR)/fast/check
 HARNESS_LP_VIEWS     ?= $(LP_DIR)/pnr/views
 HARNESS_LP_LAYOUT    ?= $(LP_DIR)/pnr/12_final.odb
 HARNESS_LP_OUT       ?= $(HARNESS_DIR)/lp/check
+HARNESS_FINAL_LP_VIEWS  ?= $(FINAL_LP_DIR)/pnr/views
+HARNESS_FINAL_LP_LAYOUT ?= $(FINAL_LP_DIR)/pnr/12_final.odb
+HARNESS_FINAL_LP_OUT    ?= $(HARNESS_DIR)/final_lp/check
 HARNESS_BUS          ?= 32
 HARNESS_CROSS        ?= 32
 HARNESS_TOLERANCE_PS ?= 10
@@ -69,10 +72,10 @@ define harness_check
 	    if [ -z "$$failed" ]; then echo "harness check: pass"; else echo "harness check: fail ($${failed# })"; exit 1; fi
 endef
 
-.PHONY: check-views check-views-base check-views-final check-views-eco check-views-fast check-views-lp check-views-bad
-check-views check-views-base check-views-final check-views-eco check-views-fast check-views-lp check-views-bad: THREADS = $(HARNESS_THREADS)
+.PHONY: check-views check-views-base check-views-final check-views-eco check-views-fast check-views-lp check-views-final-lp check-views-bad
+check-views check-views-base check-views-final check-views-eco check-views-fast check-views-lp check-views-final-lp check-views-bad: THREADS = $(HARNESS_THREADS)
 
-check-views: check-views-base check-views-final check-views-eco check-views-fast check-views-lp
+check-views: check-views-base check-views-final check-views-eco check-views-fast check-views-lp check-views-final-lp
 
 check-views-base:
 	$(call harness_check,$(HARNESS_BASE_OUT),$(HARNESS_BASE_VIEWS),$(HARNESS_BASE_LAYOUT))
@@ -90,6 +93,9 @@ check-views-fast:
 
 check-views-lp:
 	$(call harness_check,$(HARNESS_LP_OUT),$(HARNESS_LP_VIEWS),$(HARNESS_LP_LAYOUT))
+
+check-views-final-lp:
+	$(call harness_check,$(HARNESS_FINAL_LP_OUT),$(HARNESS_FINAL_LP_VIEWS),$(HARNESS_FINAL_LP_LAYOUT))
 
 # NEGATIVE CASES
 # Each runs the whole check on a copy of the base views with one fault, and

@@ -11,14 +11,16 @@ tests = ["workload", "boundary", "saturation", "store", "tables",
 
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--check", action="store_true", help="fail when design.json differs from what would be written")
-parser.add_argument("--revision", choices=("base", "final", "final-eco", "fast", "lp"), default="base")
+parser.add_argument("--revision", choices=("base", "final", "final-eco", "fast", "lp", "final-lp"), default="base")
 parser.add_argument("--root", help="folder whose rtl/ holds a patched revision's sources, relative to the project")
 parser.add_argument("--out", help="file to write (default: design.json)")
 args = parser.parse_args()
 
 # RUNS OF THE REVISION
 # The fast grade is the base's RTL at its own clock. The low-power version is
-# the base's RTL with gated memory clocks, held to the base's cases.
+# the base's RTL with gated memory clocks, held to the base's cases; its
+# received-power form carries the page filter and is held to the ECO
+# revision's cases.
 if args.revision not in ("base", "fast"):
     if not args.root:
         sys.exit(f"--revision {args.revision} needs --root, the folder that holds the patched rtl/")

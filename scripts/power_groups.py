@@ -12,6 +12,9 @@ from pathlib import Path
 HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 LANES = ("u_datapath.u_lane0", "u_datapath.u_lane1")
+# The received-power revisions' unit, grouped like a lane where it exists
+RSRP = "u_rsrp"
+UNITS = LANES + (RSRP,)
 TOLERANCE = 0.005
 
 
@@ -155,9 +158,9 @@ def lane_logic(run, classes, macro_names, names):
                     loads.setdefault(net, []).append(name)
 
     def unit_of(name):
-        for lane in LANES:
-            if name.startswith(lane + "."):
-                return lane
+        for unit in UNITS:
+            if name.startswith(unit + "."):
+                return unit
         return "other"
 
     # Walk the logic forward to registers, macros and ports, without recursion.
@@ -192,7 +195,7 @@ def lane_logic(run, classes, macro_names, names):
                         else:
                             found.add(unit_of(load))
                 units[name] = found
-    return {name: found.pop() for name, found in units.items() if len(found) == 1 and found <= set(LANES)}
+    return {name: found.pop() for name, found in units.items() if len(found) == 1 and found <= set(UNITS)}
 
 
 # GROUPS
@@ -210,9 +213,9 @@ def group_of(name, cell, sign_off_class, sheet, macro_names, lanes):
             return ("clock", "memory clock buffers")
         return ("clock", "register clock buffers")
     kind = "flip-flops" if sign_off_class == "sequential" else "logic"
-    for lane in LANES:
-        if name.startswith(lane + ".") or lanes.get(name) == lane:
-            return (lane, kind)
+    for unit in UNITS:
+        if name.startswith(unit + ".") or lanes.get(name) == unit:
+            return (unit, kind)
     if PHYSICAL.match(cell):
         return ("rest", "fill, decap and tap cells")
     if name.startswith("spare_"):
@@ -236,7 +239,7 @@ def main():
     if not macro_names:
         fail(f"no instance of {', '.join(sheet)} in the run")
     lanes = lane_logic(args.run, classes, macro_names, {name for name, _, _ in rows})
-    if set(lanes.values()) != set(LANES):
+    if not set(LANES) <= set(lanes.values()):
         fail("no logic cell could be given to one of the lanes")
 
     # SUMS BY GROUP
@@ -276,7 +279,7 @@ def main():
     order = [("macros", cell) for cell in sheet]
     order += [("clock", kind) for kind in ("register clock buffers", "register clock gates",
                                            "memory clock buffers", "memory clock gates")]
-    order += [(lane, kind) for lane in LANES for kind in ("flip-flops", "logic")]
+    order += [(unit, kind) for unit in UNITS for kind in ("flip-flops", "logic")]
     order += [("rest", kind) for kind in ("flip-flops", "logic", "spare cells", "fill, decap and tap cells")]
     if unplaced := set(groups) - set(order):
         fail(f"groups {sorted(unplaced)} have no place in the table")
@@ -307,6 +310,8 @@ def main():
         "rest": sum(entry["total"] for key, entry in groups.items() if key[0] == "rest"),
         "standard cells": sum(entry["total"] for key, entry in groups.items() if key[0] != "macros"),
     }
+    if any(key[0] == RSRP for key in groups):
+        subtotal["received power"] = sum(entry["total"] for key, entry in groups.items() if key[0] == RSRP)
     for label, value in subtotal.items():
         print(f"  {label:<26} {value:9.3f}")
     print("  Register clock pins: their internal power sits in the flip-flops' rows (sequential class),")

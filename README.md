@@ -3,11 +3,47 @@
 `sloc` sits after the FFT of a two-antenna NR-V2X sidelink receiver (40 MHz carrier, 30 kHz spacing, 1,272 bins).
 For each transmitting vehicle it cancels the leakage that the peer's frequency error spreads into neighbouring bins, removes the peer's timing offset (a linear phase ramp across the bins), and aligns every symbol's block exponent to the slot's.
 Symbols that arrive before the slot's peer estimates are held in an 18-macro store and drained through the same lanes later.
-It is one flat hard macro in ASAP7 at 1.0625 GHz, with 21 SRAM macros and about 46,000 placed standard cells. The final revision adds a per-peer received-power measurement (SL-RSRP) in the same outline and pins, as a patch in `eco/`. Both carry spare cells, and the ECO revision is the final revision with a page filter for that measurement, built in metal only on the final's spare cells. The base also comes in a fast grade, closed at 1.2 GHz in the same outline, pins and memory placement, and in a low-power version whose memory clocks are gated by their own accesses.
+
+It is one flat hard macro in ASAP7 at 1.0625 GHz, with 21 SRAM macros and about 46,000 placed standard cells.
+The final revision adds a per-peer received-power measurement (SL-RSRP) in the same outline and pins, as a patch in `eco/`, and the ECO revision adds a page filter for that measurement, built in metal only on the final's spare cells.
+The base also comes in a fast grade at 1.2 GHz and in a low-power version whose memory clocks are gated by their own accesses, both in the base's outline, pins and memory placement.
 
 ![Routed layout](doc/layout.png)
 
 The routed base layout of run `release-5` (the same in `release-6` and `release-8`): antenna 0's store macros along the north edge, antenna 1's along the south edge, the peer and sine tables at the west end of the central band, and the two lanes between them. The fast grade's routed layout of run `release-6` is in doc/layout_fast.png, and the low-power version's of run `release-8` in doc/layout_lp.png.
+
+## Targets and results
+
+Every figure below comes from run `release-8`, in which `make signoff` and `make handoff` ran from a clean clone of commit 0bf8608 (runs/release.rst), and the later commits build the same layouts.
+doc/results.rst holds the full table with every target and version, and the status history.
+
+| Target (specification) | Limit | Base | Final (SL-RSRP) | ECO (page filter) |
+|---|---|---|---|---|
+| Whole sign-off (release-8) | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Clock, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps | setup slack +44.7 ps | +47.5 ps | +47.5 ps |
+| Hold at SS, TT and FF, 8 ps uncertainty | 0 ps | +12.4 ps | +13.4 ps | +13.3 ps |
+| Live latency (bench figure `live_latency_cycles`) | 16 cycles | 13 | 13 | 13 |
+| Live symbol throughput (`symbol_cycles`) | 1,300 cycles | 1,284 | 1,284 | 1,284 |
+| Standard cells (estimate) | about 50,000 | 46,264 placed (42,257 synthesized, NTAPS = 2) | 52,207 placed (47,506 synthesized) | 52,207 (the final's cells) |
+| Utilization, routed (cells over core less macros) | 51% base, 55% final | 49.8% | 56.8% (open) | 56.8% (open) |
+| SLVT share of cells | 25% | 9.3% | 11.7% | 11.7% |
+| Static IR drop per rail, SS, every macro active | 2% | 1.22% | 1.22% | 1.22% |
+| Power at the workload | none | 190.6 mW | 191.7 mW | 191.7 mW |
+| Outline and pins | frozen at the base | 176.958 um x 156.600 um die | identical (frozen check and pin check pass) | identical; LEF abstract equal to the final's |
+| Equivalence of the routed netlist with the RTL | proved | proved | proved | proved (spare flip-flops named as the registers they hold) |
+| Clock spread at SS, registers and memories (own check) | 5% and 10% of the period | 20.7 ps and 25.5 ps | 30.0 ps and 34.5 ps | 30.0 ps and 34.5 ps |
+| Testbench runs, coverage, mutants, gate-level runs | sign-off bars | pass (3 mutant survivors) | pass (1 mutant survivor) | pass (1 mutant survivor) |
+
+Macro timing and power rest on typical-only SRAM views with a 10% derate, so every figure at a macro pin is an estimate.
+
+The fast grade and the low-power version are the base's RTL with the base's limits, except the fast grade's clock (833 ps) and the low-power version's power goal (150 mW), and their figures come from the same run `release-8`.
+`final-lp` is the low-power version of the received-power revision, planned for release 1.6, and its row will be filled in once it is signed off.
+
+| Version | Sign-off | Clock | Setup slack | Hold slack | Utilization | SLVT | Power at the workload |
+|---|---|---|---|---|---|---|---|
+| Fast grade `sloc-fast` | SIGNOFF PASS | 833 ps (1.2 GHz) | +16.4 ps | +7.9 ps | 51.0% | 20.0% | 217.1 mW |
+| Low-power version `sloc-lp` | SIGNOFF PASS | 941 ps | +37.5 ps | +15.3 ps | 50.4% | 19.1% | 139.6 mW (goal 150 mW) |
+| Low-power received-power revision `final-lp` (release 1.6) | in progress | in progress | in progress | in progress | in progress | in progress | in progress |
 
 ## Releases
 
@@ -21,52 +57,15 @@ The routed base layout of run `release-5` (the same in `release-6` and `release-
 | 1.5 | 005f068 | run `release-8`, a clean clone of 0bf8608 | the low-power version `sloc-lp`: each memory's clock gated by its access, 139.6 mW at the workload against the base's 190.6 mW (goal 150 mW), in the base's outline, pins and macros with an abstract equal to the base's; the scan exit test drives every memory's write enable true at an exit (nine loads); base, final, ECO and fast layouts unchanged byte for byte |
 
 Release 1.5 hands three revisions, the fast grade and the low-power version to chip integration (`make handoff`, with each revision's spare-cell list; doc/integration.rst describes each file and the rules for the top).
-Every figure below comes from run `release-8`, in which `make signoff` and `make handoff` ran from a clean clone of commit 0bf8608 (runs/release.rst).
-The commits after 0bf8608 change records, documents, the run table's figures file, tools/README.rst, the make rule of the low-power version's picture and comments in the make files and the low-power layout constraints only, so they build the same layouts (the low-power layout, rebuilt from placement after the comment change, has the same DEF and GDS digests).
-
-## Targets and results
-
-| Target (specification) | Limit | Base | Final (SL-RSRP) | ECO revision (page filter) | Fast grade | Low-power version |
-|---|---|---|---|---|---|---|
-| Whole sign-off (release-8) | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| Clock, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps; fast grade 833 ps | setup slack +44.7 ps | +47.5 ps | +47.5 ps | +16.4 ps at 833 ps | +37.5 ps |
-| Hold at SS, TT and FF, 8 ps uncertainty | 0 ps | +12.4 ps | +13.4 ps | +13.3 ps | +7.9 ps | +15.3 ps |
-| Live latency (bench figure `live_latency_cycles`) | 16 cycles | 13 | 13 | 13 | 13 | 13 |
-| Live symbol throughput (`symbol_cycles`) | 1,300 cycles | 1,284 | 1,284 | 1,284 | 1,284 | 1,284 |
-| Standard cells (estimate) | about 50,000 | 46,264 placed (42,257 synthesized, NTAPS = 2) | 52,207 placed (47,506 synthesized) | 52,207 (the final's cells) | 48,491 placed (44,416 synthesized) | 47,166 placed (43,420 synthesized) |
-| Spare cells | none | 61 groups, 523 cells, 36.1 um2 | 65 groups, 583 cells, 41.5 um2 | 19 of the final's in use | as the base | as the base |
-| Metal-only change | base layers, pins, pin order and outline frozen | | | 0 cells added, removed, resized or moved; 38 nets rerouted | |  |
-| Die area (locked goal) | 27,712 um2 | 27,711.6 um2 | same (frozen) | same (frozen) | same | same |
-| Utilization, routed (cells over core less macros) | 51% base, fast and low-power, 55% final | 49.8% | 56.8% (open) | 56.8% (open) | 51.0% | 50.4% |
-| SLVT share of cells | 25% | 9.3% | 11.7% | 11.7% | 20.0% | 19.1% |
-| Static IR drop per rail, SS, every macro active | 2% | 1.22% | 1.22% | 1.22% | 1.39% | 1.00% |
-| Power at the workload | none; low-power version 150 mW | 190.6 mW | 191.7 mW | 191.7 mW | 217.1 mW | 139.6 mW (goal 150 mW) |
-| Signal and supply layers | M1-M7, M8-M9 | M2-M7, M8-M9 | same | same | same | same |
-| Every third M7 track free | no shape | 0 shapes on 922 tracks | same | same | same | same |
-| Outline and pins | frozen at the base | 176.958 um x 156.600 um die | identical (frozen check and pin check pass) | identical; LEF abstract equal to the final's | identical (pin check); LEF abstract equal to the base's | identical (pin check); LEF abstract equal to the base's |
-| DRC, LVS, routing, slew, capacitance, port buffers | clean | clean | clean | clean | clean | clean |
-| Equivalence of the routed netlist with the RTL | proved | proved | proved | proved (spare flip-flops named as the registers they hold) | proved | proved |
-| Clock spread at SS, registers and memories (own check) | 5% and 10% of the period | 20.7 ps and 25.5 ps | 30.0 ps and 34.5 ps | 30.0 ps and 34.5 ps | 17.5 ps and 20.5 ps | 25.3 ps and 19.4 ps |
-| Testbench runs, coverage, mutants, gate-level runs | sign-off bars | pass (3 mutant survivors) | pass (1 mutant survivor) | pass (1 mutant survivor) | pass (the base's 3 survivors) | pass (the base's 3 survivors and 2 of the gated clocks) |
-| Scan exit with each memory's write enable true at an exit (nine loads), reset in traffic (own check) | no memory written, bins as the model | pass (wrong exit order caught) | pass (wrong exit order caught) | pass (wrong exit order caught) | pass (wrong exit order caught) | pass (wrong exit order caught) |
-| Views in a top-level harness | within 10 ps, routes clean, no top wire in the outline off the reserved M7 tracks | pass | pass | pass | pass (at 833 ps) | pass |
-
-Macro timing and power rest on typical-only SRAM views with a 10% derate, so every figure at a macro pin is an estimate.
 
 ## Status
 
-- Closed: the three revisions, the fast grade and the low-power version sign off, and the project's own checks pass on each routed layout (pin positions against `signoff/sloc.pins`, Vt mix, the floorplan rules and the M7 reservation (the final revisions' utilization aside), the registers' and memories' clock spread and every clock pin's insertion delay, scan enable timing in the shift mode, the four-state reset check, the scan shift simulation through all eight chains with the spare flip-flops in them, equivalence of the routed netlist, the scan exit test, whose nine loads drive all 21 memories' write enables true at an exit, with a reset in live traffic, and the views read in a top-level harness with a bus routed over the block on the reserved M7 tracks and 64 nets routed across it). The ECO revision's abstract equals the final's byte for byte, and the fast grade's and the low-power version's the base's.
-- Closed: spare cells in both revisions (doc/spec.rst, section Spare cells; runs/spares.rst), and the first metal-only change, the ECO revision (runs/eco.rst).
-- Closed in release 1.3: the memories' clock spread at SS, over the limit in release 1.2 (107.4 ps), is 25.5 ps in the base and 34.5 ps in the final and ECO revisions; each memory is now fed through a head buffer from an early tree net (runs/clock_tree.rst).
-- Closed in release 1.4: the fast grade at 833 ps (runs/fast.rst). Synthesis at 833 ps and the layout closed every path of the base's RTL, so no stage was added and every cycle count and rule is the base's; a Vt recovery step after the routed repair takes SLVT from 26.3% to 20.0%.
-- Closed in release 1.4: our own routed-netlist equivalence check of the ECO revision proves it, once the patch states the page filter registers as the spares build them and the check reads a netlist copy that names the spare flip-flops as those registers (runs/eco.rst, tools/README.rst).
-- Traced in release 1.4: the final revision's SLVT rise in release 1.3 (5.8% to 11.7%) comes from the whole-block sizing of the repair at global route, set off by the memories' earlier clock (runs/final_area.rst); the layout stays as released.
-- Closed in release 1.5: the low-power version at 139.6 mW against the base's 190.6 mW (goal 150 mW, runs/power.rst). Each memory's clock is gated by its own access; the peer tables' gates take every beat at edge 3 and their writes, because the map lookup behind their read enable missed the gate by 62.8 ps at placement. The tree feeds each gate one gate delay earlier, so the memories stay ahead of the registers. The memories' clock energy falls from 60.0 to 8.1 mW; the sign-off's 114 mW of memory sheet figures stays.
-- Closed in release 1.5: the scan exit test drives both peer tables', the sine table's and all 18 store memories' write enables true at an exit and sees each at the memory's pins, and the wrong exit order is caught through both peer tables, the sine table and the store on every revision (runs/scan_exit.rst).
-- Open: the final revision routes at 56.8% against the planned 55%, and the ECO revision with it, so `make signoff` names their floorplan steps as failed and exits nonzero. Synthesis and scan alone take 53.0% of the outline, and the received-power unit needs about 5 points; the spares add 41.5 um2 (`signoff/pending`, runs/final_area.rst).
-- Open: mutants of the RTL that no stimulus at the ports can show survive, three in the base's draws (and so the fast grade's), one in the final's and the ECO revision's, and in the low-power version's the base's three and two of its gated memory clocks (runs/mutants.rst, runs/release.rst).
-- Weakness: the exit testbench has run only in the team's simulator. The low-power version's memory inputs took 40.9 um2 of hold buffers against the base's 15.5 um2, because the tree balances the gates at SS and the memories were less far ahead at FF at the tree stage.
-- Not checked: DRC beyond the 58 of 288 windows that the deck samples; exact captured values in scan (there is no ATPG); the top-level harness has no power grid and an ideal clock, and its shapes were checked against the abstract only; the ECO map's gate names hold for the final revision's present synthesis only. The low-power version's power in the shift mode is not judged, and its memory power rests on typical-only views.
+- Closed: the three revisions, the fast grade and the low-power version sign off, and every own check passes on each routed layout except the final revisions' utilization (pins, Vt mix, floorplan, M7 reservation, clock spread, scan enable, four-state reset, scan shift and exit, equivalence, views in a top-level harness). The ECO revision's abstract equals the final's, and the fast grade's and the low-power version's the base's.
+- Closed by release: spare cells and the ECO revision in 1.2 (runs/spares.rst, runs/eco.rst), the memories' clock spread in 1.3 (runs/clock_tree.rst), the fast grade and the ECO revision's equivalence in 1.4 (runs/fast.rst, runs/eco.rst), the low-power version and the nine-load scan exit test in 1.5 (runs/power.rst, runs/scan_exit.rst). The final revision's SLVT rise in 1.3 is traced to the repair at global route (runs/final_area.rst). Each is described in doc/results.rst, section Status history.
+- Open: the final revision routes at 56.8% against the planned 55%, and the ECO revision with it, so `make signoff` names their floorplan steps as failed and exits nonzero (`signoff/pending`, runs/final_area.rst).
+- Open: mutants that no stimulus at the ports can show survive, three in the base and the fast grade, one in the final and ECO revisions, and in the low-power version the base's three and two of its gated memory clocks (runs/mutants.rst, runs/release.rst).
+- Weakness: the exit testbench has run only in the team's simulator (runs/scan_exit.rst). The low-power version's memory inputs take 40.9 um2 of hold buffers against the base's 15.5 um2 (runs/release.rst, section Release 1.5).
+- Not checked: DRC beyond the 58 of 288 windows that the deck samples, exact captured values in scan (there is no ATPG), and the low-power version's power in the shift mode. The top-level harness has no power grid, an ideal clock and only the abstract's shapes, the ECO map's gate names hold for the final revision's present synthesis only, and the low-power version's memory power rests on typical-only views (runs/release.rst).
 
 ## Use
 
@@ -97,7 +96,7 @@ The build folder `build/` is not part of the repository; every result is rebuilt
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, results by revision |
 | `rtl/` | the RTL, one module per file |
 | `model/`, `tests/` | reference model, case generator and generated cases (`tests/cases/`, `tests/cases_final/`, `tests/cases_eco/`) |
 | `tb/` | testbench, four-state, scan and scan exit testbenches, behavioural macro models |

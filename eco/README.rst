@@ -133,3 +133,26 @@ The peer tables' read enable comes through the subchannel map lookup, whose 15 l
 Their gates are therefore enabled by the superset, and ``ce`` still decides each access (runs/power.rst).
 
 ``make lp-rtl`` copies ``rtl/`` to ``build/lp/rtl`` and applies the patch there.
+
+Low-power received-power revision
+---------------------------------
+
+The low-power version of the received-power revision (``final-lp``) is the base RTL with ``rsrp.patch``, then ``lp.patch``, then ``final_lp.patch``.
+``lp.patch`` applies to the received-power files with line offsets only.
+``final_lp.patch`` adds the ECO revision's page filter and ``ID``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change
+   * - ``sloc_peer.sv``
+     - ``rsrp_page`` and ``rsrp_filter`` loaded and reset with ``rsrp_mask``, on its gated configuration clock, and ``page_hit`` in the verdict
+   * - ``sloc_cfg.sv``
+     - ``ID`` 0x534C0003
+
+``page_filter.patch`` puts the two registers on the free-running clock with the reset through their data input, because the ECO revision builds them from spare flip-flops.
+A fresh layout has no such constraint, so here they sit with the symbol mask behind its clock gate, where the other configuration registers of the unit are.
+The behaviour at the ports is the ECO revision's, and the locked bench passes with the ECO revision's cases.
+
+``make final-lp-rtl`` copies ``rtl/`` to ``build/final_lp/rtl`` and applies the three patches there.

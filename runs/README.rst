@@ -877,6 +877,66 @@ Release 1.5 was built from commit 0bf8608 (release-8): SIGNOFF PASS for the thre
      - 49.8%, 56.8%, 56.8%, 51.0%, 50.4%
      - `release`_
 
+   * - power-final
+     - a326c13
+     - the power check alone on the released final layout (build/signoff-power-final): 191.7 mW at the workload, 62.8 of it the memories' Liberty power; every memory clocked on every edge
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 52,207
+     - 56.8%
+     - `power`_
+
+   * - final-lp-1
+     - a326c13, changes uncommitted
+     - the low-power received-power revision to the tree stage: synthesis -130.9 ps, placement -148.3 ps with ideal clocks; the tree's repair closes it (+7.2 ps, 403 hold buffers), but the memories are only 3.4 ps ahead of the registers at FF; the tree then also charges each memory that falls short of 10 ps ahead at FF
+     - +7.2 at the tree
+     - 0
+     - +10.1
+     - n/a
+     - n/a
+     - 49,562 placed
+     - 55.0% placed
+     - `power`_
+
+   * - final-lp-2
+     - de891c5
+     - the same with the FF advance, to GDS: memories 12.0 ps ahead at FF after the tree, 385 hold buffers, gate enables +53.0 ps at placement and +12.2 ps after the tree; no overflow, no router violation; SLVT 8.8%, the Vt recovery step swapped none
+     - +35.8
+     - 0
+     - +15.6
+     - 0
+     - 0
+     - 52,172
+     - 57.0%
+     - `power`_
+
+   * - sloc-final-lp
+     - 154fd68
+     - whole sign-off of final-lp-2: every check passed but ``record`` (no row yet), 139.8 mW at the workload (goal 150), IR 1.00%, mutants 27 of 30 and 19 of 20; every own check passed but the utilization (57.0%, listed), the abstract equal to the base's and the views in the top among them
+     - +31.2
+     - 0
+     - +14.9
+     - 0
+     - 0
+     - 52,172
+     - 57.0%
+     - `power`_
+
+   * - power-final-lp-rsrp
+     - ca487b9
+     - the power check alone on final-lp-2 with the bench's rsrp run as the workload, the received-power unit measuring: 144.2 mW (unit 0.87 mW, idle 0.33 mW), our estimate beside the goal
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 52,172
+     - 57.0%
+     - `power`_
+
 .. _ntaps: ntaps.rst
 .. _power: power.rst
 .. _scan_exit: scan_exit.rst

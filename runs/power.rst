@@ -455,6 +455,254 @@ At FF the gate is faster in proportion, and at the tree stage, where hold is rep
 So the memory inputs took 316 more hold buffers, 25.4 um2, well under the 120 to 160 um2 that a gate hung where the base feeds its memory would have cost.
 Once routed and extracted, they are 21.4 ps ahead at FF (base 18.7 ps).
 
+Low-power received-power revision
+---------------------------------
+
+Revision ``final-lp`` carries the same gating into the received-power revision: the base's RTL with ``eco/rsrp.patch``, ``eco/lp.patch`` and ``eco/final_lp.patch`` (eco/README.rst), the ECO revision's function, the base's outline and pins, and the final revision's spares and flow.
+Run sloc-final-lp is its whole sign-off (``signoff run signoff/sloc_final_lp.toml -j 8``, commit 154fd68, working build).
+It passed every check but ``record``, because runs/signoff.csv had no row for it yet, with ``power_mw`` at 139.793 mW against the goal of 150 mW.
+
+Baseline
+~~~~~~~~
+
+Run power-final is the power check alone on the released final layout (``signoff run signoff/sloc_final.toml --only power -j 4 --out build/signoff-power-final``), 191.734 mW as release-8 recorded.
+Its memories take 62.783 mW of Liberty power, 60.045 mW of it clock energy on every edge, and its standard cells 14.951 mW.
+Every memory clock pin sees one rising edge a cycle, and the store memories are enabled in 2.5% to 5.1% of the cycles, as in the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (mW)
+     - power-final
+     - sloc-final-lp
+     - power-final-lp-rsrp
+   * - ``power_mw``
+     - 191.734
+     - 139.793
+     - 144.180
+   * - ``macro_power_mw``
+     - 176.783
+     - 124.789
+     - 124.857
+   * - ``clock_power_mw``
+     - 2.930
+     - 3.016
+     - 3.525
+   * - ``sequential_power_mw``
+     - 4.426
+     - 4.400
+     - 5.615
+   * - ``combinational_power_mw``
+     - 7.595
+     - 7.589
+     - 10.182
+   * - ``internal_power_mw``
+     - 68.168
+     - 16.228
+     - 18.753
+   * - ``switching_power_mw``
+     - 6.300
+     - 6.367
+     - 8.255
+   * - ``leakage_power_mw``
+     - 3.267
+     - 3.198
+     - 3.172
+
+By instance group (scripts/power_groups.py, which now gives the received-power unit ``u_rsrp`` its own rows):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (mW)
+     - power-final
+     - sloc-final-lp
+     - power-final-lp-rsrp
+   * - Store macros, Liberty (sheet 108.0 in all)
+     - 53.803
+     - 4.528
+     - 2.929
+   * - Peer tables, Liberty (sheet 4.0)
+     - 5.976
+     - 4.141
+     - 5.272
+   * - Sine table, Liberty (sheet 2.0)
+     - 3.005
+     - 2.120
+     - 2.657
+   * - Register clock buffers and gates
+     - 2.438
+     - 2.628
+     - 3.140
+   * - Memory clock buffers
+     - 0.492
+     - 0.329
+     - 0.329
+   * - Memory clock gates (21)
+     - none
+     - 0.059
+     - 0.057
+   * - Lane 0, flip-flops and logic
+     - 3.714
+     - 3.669
+     - 5.048
+   * - Lane 1, flip-flops and logic
+     - 3.859
+     - 3.909
+     - 5.368
+   * - Received-power unit
+     - 0.341
+     - 0.330
+     - 0.866
+   * - Other flip-flops, logic and spares
+     - 4.106
+     - 4.081
+     - 4.516
+   * - Standard cells in all
+     - 14.951
+     - 15.004
+     - 19.323
+
+The memories' Liberty power falls from 62.783 to 10.789 mW, as in the low-power version (62.784 to 10.794 mW), and the standard cells stay within 0.1 mW of the final's.
+The sheet figures (114 mW) and the memories' leakage (2.707 mW) stay.
+
+Each memory clock pin's rising edges per cycle in sloc-final-lp's workload are those of sloc-lp: 0.0510 to 0.0513 for the twelve store macros of ``g_macro[0]`` and ``g_macro[1]``, 0.0247 for the six of ``g_macro[2]``, 0.6792 for the peer tables (``ce_in`` share 0.5976) and 0.6940 for the sine table, each store and sine pin exactly its ``ce_in`` share.
+In power-final each of them sees 1.0000.
+
+Measurement on
+~~~~~~~~~~~~~~
+
+The workload sets no ``RSRP_CFG`` in any case set, so the received-power unit is idle in the sign-off's figure.
+Run power-final-lp-rsrp is our estimate with the unit measuring: the power check alone on the same routed netlist with the bench's ``rsrp`` run as the workload (``signoff run signoff/sloc_final_lp_rsrp.toml --only power -j 8 --out build/signoff-power-final-lp-rsrp``).
+That run measures on live and drained symbols, every symbol of four slots among them, over 108.6 us.
+It gives 144.180 mW, under the 150 mW goal, with the unit at 0.866 mW against 0.330 mW idle.
+Its traffic is denser than the workload's, so the lanes take 2.8 mW more and the peer and sine tables' gates are open in 87.7% and 88.1% of the cycles, while the store memories are enabled in only 0.6% to 1.3%.
+It is the project's estimate, not a sign-off figure.
+
+Layout
+~~~~~~
+
+The fresh synthesis of the patched RTL missed by more than the final's (worst -130.9 ps and -13.8 ns in all, against -81.7 ps and -1.5 ns), on the lanes' products from the ramp factors, whose buffering synthesis leaves to layout.
+Four tries and the high effort gave -91.7 and -153.6 ps with the same total, so the default synthesis was kept.
+Placement ended at -148.3 ps with ideal clocks, and the tree stage's repair closed it (+7.2 ps at SS).
+
+The first tree run held each memory 30 ps ahead of the registers at SS alone, as ``lp`` does, and the memories were 3.4 ps ahead at FF on the estimated wires, as in ``lp``.
+The tree script now takes ``CTS_MACRO_LEAD_FF``, set to 10 ps for ``final-lp`` only: a candidate net is also charged ten times each ps that the memory pin's FF arrival falls short of 10 ps ahead of the registers' FF mean.
+With it the memories were 12.0 ps ahead at FF after the tree's repair, the repair took 385 hold buffers instead of 403, and setup after the tree rose from +7.2 to +15.1 ps.
+With the option unset, the base and ``lp`` layouts rebuilt from the tree stage have their release-8 DEF and GDS digests.
+
+``make final-lp-enables`` reports the gates' enable slack at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Gate enables, worst
+     - Gate enables, best
+     - ``ce_in``, worst
+   * - Placement (the planned advance as latency)
+     - +53.0 ps (``u_store.g_buf[0].g_macro[0].u_sram_a0``)
+     - +128.7 ps
+     - +43.5 ps
+   * - After the tree and its repair
+     - +12.2 ps (``u_store.g_buf[0].g_macro[2].u_sram_a1``)
+     - +94.5 ps
+     - +12.0 ps
+
+The route then had no overflow with the last set of layer adjustments, no router violation, and +35.8 ps setup and +15.6 ps hold after the routed repair.
+The Vt recovery step, set to 12% of the cells, found SLVT at 8.8% and swapped none.
+
+Against the final
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Final (release-8)
+     - ``final-lp`` (sloc-final-lp)
+   * - Power at the workload
+     - 191.7 mW
+     - 139.8 mW
+   * - Setup at SS, hold
+     - +47.5 ps, +13.4 ps
+     - +31.2 ps, +14.9 ps
+   * - Memories' mean clock arrival ahead of the registers' mean, SS and FF (routed, own clock check)
+     - 35.8 ps, 19.6 ps
+     - 66.9 ps, 36.6 ps
+   * - Clock spread at SS, registers and memories
+     - 30.0 ps, 34.5 ps
+     - 18.4 ps, 68.3 ps
+   * - Hold buffers at memory inputs (area report)
+     - 398 cells, 32.40 um2
+     - 276 cells, 21.99 um2
+   * - Routed utilization, SLVT
+     - 56.8%, 11.7%
+     - 57.0%, 8.8%
+
+The worst setup path is the reset's force into a store memory's ``ce_in`` (+31.2 ps), which the memories' earlier clock shortens.
+Routed and extracted, the memories are further ahead than on the tree stage's estimated wires, and spread wider, within the 94 ps limit.
+
+Routed area by class (``make area-report``), against the final's 7,871.58 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Final (um2)
+     - ``final-lp`` (um2)
+     - Change (um2)
+   * - Synthesized logic, the 21 gates (14.7 um2) in it
+     - 6,749.27
+     - 6,727.98
+     - -21.3
+   * - Setup repair: buffers, remapped logic, cells taken out
+     - 103.30
+     - 156.12
+     - +52.8
+   * - Tree buffers
+     - 149.42
+     - 156.43
+     - +7.0
+   * - Hold buffers at memory inputs
+     - 32.40
+     - 21.99
+     - -10.4
+   * - Hold buffers at register and clock-gate inputs
+     - 35.08
+     - 49.67
+     - +14.6
+   * - Hold buffers at scan inputs
+     - 30.53
+     - 34.42
+     - +3.9
+   * - Hold buffers at output ports
+     - 9.81
+     - 1.39
+     - -8.4
+   * - Total, routed (utilization)
+     - 7,871.58 (56.76%)
+     - 7,909.97 (57.04%)
+     - +38.4
+
+It routes at 57.0%, within its 57.5% budget and, like the final and ECO revisions, over the specification's 55% (``signoff/pending``).
+Of the 38.4 um2, the repair of the fresh synthesis takes most.
+
+The low-power version's two causes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``lp`` routed with SLVT at 19.1% against the base's 9.3%, and with 40.9 um2 of hold buffers at its memory inputs against 15.5 um2; its layout stays as released.
+``final-lp`` shows both causes:
+
+- SLVT comes from the synthesis draw and its repair, not from the gates. ``final-lp``'s synthesis put 13.5% of its cells in SLVT (``lp``'s 17.4%), and it routes at 8.8%, below the final's 11.7%, before the Vt recovery step does anything.
+- The hold buffers at the memory inputs follow the memories' advance at FF. Held 12.0 ps ahead at FF at the hold repair, ``final-lp``'s memory inputs take 21.99 um2, fewer than the final's 32.40 um2.
+
+Rebuilds
+~~~~~~~~
+
+A make call without the revision's file list once synthesized the base RTL into build/final_lp and redid its first placement stages.
+The layout was then rebuilt from synthesis and came out with the same DEF digest as before (a03a26b6), so the flow repeats exactly.
+
 Scripts
 -------
 

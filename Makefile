@@ -235,6 +235,11 @@ doc/layout_lp.png: scripts/shrink_png.py
 	$(LP_MAKE) $(LP_DIR)/pnr/12_final.png
 	python3 scripts/shrink_png.py $(LP_DIR)/pnr/12_final.png $@ 533
 
+# The low-power received-power revision's picture, by the same rules.
+doc/layout_final_lp.png: scripts/shrink_png.py
+	$(FINAL_LP_MAKE) $(FINAL_LP_DIR)/pnr/12_final.png
+	python3 scripts/shrink_png.py $(FINAL_LP_DIR)/pnr/12_final.png $@ 533
+
 # The Specification's map of the spare cells, from the ECO revision's layout,
 # by this rule.
 SPARE_MAP_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)

@@ -4,6 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work, by working concrete cases through it.
 Each row gives the failing case, its severity (S serious, M minor), the fix now in the specification, and the test or run that covers it.
 Rows R1 to R11 come from the first round on the plan, rows R12 to R16 from a second round on the plan and the interface, rows E1 to E5 from the review of the release 1.2 plan (spare cells and the first metal-only change), rows F1 to F4 from the review of the release 1.4 plan (the fast grade at 833 ps), and rows G1 to G4 from the review of the release 1.5 plan (the low-power version with gated memory clocks).
+Rows H1 to H4, from the review of the release 1.6 plan, are in section Release 1.6 plan below.
 A testbench run is named by its ``+test`` value.
 
 .. list-table::
@@ -160,3 +161,39 @@ A testbench run is named by its ``+test`` value.
      - With the test enable held low, the gate's enable is formed from scan flip-flops that are shifting, so the memories are clocked on many shift edges for nothing.
      - The enable also needs ``test_mode`` low, which is constant in both modes.
      - Shift-mode power is not judged. The scan shift test and the scan exit test on the routed ``lp`` netlist show no memory written; the chain trace finds each of the 21 gates with its test enable tied low, clocking memories alone.
+
+Release 1.6 plan
+----------------
+
+The release 1.6 plan, the low-power received-power revision (``final-lp``), was reviewed for failure cases in the same way.
+Severity is marked as above, and the covering runs are those of the whole sign-off ``sloc-final-lp`` unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 4 34 30 26
+
+   * - Id
+     - Sev
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - M
+     - A budget of 57.1% leaves 46.9 um2 above the final's 7,871.8 um2. The 21 gates alone take 14.7 um2, and the same change cost the low-power version 53.9 um2 in fresh synthesis and repair besides 25.4 um2 of hold buffers, so a single measurement points to 57.3% to 57.4%, while runs of one function differ by 0.5 points.
+     - The budget is derived from the low-power version's class table and priced class by class, at or under 57.5% routed. The figure and its cause go into the pending utilization row.
+     - ``make area-report`` for ``final-lp`` beside the final's: routed 57.0%, 7,909.97 um2 against 7,871.58 um2 (+38.4 um2, runs/power.rst). The pending row in signoff/pending.
+   * - H2
+     - M
+     - A placed floorplan check of ``final-lp`` in CI would hold it to 50.4% to 53.9%, and the final placed at 54.9%, so CI would fail on every commit.
+     - CI runs the bench of ``final-lp`` and an early sign-off of its synthesized netlist, and no placed check, as for the final. The band is judged in ``make signoff`` against the pending row.
+     - CI steps ``ci-final-lp-bench`` and ``ci-final-lp-early``, and a CI run from a clean clone, whose time goes into runs/release.rst.
+   * - H3
+     - M
+     - The workload writes no ``RSRP_CFG``, so the received-power unit is idle in the power figure that the 150 mW goal judges.
+     - A second power run of the routed netlist with the measurement on, recorded as the project's estimate, which must also stay under 150 mW.
+     - Run power-final-lp-rsrp: 144.2 mW, with ``u_rsrp`` at 0.87 mW against 0.33 mW idle in the workload (runs/power.rst).
+   * - H4
+     - M
+     - ``eco/page_filter.patch`` puts the page and filter registers on the free-running clock with the reset through D, which is how spare flip-flops build them. In a fresh layout no spare holds them, and that form would leave configuration registers outside their clock gate.
+     - ``eco/final_lp.patch`` writes them beside ``rsrp_mask``, behind its configuration clock gate.
+     - ``pagefilter`` and ``reset`` of the locked bench on the ``final-lp`` RTL and netlists (sign-off bench and gate-level runs). Equivalence of the routed netlist with the patched RTL, proved.

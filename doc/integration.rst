@@ -3,13 +3,14 @@ Integration notes
 
 The block is delivered as one hardened macro, ``sloc``, in three revisions: the base, the final revision with SL-RSRP, and the ECO revision, which is the final revision with the page filter of its received-power measurement built in metal only.
 The base also comes in a fast grade, closed at 1.2 GHz, and in a low-power version with gated memory clocks (sections Fast grade and Low-power version below).
-All have the same outline, pins and macro placement, the ECO revision has the final revision's abstract byte for byte, and the fast grade and the low-power version the base's.
+The low-power received-power revision is the ECO revision's function with the low-power version's gated memory clocks (section Low-power received-power revision below).
+All have the same outline, pins and macro placement, the ECO revision has the final revision's abstract byte for byte, and the fast grade, the low-power version and the low-power received-power revision the base's.
 Two instances serve the modem, one for each sidelink carrier.
 
 Views
 -----
 
-``make handoff`` builds the three revisions, the fast grade and the low-power version and collects their views in ``build/handoff/base/``, ``build/handoff/final/``, ``build/handoff/final_eco/``, ``build/handoff/fast/`` and ``build/handoff/lp/``.
+``make handoff`` builds the three revisions, the fast grade, the low-power version and the low-power received-power revision and collects their views in ``build/handoff/base/``, ``build/handoff/final/``, ``build/handoff/final_eco/``, ``build/handoff/fast/``, ``build/handoff/lp/`` and ``build/handoff/final_lp/``.
 Each folder holds the same file names, and a file belongs to its revision only.
 SS is the kit's slow corner (0.63 V, 100 C) and FF its fast corner (0.77 V, 0 C).
 
@@ -273,6 +274,45 @@ These figures rest on the typical-only memory views and are estimates.
 
 The memories' clock pins are driven by clock gates inside the block, which a top never sees: the clock models and port budgets are formed as for the base.
 Its register tree is about 4 ps later at SS than the base's, so a top that swaps one version for the other must balance again.
+
+Low-power received-power revision
+---------------------------------
+
+The low-power received-power revision (``final-lp``) is the ECO revision's function, received power with the page filter, with each memory's clock gated by its own access as in the low-power version.
+It is built from the RTL in a layout of its own, in the base's outline with the same pins and memory placement, and its views are in ``build/handoff/final_lp/``.
+Its ports, commands, registers and ``ID`` are the ECO revision's, so a top can take it in place of the ECO revision with no change at the ports.
+Its abstract equals the base's byte for byte rather than the final's.
+The clock models are its own, so a top that swaps it for the ECO revision reads the models of its folder and balances ``clk`` again with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Final revision
+     - Low-power received-power revision
+   * - Timing models, SPEF, netlist, GDS
+     - ``build/handoff/final/``
+     - ``build/handoff/final_lp/`` (its own layout)
+   * - Power at the workload, sign-off's power corner
+     - 191.7 mW (run power-final)
+     - 139.8 mW (run sloc-final-lp)
+   * - The same with the received-power measurement on (estimate)
+     -
+     - 144.2 mW (run power-final-lp-rsrp)
+   * - Static drop per rail
+     - 1.22%
+     - 1.00%
+
+The sign-off figure, 139.8 mW, adds every memory's sheet figure (114 mW in all) as if the memory were active in every cycle, as for the low-power version.
+The workload writes no ``RSRP_CFG``, so the received-power unit is idle in it (0.33 mW).
+With the measurement on, on the testbench's ``rsrp`` case over the routed netlist, the unit takes 0.87 mW and the block 144.2 mW, still under the 150 mW goal.
+That is the project's own estimate for a top whose controller measures received power, not a sign-off figure (runs/power.rst).
+
+The gain over the final revision comes from the memories' clock energy, as in the low-power version, and the reasoning of section Low-power version holds unchanged, because the memories and their gate enables are the same.
+In the workload each store memory is enabled in 2.5% to 5.1% of the cycles.
+In a real slot of 0.5 ms the memories' clocks take about 0.39 mW with three symbols stored and 0.15 mW more with every symbol stored, so the store's duty hardly moves the gain, and the beat rate through the peer and sine tables sets what remains.
+In the ``rsrp`` run, with denser traffic, the store memories are enabled in 0.6% to 1.3% of the cycles and the tables' gates in about 88% (68% and 69% in the workload), and the memories' Liberty power moves only from 10.8 mW to 10.9 mW.
+These figures rest on the typical-only memory views and are estimates.
 
 Views in a top
 --------------

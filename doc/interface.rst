@@ -552,3 +552,9 @@ An ``RSRP_CFG`` with a comb of 3 is refused with reason 2 and leaves the mask, c
 Reset clears the page and the filter enable (filter off) along with the symbol mask.
 ``ID`` reads 0x534C0003 in the ECO revision.
 The section `Received power (final revision)`_ otherwise holds for the ECO revision.
+
+Low-power received-power revision
+---------------------------------
+
+The low-power received-power revision (``final-lp``) is the ECO revision with each memory's clock gated by its own access inside the block, as in the low-power version.
+Its ports, beats, commands, responses, registers, cycle counts and ``ID`` (0x534C0003) are exactly the ECO revision's, so nothing at the ports differs from the ECO revision, and its abstract equals the base's.

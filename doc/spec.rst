@@ -378,6 +378,62 @@ The goal is ``power_mw`` at most 150 mW at the workload.
      - 50.4%, 19.1%
      - 49.8%, 9.3%
 
+Low-power received-power revision
+---------------------------------
+
+The low-power received-power revision (``final-lp``) has the ECO revision's function, received power with the page filter, and the low-power version's gated memory clocks.
+It keeps the base's outline, pins and memory placement, and its ports, registers, commands and cycle counts are the ECO revision's.
+
+Its RTL is the base's with three patches applied in order: ``eco/rsrp.patch`` adds the received-power unit, ``eco/lp.patch`` the memory clock gates, and ``eco/final_lp.patch`` the page filter and the ECO revision's ``ID``.
+The page and filter enable registers sit beside the symbol mask, behind its configuration clock gate (``u_gate_rsrp``).
+An accepted ``RSRP_CFG`` loads them from bits 16 and 17 as it loads the mask, and reset clears them with it.
+In the ECO revision they are spare flip-flops on the free-running clock with the reset through D, because a metal-only change can use nothing else.
+A fresh layout has no such constraint.
+
+Each memory has its own clock gate with the low-power version's enable (table Memory clock enables in section Low-power version).
+
+Placement is timed as in the low-power version, and the tree again feeds each gate one gate delay earlier.
+In addition, the tree holds every memory pin at least 10 ps ahead of the registers' mean at FF, and charges a candidate ten times each ps by which it falls short.
+The low-power version had its memories only 3.4 ps ahead at FF when hold was repaired, and their inputs took 25.4 um2 more hold buffers than the base's.
+
+The base's limits hold: registers within 47 ps, memories within 94 ps, every clock pin within 350 ps of the port, and SLVT at most 25%.
+Utilization is held to the final revision's target of 55%, a routed band of 52.0% to 55.5%.
+Like the final and ECO revisions, ``final-lp`` misses it, and the miss is listed in signoff/pending with a routed budget of 57.5%.
+
+As in the low-power version, the sign-off adds every memory's sheet figure whatever its clock does.
+The goal is ``power_mw`` at most 150 mW at the workload.
+
+.. list-table:: Figures of the low-power received-power revision (run sloc-final-lp)
+   :header-rows: 1
+
+   * - Figure
+     - ``final-lp``
+     - Final revision
+   * - Power at the workload, SS
+     - 139.8 mW
+     - 191.7 mW
+   * - Memories' Liberty power (clock energy and leakage)
+     - 10.8 mW
+     - 62.8 mW
+   * - Setup at SS, hold
+     - +31.2 ps, +14.9 ps
+     - +47.5 ps, +13.4 ps
+   * - Memories ahead of the registers' mean at SS and FF, routed
+     - 66.9 ps, 36.6 ps
+     - 35.8 ps, 19.6 ps
+   * - Clock spread at SS, registers and memories
+     - 18.4 ps, 68.3 ps
+     - 30.0 ps, 34.5 ps
+   * - Hold buffers at memory inputs
+     - 22.0 um2 (276 cells)
+     - 32.4 um2 (398 cells)
+   * - Routed utilization, SLVT
+     - 57.0%, 8.8%
+     - 56.8%, 11.7%
+
+The final revision's figures are those of its released layout, with its power from run power-final.
+Because the workload writes no ``RSRP_CFG`` and so leaves the received-power unit idle, the routed netlist was also run with the measurement on (the testbench's ``rsrp`` case, run power-final-lp-rsrp), which gives an estimate of 144.2 mW.
+
 Physical plan
 -------------
 
@@ -399,7 +455,7 @@ The first full pass, on a core of 174.80 um by 150.12 um, routed 7,057 um2 of st
 At 51% that area needs 13,837 um2 beside the macros, so the core is (13,837 + 13,128) / 174.80 = 154.3 um tall.
 Rows are 0.27 um, and the macros' M4 pins sit on M4 tracks only when the core spans four rows more than a multiple of eight, which gives 572 rows.
 
-The floorplan check holds each revision to its target, 51% for the base, the fast grade and the low-power version and 55% for the final revision.
+The floorplan check holds each revision to its target, 51% for the base, the fast grade and the low-power version and 55% for the final revision and the low-power received-power revision.
 A routed layout passes from 3 points under its target to 0.5 points over it.
 The targets are whole percents, and the base moved by 0.3 points between its signed-off layouts, so half a point over still meets the target.
 Three points under it would mean some 420 um2 of cells gone, more than any flow setting moved in our runs, so such a layout points at a lost unit or stage.
@@ -476,6 +532,8 @@ Hold repair and long wires of a change need buffers anywhere, so buffer groups s
      - 49
      - 583
      - 41.5 um2 (0.30 points)
+
+The low-power received-power revision carries the final revision's groups, placed in its own layout.
 
 The spare area counts in utilization.
 The base routes at 49.9% with its spares, inside its band, after it took the final revision's measures (runs/spares.rst).

@@ -925,6 +925,18 @@ Release 1.5 was built from commit 0bf8608 (release-8): SIGNOFF PASS for the thre
      - 57.0%
      - `power`_
 
+   * - sloc-final-lp-2
+     - dfedd61
+     - the same whole sign-off with --record, which wrote final-lp's row to runs/signoff.csv: SIGNOFF PASS, 139.8 mW at the workload, the same figures as sloc-final-lp
+     - +31.2
+     - 0
+     - +14.9
+     - 0
+     - 0
+     - 52,172
+     - 57.0%
+     - `power`_
+
    * - power-final-lp-rsrp
      - ca487b9
      - the power check alone on final-lp-2 with the bench's rsrp run as the workload, the received-power unit measuring: 144.2 mW (unit 0.87 mW, idle 0.33 mW), our estimate beside the goal

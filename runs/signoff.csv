@@ -55,6 +55,20 @@ sloc-final-eco,setup_slack_ns,0.047477
 sloc-final-eco,synth_cells,46845
 sloc-final-eco,timed_endpoints,36444
 sloc-final-eco,wire_length_um,406503
+sloc-final-lp,bench_live_latency_cycles,13
+sloc-final-lp,bench_symbol_cycles,1284
+sloc-final-lp,cell_area_um2,7911.06
+sloc-final-lp,core_area_um2,26995.8
+sloc-final-lp,die_area_um2,27711.6
+sloc-final-lp,excepted_endpoints,0
+sloc-final-lp,exceptions,4
+sloc-final-lp,hold_slack_ns,0.014853
+sloc-final-lp,period_ns,0.941
+sloc-final-lp,power_mw,139.793
+sloc-final-lp,setup_slack_ns,0.031232
+sloc-final-lp,synth_cells,46959
+sloc-final-lp,timed_endpoints,34999
+sloc-final-lp,wire_length_um,415775
 sloc-lp,bench_live_latency_cycles,13
 sloc-lp,bench_symbol_cycles,1284
 sloc-lp,cell_area_um2,6995.09

@@ -209,10 +209,16 @@ They report these errors in that order, and each ends in ``FAIL`` with exit stat
    ERROR: exit load 1: no flop u_datapath.u_ramp.sine_we7 in the netlist
    ERROR: no exit load sets the write enable of u_store.g_buf[2].g_macro[2].u_sram_a0
 
+Low-power received-power revision
+---------------------------------
+
+On the routed ``final-lp`` netlist (``make final-lp-own-checks``, commit 154fd68) the nine loads set 242 flip-flops each with none differing, every memory's write enable was true at an exit (21 of 21), and no memory was written.
+With the wrong exit order the test failed as it must, with writes to the peer tables (5 and 4), the sine table (9) and the store (18), and 801 wrong bins after the exits.
+
 Not checked
 -----------
 
-* The targets have not yet run on the final revision, the ECO revision or the fast grade, because their routed netlists were not in the checkout. They run in the next release build. We checked the final and ECO decodes in the patched RTL, not in their netlists.
+* When this record was first written, the targets had not run on the final revision, the ECO revision or the fast grade. They ran on every revision's routed netlist in the release builds since release-8 (runs/release.rst).
 * The checks that the pins are held low by ``test_mode`` and by ``rst_n`` alone were not shown failing. The structural check in the chain trace that both ports reach every ``ce_in`` and ``we_in`` comes first and would stop such a netlist.
 * The trace assumes that a flip-flop stores its register's value, with QN as its inverse, as the earlier load did. A netlist that stores a register inverted would fail the write-enable check rather than pass silently.
 * The write report counts ``ce_in & we_in`` at each edge, not whether the gated memory clock of the low-power version pulsed. The wrong bins after the exits show that the writes took effect.

@@ -2,12 +2,11 @@ Results by revision
 ===================
 
 The block ``sloc`` is signed off in three revisions: the base, the final revision with the per-peer received-power measurement (SL-RSRP), and the ECO revision, which adds that measurement's page filter in metal only on the final's spare cells.
-The base also comes in a fast grade, closed at 1.2 GHz, and in a low-power version whose memory clocks are gated by their own accesses.
-All five share the base's outline, pins and memory placement.
+The base also comes in a fast grade, closed at 1.2 GHz, and in a low-power version whose memory clocks are gated by their own accesses, and the ECO revision's function comes in a low-power version too (``final-lp``).
+All six share the base's outline, pins and memory placement.
 
-Every figure below comes from run ``release-8``, in which ``make signoff`` and ``make handoff`` ran from a clean clone of commit 0bf8608 (runs/release.rst).
-The commits after 0bf8608 change records, documents, the run table's figures file, tools/README.rst, the make rule of the low-power version's picture and comments in the make files and the low-power layout constraints only, so they build the same layouts (the low-power layout, rebuilt from placement after the comment change, has the same DEF and GDS digests).
-The commit that locks the limits of the next revision, ``final-lp``, changes no layout either.
+Every figure below comes from run ``release-9``, in which ``make signoff`` and ``make handoff`` ran from a clean clone of commit edd0c32 (runs/release.rst).
+The base, final, ECO, fast and low-power layouts of that run equal release-8's byte for byte, and so do their figures, except that the final and ECO revisions' mutation runs kept one more survivor (runs/mutants.rst).
 
 Targets and results
 -------------------
@@ -23,7 +22,9 @@ Targets and results
      - ECO revision (page filter)
      - Fast grade
      - Low-power version
-   * - Whole sign-off (release-8)
+     - Low-power received-power revision
+   * - Whole sign-off (release-9)
+     - SIGNOFF PASS
      - SIGNOFF PASS
      - SIGNOFF PASS
      - SIGNOFF PASS
@@ -37,6 +38,7 @@ Targets and results
      - +47.5 ps
      - +16.4 ps at 833 ps
      - +37.5 ps
+     - +31.2 ps
    * - Hold at SS, TT and FF, 8 ps uncertainty
      - 0 ps
      - +12.4 ps
@@ -44,8 +46,10 @@ Targets and results
      - +13.3 ps
      - +7.9 ps
      - +15.3 ps
+     - +14.9 ps
    * - Live latency (bench figure ``live_latency_cycles``)
      - 16 cycles
+     - 13
      - 13
      - 13
      - 13
@@ -58,6 +62,7 @@ Targets and results
      - 1,284
      - 1,284
      - 1,284
+     - 1,284
    * - Standard cells (estimate)
      - about 50,000
      - 46,264 placed (42,257 synthesized, NTAPS = 2)
@@ -65,6 +70,7 @@ Targets and results
      - 52,207 (the final's cells)
      - 48,491 placed (44,416 synthesized)
      - 47,166 placed (43,420 synthesized)
+     - 52,172 placed (46,959 synthesized)
    * - Spare cells
      - none
      - 61 groups, 523 cells, 36.1 um2
@@ -72,11 +78,13 @@ Targets and results
      - 19 of the final's in use
      - as the base
      - as the base
+     - as the final
    * - Metal-only change
      - base layers, pins, pin order and outline frozen
      -
      -
      - 0 cells added, removed, resized or moved; 38 nets rerouted
+     -
      -
      -
    * - Die area (locked goal)
@@ -86,13 +94,15 @@ Targets and results
      - same (frozen)
      - same
      - same
+     - same
    * - Utilization, routed (cells over core less macros)
-     - 51% base, fast and low-power, 55% final
+     - 51% base, fast and low-power, 55% final, ECO and final-lp
      - 49.8%
      - 56.8% (open)
      - 56.8% (open)
      - 51.0%
      - 50.4%
+     - 57.0% (open)
    * - SLVT share of cells
      - 25%
      - 9.3%
@@ -100,6 +110,7 @@ Targets and results
      - 11.7%
      - 20.0%
      - 19.1%
+     - 8.8%
    * - Static IR drop per rail, SS, every macro active
      - 2%
      - 1.22%
@@ -107,16 +118,19 @@ Targets and results
      - 1.22%
      - 1.39%
      - 1.00%
+     - 1.00%
    * - Power at the workload
-     - none; low-power version 150 mW
+     - none; both low-power versions 150 mW
      - 190.6 mW
      - 191.7 mW
      - 191.7 mW
      - 217.1 mW
      - 139.6 mW (goal 150 mW)
+     - 139.8 mW (goal 150 mW)
    * - Signal and supply layers
      - M1-M7, M8-M9
      - M2-M7, M8-M9
+     - same
      - same
      - same
      - same
@@ -128,6 +142,7 @@ Targets and results
      - same
      - same
      - same
+     - same
    * - Outline and pins
      - frozen at the base
      - 176.958 um x 156.600 um die
@@ -135,7 +150,9 @@ Targets and results
      - identical; LEF abstract equal to the final's
      - identical (pin check); LEF abstract equal to the base's
      - identical (pin check); LEF abstract equal to the base's
+     - identical (frozen check and pin check pass); LEF abstract equal to the base's
    * - DRC, LVS, routing, slew, capacitance, port buffers
+     - clean
      - clean
      - clean
      - clean
@@ -149,6 +166,7 @@ Targets and results
      - proved (spare flip-flops named as the registers they hold)
      - proved
      - proved
+     - proved
    * - Clock spread at SS, registers and memories (own check)
      - 5% and 10% of the period
      - 20.7 ps and 25.5 ps
@@ -156,15 +174,18 @@ Targets and results
      - 30.0 ps and 34.5 ps
      - 17.5 ps and 20.5 ps
      - 25.3 ps and 19.4 ps
+     - 18.4 ps and 68.3 ps
    * - Testbench runs, coverage, mutants, gate-level runs
      - sign-off bars
      - pass (3 mutant survivors)
-     - pass (1 mutant survivor)
-     - pass (1 mutant survivor)
+     - pass (2 mutant survivors; release-8 set the second aside by rule)
+     - pass (2 mutant survivors; release-8 set the second aside by rule)
      - pass (the base's 3 survivors)
      - pass (the base's 3 survivors and 2 of the gated clocks)
+     - pass (2 of the base's survivors and 2 of the gated clocks)
    * - Scan exit with each memory's write enable true at an exit (nine loads), reset in traffic (own check)
      - no memory written, bins as the model
+     - pass (wrong exit order caught)
      - pass (wrong exit order caught)
      - pass (wrong exit order caught)
      - pass (wrong exit order caught)
@@ -176,6 +197,7 @@ Targets and results
      - pass
      - pass
      - pass (at 833 ps)
+     - pass
      - pass
 
 Macro timing and power rest on typical-only SRAM views with a 10% derate, so every figure at a macro pin is an estimate.
@@ -203,6 +225,8 @@ Closed
 * Closed in release 1.5: the low-power version at 139.6 mW against the base's 190.6 mW (goal 150 mW, runs/power.rst). Each memory's clock is gated by its own access; the peer tables' gates take every beat at edge 3 and their writes, because the map lookup behind their read enable missed the gate by 62.8 ps at placement. The tree feeds each gate one gate delay earlier, so the memories stay ahead of the registers. The memories' clock energy falls from 60.0 to 8.1 mW; the sign-off's 114 mW of memory sheet figures stays.
 
 * Closed in release 1.5: the scan exit test drives both peer tables', the sine table's and all 18 store memories' write enables true at an exit and sees each at the memory's pins, and the wrong exit order is caught through both peer tables, the sine table and the store on every revision (runs/scan_exit.rst).
+
+* Closed in release 1.6: the low-power received-power revision ``final-lp`` at 139.8 mW against the final's 191.7 mW (goal 150 mW), and at 144.2 mW with the received-power measurement on, our estimate (runs/power.rst). It carries the ECO revision's function with the page and filter registers behind the symbol mask's clock gate. Its tree also keeps the memories at least 10 ps ahead of the registers at FF, so its memory inputs take 22.0 um2 of hold buffers against the final's 32.4 um2. It routes at 57.0%, within its 57.5% budget, and is listed with the final revisions' utilization.
 
 Open, weaknesses and not checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -13,6 +13,7 @@ Release 1.2 was built from commit b727b0a (release-4): SIGNOFF PASS for the base
 Release 1.3 was built from commit a270908 (release-5): SIGNOFF PASS for the three revisions; every own check passed, the memories' clock spread among them, but the final revisions' utilization (56.8%) and the undecided equivalence of the ECO revision.
 Release 1.4 was built from commit 5441cab (release-6): SIGNOFF PASS for the three revisions and the fast grade; every own check passed, the ECO revision's equivalence and the scan exit tests among them, but the final revisions' utilization (56.8%).
 Release 1.5 was built from commit 0bf8608 (release-8): SIGNOFF PASS for the three revisions, the fast grade and the low-power version (139.6 mW against its goal of 150 mW); every own check passed, the nine-load scan exit tests and the wrong exit order on every revision among them, but the final revisions' utilization (56.8%).
+Release 1.6 was built from commit edd0c32 (release-9): SIGNOFF PASS for the three revisions, the fast grade and both low-power versions (``final-lp`` at 139.8 mW against its goal of 150 mW); every own check passed but the received-power revisions' utilization (56.8%, and 57.0% for ``final-lp``).
 
 .. _mutants: mutants.rst
 
@@ -948,6 +949,18 @@ Release 1.5 was built from commit 0bf8608 (release-8): SIGNOFF PASS for the thre
      - 52,172
      - 57.0%
      - `power`_
+
+   * - release-9
+     - edd0c32
+     - release 1.6 from a clean clone: make signoff SIGNOFF_FLAGS=--record and make handoff (127 minutes); SIGNOFF PASS for base, final, ECO, fast grade, low-power version and final-lp (139.8 mW); failed own steps final-floorplan, eco-floorplan, final-lp-floorplan; the five earlier layouts equal to release-8's byte for byte, final-lp's to run final-lp-2's
+     - +44.7, +47.5, +47.5, +16.4, +37.5, +31.2
+     - 0
+     - +12.4, +13.4, +13.3, +7.9, +15.3, +14.9
+     - 0
+     - 0
+     - 46,264, 52,207, 52,207, 48,491, 47,166, 52,172
+     - 49.8%, 56.8%, 56.8%, 51.0%, 50.4%, 57.0%
+     - `release`_
 
 .. _ntaps: ntaps.rst
 .. _power: power.rst

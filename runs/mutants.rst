@@ -54,3 +54,6 @@ Low-power received-power revision
 The whole sign-off sloc-final-lp (commit 154fd68, the ECO revision's cases on the ``final-lp`` RTL) caught 27 of 30 in the general draw and 19 of 20 in the control draw.
 Its four survivors are of kinds seen before: the gate enable of ``u_store.g_buf[1].g_macro[2].u_sram_a0`` stuck at 1 and ``block`` stuck at 0 at ``u_store.g_buf[0].g_macro[0].u_sram_a0``, as in the low-power version, and ``u_cfg.buf_state[0]`` stuck at 0 in the drain's state select and ``u_taps.valid9`` stuck at 1, as in the base.
 No stimulus at the ports shows any of them, for the reasons given above, and the RTL was not changed for them.
+
+In release-9 the final and ECO revisions' control draws kept ``u_taps.valid9`` stuck at 1 as a survivor (19 of 20), where release-8's sign-off had set the same mutant aside by rule and redrawn it (20 of 20).
+It is the base's known survivor, and the RTL of both revisions is unchanged.

@@ -1,6 +1,138 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Run release-9 built the three released revisions, the fast grade and both low-power versions from a clean clone of commit edd0c32 beside the project's other folders, with ``build/`` linked to an empty folder, and ran:
+
+::
+
+    make signoff SIGNOFF_FLAGS=--record
+    make handoff
+
+The two commands took 127 minutes together, and ``--record`` wrote the six revisions' figures to ``runs/signoff.csv``.
+The release adds the low-power received-power revision ``final-lp`` (runs/power.rst, section Low-power received-power revision).
+The tree script gained an option for ``final-lp`` alone, and the five layouts of release 1.5 are unchanged byte for byte; ``final-lp``'s equals the one of run final-lp-2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - DEF SHA-256
+     - GDS SHA-256
+     - Release 1.5 (release-8)
+   * - base
+     - ``eb0b810e``
+     - ``ccb6d65d``
+     - equal
+   * - final
+     - ``0333d6ff``
+     - ``8b1c7f70``
+     - equal
+   * - final-eco
+     - ``9e4bf712``
+     - ``fba1c852``
+     - equal
+   * - fast
+     - ``c1dbd8c7``
+     - ``ad5be84a``
+     - equal
+   * - lp
+     - ``4f3857b4``
+     - ``c5996270``
+     - equal
+   * - final-lp
+     - ``a03a26b6``
+     - ``f82d553f``
+     - new (equal to run final-lp-2)
+
+Verdicts
+~~~~~~~~
+
+::
+
+    SIGNOFF PASS sloc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sloc-final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sloc-final-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sloc-fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sloc-lp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sloc-final-lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    make signoff: failed steps: final-floorplan eco-floorplan final-lp-floorplan
+
+``sloc-final-lp`` meets its goal of 150 mW at 139.8 mW, and ``sloc-lp`` at 139.6 mW.
+Every other step passed: each revision's layout, pins, Vt, clock, scan enable, four-state reset, routed-netlist equivalence, scan shift test, scan exit test and wrong-exit-order case, the ECO abstract against the final's, the fast grade's and both low-power versions' against the base's, and the six revisions' views in the top-level harness.
+The three failed steps are the received-power revisions' utilization: 56.8% for the final and ECO revisions and 57.0% for ``final-lp``, against 55% (signoff/pending).
+``--record`` wrote the same figures that runs/signoff.csv already held, so the file did not change.
+
+With the wrong exit order every revision failed as it must, with writes to both peer tables (5 and 4), the sine table (9) and the store (18), and 630 (base), 631 (final and ECO), 894 (fast), 826 (low-power) and 801 (``final-lp``) wrong bins.
+
+Figures
+~~~~~~~
+
+The five earlier revisions' figures are those of release 1.5, but for the final and ECO revisions' control mutants (below).
+``final-lp``'s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``final-lp``
+     - Final (for comparison)
+   * - Setup slack, SS (ps)
+     - +31.2
+     - +47.5
+   * - Hold slack, worst corner (ps)
+     - +14.9
+     - +13.4
+   * - Cell area (um2), utilization
+     - 7,911.1, 57.0%
+     - 7,871.8, 56.8%
+   * - Synthesized and placed cells
+     - 46,959, 52,172
+     - 47,506, 52,207
+   * - Hold buffers at memory inputs (area report)
+     - 276, 22.0 um2
+     - 398, 32.4 um2
+   * - IR drop
+     - 1.00%
+     - 1.22%
+   * - Lines, branches covered
+     - 99.6%, 99.2%
+     - 99.6%, 99.2%
+   * - Mutants caught (all, control)
+     - 27 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+   * - ``power_mw``
+     - 139.793
+     - 191.734
+   * - ``macro_power_mw``
+     - 124.789
+     - 176.783
+   * - ``clock_power_mw``
+     - 3.016
+     - 2.930
+   * - ``leakage_power_mw``
+     - 3.198
+     - 3.267
+
+The final and ECO revisions' control draws kept ``u_taps.valid9`` stuck at 1 (19 of 20), which release-8's sign-off had set aside by rule and redrawn (20 of 20); it is the base's known survivor (runs/mutants.rst).
+
+Worst paths
+~~~~~~~~~~~
+
+The five earlier revisions' worst paths are those of release 1.5.
+``final-lp``'s worst setup path at SS runs from ``rst_n`` into ``u_store.g_buf[1].g_macro[0].u_sram_a1``'s ``ce_in`` (+31.2 ps, 8 stages, 6 of them added by the repair), the reset's force, which the memories' earlier clock shortens.
+Its worst hold path at FF runs along lane 1's scan chain, from ``y9_im[13]`` to ``y9_im[12]`` (+14.9 ps).
+No memory clock gate's enable is among the worst paths.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+As in release 1.5: DRC beyond the deck's sampled windows, ATPG, a top-level harness with a power grid and a real clock, the low-power versions' shift-mode power, and memory power beyond the typical-only views.
+The estimate with the measurement on (144.2 mW, run power-final-lp-rsrp) was not repeated in release-9; it ran on the same routed netlist (DEF ``a03a26b6``).
+CI passed from a clean clone of commit edd0c32 with an empty HOME in 12 min 26 s (19 steps); the commits after it change records and documents only.
+
 Release 1.5
 -----------
 

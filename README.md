@@ -56,7 +56,7 @@ Their figures come from the same run `release-9`.
 | 1.3 | 8f56d94 | run `release-5`, a clean clone of a270908 | the memories hung on the clock tree through head buffers: their clock spread at SS falls from 107.4 to 25.5 ps (base) and from 103.3 to 34.5 ps (final and ECO), within the 94 ps limit; final setup slack +47.5 ps and 56.8% |
 | 1.4 | e6af78c | run `release-6`, a clean clone of 5441cab | the fast grade `sloc-fast`: the base at 833 ps (1.2 GHz) in the base's outline, pins and macros, setup +16.4 ps, 51.0%, abstract equal to the base's; the ECO revision's own equivalence proved; a scan exit test with every memory enable flip-flop loaded with 1; base, final and ECO layouts unchanged byte for byte |
 | 1.5 | 005f068 | run `release-8`, a clean clone of 0bf8608 | the low-power version `sloc-lp`: each memory's clock gated by its access, 139.6 mW at the workload against the base's 190.6 mW (goal 150 mW), in the base's outline, pins and macros with an abstract equal to the base's; the scan exit test drives every memory's write enable true at an exit (nine loads); base, final, ECO and fast layouts unchanged byte for byte |
-| 1.6 | RELCOMMIT | run `release-9`, a clean clone of edd0c32 | the low-power received-power revision `sloc-final-lp`: the ECO revision's function with gated memory clocks, 139.8 mW at the workload against the final's 191.7 mW (goal 150 mW), 144.2 mW with the measurement on (estimate), 57.0% routed; the memories kept ahead of the registers at FF as well; a shorter README with doc/results.rst; the five earlier layouts unchanged byte for byte |
+| 1.6 | 78b781a | run `release-9`, a clean clone of edd0c32 | the low-power received-power revision `sloc-final-lp`: the ECO revision's function with gated memory clocks, 139.8 mW at the workload against the final's 191.7 mW (goal 150 mW), 144.2 mW with the measurement on (estimate), 57.0% routed; the memories kept ahead of the registers at FF as well; a shorter README with doc/results.rst; the five earlier layouts unchanged byte for byte |
 
 Release 1.6 hands three revisions, the fast grade and the two low-power versions to chip integration (`make handoff`, with each revision's spare-cell list; doc/integration.rst describes each file and the rules for the top).
 

@@ -159,7 +159,7 @@ puts [format "register clock arrival: mean %.1f ps, latest %.1f ps; macro target
 # With CTS_MACRO_LEAD_FF (ps), a macro pin's early arrival at FF is also held
 # at least that far ahead of the registers' mean early arrival there, and a
 # candidate is charged ten times each ps it falls short. Behind a clock gate, the
-# macro's lead at SS alone left it 3.4 ps ahead at FF, where its inputs' hold
+# macro's advance at SS alone left it 3.4 ps ahead at FF, where its inputs' hold
 # is repaired.
 set lead_ff [expr {[info exists ::env(CTS_MACRO_LEAD_FF)] ? $::env(CTS_MACRO_LEAD_FF) : ""}]
 if {$lead_ff ne ""} {
@@ -341,7 +341,7 @@ puts [format "macro clock arrival: %.1f to %.1f ps, spread %.1f ps" [tcl::mathfu
 if {$lead_ff ne ""} {
   set arrivals {}
   foreach {pin buffer head root} $macro_pins { lappend arrivals [get_property [measured $pin] arrival_min_rise] }
-  puts [format "macro early clock arrival at FF: %.1f to %.1f ps, mean lead %.1f ps" [tcl::mathfunc::min {*}$arrivals] \
+  puts [format "macro early clock arrival at FF: %.1f to %.1f ps, mean advance %.1f ps" [tcl::mathfunc::min {*}$arrivals] \
     [tcl::mathfunc::max {*}$arrivals] [expr {$mean_ff - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
 }
 

@@ -132,6 +132,8 @@ What was not checked
 As in release 1.5: DRC beyond the deck's sampled windows, ATPG, a top-level harness with a power grid and a real clock, the low-power versions' shift-mode power, and memory power beyond the typical-only views.
 The estimate with the measurement on (144.2 mW, run power-final-lp-rsrp) was not repeated in release-9; it ran on the same routed netlist (DEF ``a03a26b6``).
 CI passed from a clean clone of commit edd0c32 with an empty HOME in 12 min 26 s (19 steps); the commits after it change records and documents only.
+After the release, CI passed again from a clean clone of commit 1a0d0d1 with an empty HOME (19 steps, 11 min 2 s).
+The commit after it changes a comment and a log message in the tree script, an input of every layout's tree stage. The base and ``final-lp`` layouts rebuilt from the tree stage in the working build have the same DEF and GDS digests (``eb0b810e``/``ccb6d65d``, ``a03a26b6``/``f82d553f``).
 
 Release 1.5
 -----------

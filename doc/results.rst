@@ -202,7 +202,59 @@ Targets and results
 
 Macro timing and power rest on typical-only SRAM views with a 10% derate, so every figure at a macro pin is an estimate.
 
-The low-power version of the final revision, ``final-lp``, is in progress for release 1.6 and has no figures yet.
+``final-lp`` is also measured with the received-power measurement on: 144.2 mW in run ``power-final-lp-rsrp`` (an estimate, on the layout of run ``final-lp-2``, which release-9 rebuilt byte for byte; runs/power.rst, section Low-power received-power revision).
+
+Layout pictures
+---------------
+
+* doc/layout.png: the routed base layout of run ``release-5``, the same in ``release-6``, ``release-8`` and ``release-9``. Antenna 0's store macros lie along the north edge and antenna 1's along the south edge, the peer and sine tables at the west end of the central band, and the two lanes between them.
+* doc/layout_fast.png: the fast grade's routed layout of run ``release-6``.
+* doc/layout_lp.png: the low-power version's routed layout of run ``release-8``.
+* doc/layout_final_lp.png: the low-power received-power revision's routed layout of run ``final-lp-2``, the same in ``release-9``.
+* doc/spares.png: the final revision's spare cells, with those that the ECO revision uses (Specification, section Spare cells).
+
+Releases
+--------
+
+Each release's figures come from the run in its third column, which built the layouts from a clean clone of the commit named there; the release records are in runs/release.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Figures from
+     - What changed
+   * - 1.0
+     - a10ba8b
+     - run ``release-1``, a clean clone of 00cf5c2
+     - both revisions signed off and handed to chip integration (GDS, LEF abstract, Liberty models at SS and FF for ``func`` and ``shift``, routed netlist, SPEF, SDC); views checked in a top-level harness
+   * - 1.1
+     - 5a0e5f2
+     - run ``release-3``, a clean clone of 33f935f
+     - final revision down to 56.5% from 56.9% (scan enable timed over the shift cycle, no buffers kept from early placement, an output-port net renamed, a finishing hold round); abstract covering M1 to M7 over the whole outline, checked with nets routed across the block; scan enable check; worst paths of each sign-off in the release record
+   * - 1.2
+     - 424d56e
+     - run ``release-4``, a clean clone of b727b0a
+     - spare cells in both revisions; the base takes the final's area measures (49.9%); the ECO revision ``final-eco``: the received-power page filter built on the final's spare cells in metal only, signed off with the final's base layers, pins and outline frozen
+   * - 1.3
+     - 8f56d94
+     - run ``release-5``, a clean clone of a270908
+     - the memories hung on the clock tree through head buffers: their clock spread at SS falls from 107.4 to 25.5 ps (base) and from 103.3 to 34.5 ps (final and ECO), within the 94 ps limit; final setup slack +47.5 ps and 56.8%
+   * - 1.4
+     - e6af78c
+     - run ``release-6``, a clean clone of 5441cab
+     - the fast grade ``sloc-fast``: the base at 833 ps (1.2 GHz) in the base's outline, pins and macros, setup +16.4 ps, 51.0%, abstract equal to the base's; the ECO revision's own equivalence proved; a scan exit test with every memory enable flip-flop loaded with 1; base, final and ECO layouts unchanged byte for byte
+   * - 1.5
+     - 005f068
+     - run ``release-8``, a clean clone of 0bf8608
+     - the low-power version ``sloc-lp``: each memory's clock gated by its access, 139.6 mW at the workload against the base's 190.6 mW (goal 150 mW), in the base's outline, pins and macros with an abstract equal to the base's; the scan exit test drives every memory's write enable true at an exit (nine loads); base, final, ECO and fast layouts unchanged byte for byte
+   * - 1.6
+     - 78b781a
+     - run ``release-9``, a clean clone of edd0c32
+     - the low-power received-power revision ``sloc-final-lp``: the ECO revision's function with gated memory clocks, 139.8 mW at the workload against the final's 191.7 mW (goal 150 mW), 144.2 mW with the measurement on (estimate), 57.0% routed; the memories kept ahead of the registers at FF as well; a shorter README with doc/results.rst; the five earlier layouts unchanged byte for byte
+
+Release 1.6 hands three revisions, the fast grade and the two low-power versions to chip integration (``make handoff``, with each revision's spare-cell list; doc/integration.rst describes each file and the rules for the top).
 
 Status history
 --------------
@@ -210,7 +262,7 @@ Status history
 Closed
 ~~~~~~
 
-* Closed: the three revisions, the fast grade and the low-power version sign off, and the project's own checks pass on each routed layout (pin positions against ``signoff/sloc.pins``, Vt mix, the floorplan rules and the M7 reservation (the final revisions' utilization aside), the registers' and memories' clock spread and every clock pin's insertion delay, scan enable timing in the shift mode, the four-state reset check, the scan shift simulation through all eight chains with the spare flip-flops in them, equivalence of the routed netlist, the scan exit test, whose nine loads drive all 21 memories' write enables true at an exit, with a reset in live traffic, and the views read in a top-level harness with a bus routed over the block on the reserved M7 tracks and 64 nets routed across it). The ECO revision's abstract equals the final's byte for byte, and the fast grade's and the low-power version's the base's.
+* Closed: the three revisions, the fast grade and both low-power versions sign off, and the project's own checks pass on each routed layout (pin positions against ``signoff/sloc.pins``, Vt mix, the floorplan rules and the M7 reservation (the final revisions' utilization aside), the registers' and memories' clock spread and every clock pin's insertion delay, scan enable timing in the shift mode, the four-state reset check, the scan shift simulation through all eight chains with the spare flip-flops in them, equivalence of the routed netlist, the scan exit test, whose nine loads drive all 21 memories' write enables true at an exit, with a reset in live traffic, and the views read in a top-level harness with a bus routed over the block on the reserved M7 tracks and 64 nets routed across it). The ECO revision's abstract equals the final's byte for byte, and the fast grade's and both low-power versions' the base's.
 
 * Closed: spare cells in both revisions (doc/spec.rst, section Spare cells; runs/spares.rst), and the first metal-only change, the ECO revision (runs/eco.rst).
 
@@ -231,10 +283,12 @@ Closed
 Open, weaknesses and not checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Open: the final revision routes at 56.8% against the planned 55%, and the ECO revision with it, so ``make signoff`` names their floorplan steps as failed and exits nonzero. Synthesis and scan alone take 53.0% of the outline, and the received-power unit needs about 5 points; the spares add 41.5 um2 (``signoff/pending``, runs/final_area.rst).
+* Open: the final revision routes at 56.8% against the planned 55%, the ECO revision with it, and ``final-lp`` at 57.0% (within its 57.5% budget), so ``make signoff`` names their three floorplan steps as failed and exits nonzero. Synthesis and scan alone take 53.0% of the outline, and the received-power unit needs about 5 points; the spares add 41.5 um2 (``signoff/pending``, runs/final_area.rst, runs/power.rst).
 
-* Open: mutants of the RTL that no stimulus at the ports can show survive, three in the base's draws (and so the fast grade's), one in the final's and the ECO revision's, and in the low-power version's the base's three and two of its gated memory clocks (runs/mutants.rst, runs/release.rst).
+* Open: mutants of the RTL that no stimulus at the ports can show survive: three in the base and the fast grade, two in the final and ECO revisions (release-8 set the second aside by rule; release-9's draw kept it), in the low-power version the base's three and two of its gated memory clocks, and in ``final-lp`` two of the base's and the same two of its gated memory clocks (runs/mutants.rst, runs/release.rst).
 
-* Weakness: the exit testbench has run only in the team's simulator. The low-power version's memory inputs took 40.9 um2 of hold buffers against the base's 15.5 um2, because the tree balances the gates at SS and the memories were less far ahead at FF at the tree stage.
+* Weakness: the exit testbench has run only in the team's simulator (runs/scan_exit.rst).
 
-* Not checked: DRC beyond the 58 of 288 windows that the deck samples; exact captured values in scan (there is no ATPG); the top-level harness has no power grid and an ideal clock, and its shapes were checked against the abstract only; the ECO map's gate names hold for the final revision's present synthesis only. The low-power version's power in the shift mode is not judged, and its memory power rests on typical-only views.
+* Weakness: the low-power version's memory inputs take 40.9 um2 of hold buffers against the base's 15.5 um2, because the tree balances the gates at SS and the memories were less far ahead at FF at the tree stage; its layout stays as released. ``final-lp``, whose tree keeps the memories at least 10 ps ahead at FF too, takes 22.0 um2 against the final's 32.4 um2 (runs/power.rst).
+
+* Not checked: DRC beyond the 58 of 288 windows that the deck samples; exact captured values in scan (there is no ATPG); the top-level harness has no power grid and an ideal clock, and its shapes were checked against the abstract only; the ECO map's gate names hold for the final revision's present synthesis only. The low-power versions' power in the shift mode is not judged, and their memory power rests on typical-only views (runs/release.rst).

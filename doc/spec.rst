@@ -162,8 +162,10 @@ Received power (final revision)
 The final revision measures each peer's received power on the corrected DMRS bins, as the Interface document describes.
 The unit ``u_rsrp`` (``sloc_rsrp``) sits next to egress and takes the ``lane_*`` beats at edge 12.
 Edge 13 registers the four squares of the corrected components (each 16 x 16 bits), edge 14 their sum (33 bits), and edge 15 adds it to the peer's accumulator.
-The sixteen accumulators (16 x 56 flip-flops) and the read multiplexer make most of the unit, about 8% of the base's logic.
-The read path takes the accumulator at the command stage and clears it in the same cycle; an update in that cycle starts the new sum.
+Each of the sixteen accumulators holds 57 bits: a 16-bit count, a sticky overflow bit of the sum and a 40-bit sum, which is clipped to its largest value when read.
+The accumulators (16 x 57 = 912 flip-flops, each behind its own clock gate) and the read multiplexer make most of the unit.
+Synthesized, the unit is 618.5 um2, 10.4% of the base's 5,950.9 um2 of synthesized logic, where the outline allowed about 8% for the whole revision (run area-1, record Routed area by class, runs/area.rst).
+The read path takes the accumulator at the command stage and clears it in the same cycle: a read or a reset only marks the accumulator empty, an empty accumulator reads as zero, and an update in that cycle starts the new sum.
 The unit is placed in the room that the base leaves beside egress, within the frozen outline.
 
 Page filter (ECO revision)
@@ -476,7 +478,8 @@ The growth was 2.7 points before the base took the final revision's measures, wh
    * - Macro area
      - 13,128 um2
 
-The final revision adds about 8% of logic, about 560 um2, which routes near 55% in the same outline.
+The outline allows the final revision about 8% more logic, about 560 um2, which would route near 55%.
+Synthesized, the final revision adds 798 um2 (13.4% of the base's logic): 618.5 um2 in the received-power unit and 111.8 um2 in the command decode and the wider response queue (run area-1).
 Routed, it came to 56.5%, to 57.1% with its spare cells, and to 56.8% with the memories clocked at their target (release 1.3), because the received-power unit needs more than planned (signoff/pending).
 Pin positions are fixed in ``signoff/sloc.pins``, which the pin check compares with every layout.
 

@@ -134,6 +134,7 @@ The estimate with the measurement on (144.2 mW, run power-final-lp-rsrp) was not
 CI passed from a clean clone of commit edd0c32 with an empty HOME in 12 min 26 s (19 steps); the commits after it change records and documents only.
 After the release, CI passed again from a clean clone of commit 1a0d0d1 with an empty HOME (19 steps, 11 min 2 s).
 The commit after it changes a comment and a log message in the tree script, an input of every layout's tree stage. The base and ``final-lp`` layouts rebuilt from the tree stage in the working build have the same DEF and GDS digests (``eb0b810e``/``ccb6d65d``, ``a03a26b6``/``f82d553f``).
+The README was then shortened, with its detail moved to the Results and Build pages, the pending row shortened and the Specification's received-power unit stated as the RTL holds it; these commits change documents only, and CI passed from a clean clone of commit ddca8ac with an empty HOME (19 steps, 11 min 27 s).
 
 Release 1.5
 -----------

@@ -83,6 +83,7 @@ endif
 include tools/tools.mk
 include tools/scan.mk
 include tools/xprop.mk
+include tools/bench.mk
 include flow/flow.mk
 
 include flow/back.mk
@@ -95,7 +96,7 @@ endif
 # CHECKS
 .PHONY: help ci-model ci-bench ci-final-bench ci-eco-bench ci-flow ci-equiv ci-early ci-floorplan ci xprop signoff \
         ci-fast-flow ci-fast-equiv ci-fast-early ci-fast-floorplan \
-        ci-lp-bench ci-lp-flow ci-lp-equiv ci-lp-early ci-lp-floorplan ci-final-lp-bench ci-final-lp-early
+        ci-lp-bench ci-lp-flow ci-lp-equiv ci-lp-early ci-lp-floorplan ci-final-lp-bench ci-final-lp-early restop-sim
 
 help:
 	@echo "make ci         what CI runs (see .ci/run): model tests, bench checks, flow to placement, equivalence, early sign-off, floorplan check"
@@ -167,7 +168,14 @@ ci-final-lp-early: final-lp-rtl
 	$(FINAL_LP_MAKE) synth
 	signoff run signoff/sloc_final_lp.toml --early $(FINAL_LP_DIR)/synth/sloc.v --out $(BUILD)/signoff-early-final-lp
 
-ci: ci-model ci-bench ci-final-bench ci-eco-bench ci-flow ci-equiv ci-early ci-floorplan \
+# The drain stop case of the received-power revisions, whose sign-off benches
+# already hold twelve runs: the locked bench on their RTL in the simulator.
+restop-sim: final-rtl final-eco-rtl final-lp-rtl
+	$(FINAL_MAKE) bench-case BENCH_TEST=drain_restop BENCH_CASES=tests/cases_final
+	$(ECO_REV_MAKE) bench-case BENCH_TEST=drain_restop BENCH_CASES=tests/cases_eco
+	$(FINAL_LP_MAKE) bench-case BENCH_TEST=drain_restop BENCH_CASES=tests/cases_eco
+
+ci: ci-model ci-bench ci-final-bench ci-eco-bench restop-sim ci-flow ci-equiv ci-early ci-floorplan \
     ci-fast-flow ci-fast-equiv ci-fast-early ci-fast-floorplan \
     ci-lp-bench ci-lp-flow ci-lp-equiv ci-lp-early ci-lp-floorplan \
     ci-final-lp-bench ci-final-lp-early
@@ -531,6 +539,7 @@ signoff:
 	step base-scan-exit $(MAKE) --no-print-directory scan-exit-sim SCAN_NETLIST=$(PNR_DIR)/12_final.v; \
 	step base-scan-exit-bad $(MAKE) --no-print-directory scan-sim-bad SCAN_NETLIST=$(PNR_DIR)/12_final.v; \
 	step final-signoff signoff run signoff/sloc_final.toml -j 8 $(SIGNOFF_FLAGS); \
+	step final-restop $(FINAL_MAKE) bench-case BENCH_TEST=drain_restop BENCH_CASES=tests/cases_final; \
 	step final-pins python3 scripts/check_pins.py --def $(FINAL_DIR)/pnr/12_final.def --reference signoff/sloc.pins; \
 	step final-vt $(FINAL_MAKE) check-vt; \
 	step final-floorplan $(FINAL_MAKE) check-routed; \
@@ -542,6 +551,7 @@ signoff:
 	step final-scan-exit $(FINAL_MAKE) scan-exit-sim SCAN_NETLIST=$(FINAL_DIR)/pnr/12_final.v; \
 	step final-scan-exit-bad $(FINAL_MAKE) scan-sim-bad SCAN_NETLIST=$(FINAL_DIR)/pnr/12_final.v; \
 	step eco-signoff signoff run signoff/sloc_final_eco.toml -j 8 $(SIGNOFF_FLAGS); \
+	step eco-restop $(ECO_REV_MAKE) bench-case BENCH_TEST=drain_restop BENCH_CASES=tests/cases_eco; \
 	step eco-pins python3 scripts/check_pins.py --def $(ECO_REV_DIR)/pnr/12_final.def --reference signoff/sloc.pins; \
 	step eco-vt $(ECO_REV_MAKE) check-vt; \
 	step eco-floorplan $(ECO_REV_MAKE) check-routed; \
@@ -579,6 +589,7 @@ signoff:
 	step lp-scan-exit-bad $(LP_MAKE) scan-sim-bad SCAN_NETLIST=$(LP_DIR)/pnr/12_final.v; \
 	step lp-abstract cmp $(PNR_DIR)/views/$(DESIGN).lef $(LP_DIR)/pnr/views/$(DESIGN).lef; \
 	step final-lp-signoff signoff run signoff/sloc_final_lp.toml -j 8 $(SIGNOFF_FLAGS); \
+	step final-lp-restop $(FINAL_LP_MAKE) bench-case BENCH_TEST=drain_restop BENCH_CASES=tests/cases_eco; \
 	step final-lp-pins python3 scripts/check_pins.py --def $(FINAL_LP_DIR)/pnr/12_final.def --reference signoff/sloc.pins; \
 	step final-lp-vt $(FINAL_LP_MAKE) check-vt; \
 	step final-lp-floorplan $(FINAL_LP_MAKE) check-routed; \

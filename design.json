@@ -52,7 +52,8 @@
       "+test=protocol",
       "+test=reset",
       "+test=random",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=drain_restop"
     ]
   },
   "spec": "doc/spec.rst",

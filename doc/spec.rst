@@ -242,7 +242,7 @@ A drained bin is sent only when each neighbour to its right that lies inside 0 t
 
 The drain reader issues one bin a cycle while it may.
 When it stops after bin m, because a beat arrives or the queue is short of room, the last NTAPS bins before the stop can't be complete.
-It resumes at the first incomplete bin, m - NTAPS + 1, after re-reading the NTAPS bins before it as context, which the lane uses as neighbours and does not send.
+It resumes at the first incomplete bin, m - NTAPS + 1, or at the first bin not yet sent where that is later (a stop while it re-reads context), after re-reading the NTAPS bins before it as context, which the lane uses as neighbours and does not send.
 Every drained bin is therefore sent exactly once.
 Bins 0 and 1,271 need no context on the left and right side respectively.
 

@@ -225,9 +225,9 @@ module sloc_store #(
 
     // After a stop following bin m, the last NTAPS bins lack a right neighbour, so the
     // reader resumes at m - NTAPS + 1 and first re-reads NTAPS bins before it as context.
+    // The resume point is never below emit_from, the first bin not yet sent.
     assign stop_from    = {1'b0, rd_next} - 12'(NTAPS);
-    assign resume_from  = stop_from[11] ? 11'd0
-                        : (stop_from[10:0] > emit_from) ? stop_from[10:0] : emit_from;
+    assign resume_from  = (~stop_from[11] & (stop_from[10:0] > emit_from)) ? stop_from[10:0] : emit_from;
     assign context_from = {1'b0, resume_from} - 12'(NTAPS);
 
     assign drain_done = drain_run & issue_done & (credits == 5'd0);

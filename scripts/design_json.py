@@ -8,6 +8,9 @@ import sys
 root = pathlib.Path(__file__).resolve().parent.parent
 tests = ["workload", "boundary", "saturation", "store", "tables",
          "backpressure", "responses", "protocol", "reset", "random", "testmode"]
+# The bench takes twelve runs at most, so the received-power revisions' drain
+# stop case runs in the project's own bench target (make restop-sim) instead.
+restop = "drain_restop"
 
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--check", action="store_true", help="fail when design.json differs from what would be written")
@@ -29,7 +32,7 @@ if args.revision not in ("base", "fast"):
         sys.exit("--root must lie inside the project")
     if args.revision == "lp":
         cases = "tests/cases"
-        plusargs = [f"+test={name}" for name in tests]
+        plusargs = [f"+test={name}" for name in tests + [restop]]
     else:
         if args.revision == "final":
             cases = "tests/cases_final"
@@ -40,7 +43,7 @@ if args.revision not in ("base", "fast"):
 else:
     sources = root / "rtl"
     cases = "tests/cases"
-    plusargs = [f"+test={name}" for name in tests]
+    plusargs = [f"+test={name}" for name in tests + [restop]]
 
 period = 0.833 if args.revision == "fast" else 0.941
 sdc = "constraints/fast/func.sdc" if args.revision == "fast" else "constraints/func.sdc"

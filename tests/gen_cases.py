@@ -907,6 +907,27 @@ def case_pagefilter(c):
         raise sm.ModelError("pagefilter: %d RSRP_DATA responses are not certain" % len(unsure))
 
 
+def case_drain_restop(c):
+    """A drain that stops after its first bins and stops again while it re-reads
+    their context: with three quiet cycles before the first NOP, and with four.
+    Every drained bin must come once, in ascending order."""
+    c.setup(exps=(4, 5))
+    for quiet in (3, 4):
+        c.slot_start()
+        c.symbol(exp0=4, exp1=5)
+        c.idle(2)
+        c.est_ready(0)
+        c.idle(8)
+        c.drain(0, 0)
+        c.idle(quiet)
+        c.nop()
+        c.idle(1)
+        c.nop()
+        c.wait_drain(4)
+    c.read_all((sm.REG_STATUS,))
+    c.idle(20)
+
+
 # The bench has room for twelve runs, so the ECO revision's rsrp run also
 # carries the page filter's case.
 def case_rsrp_pagefilter(c):
@@ -928,6 +949,7 @@ CASES = {
     "testmode": case_testmode,
     "rsrp": case_rsrp,
     "pagefilter": case_pagefilter,
+    "drain_restop": case_drain_restop,
 }
 RUNS = {
     "base": [name for name in CASES if name not in ("rsrp", "pagefilter")],

@@ -52,13 +52,13 @@ hook spare_peer_0_aoi Y [net_at {u_peer.r4_rsrp$_DFF_P_} D]
 
 # ID
 # Bit 0 of a READ_DATA response's data is set when the register number
-# (u_ingress.r1_idx[3:0]) is 0. _091763_ drives the complement of that bit to
-# the four response entries, whose OAI22 selects invert it, and _084304_ tells
+# (u_ingress.r1_idx[3:0]) is 0. _087991_ drives the complement of that bit to
+# the four response entries, whose OAI22 selects invert it, and _082979_ tells
 # a READ_DATA response (push_code[0]).
-expect_cell _091763_ AO221*
-expect_cell _084304_ AND2*
-set push_data_n [net_at _091763_ Y]
-set selected_n [cut_driver _091763_ Y eco_read_value0_n]
+expect_cell _087991_ AO221*
+expect_cell _082979_ INV*
+set push_data_n [net_at _087991_ Y]
+set selected_n [cut_driver _087991_ Y eco_read_value0_n]
 hook spare_cfg_1_nand0 A [net_at {u_ingress.r1_idx[0]$_DFF_P_} QN]
 hook spare_cfg_1_nand0 B [net_at {u_ingress.r1_idx[1]$_DFF_P_} QN]
 hook spare_cfg_1_nand0 Y [set low_n [new_net eco_id_low_n]]
@@ -70,7 +70,7 @@ hook spare_cfg_1_nor0 B $high_n
 hook spare_cfg_1_nor0 Y [set id_read [new_net eco_id_read]]
 hook spare_cfg_1_inv0 A $selected_n
 hook spare_cfg_1_inv0 Y [set selected [new_net eco_read_value0]]
-hook spare_cfg_1_aoi A1 [net_at _084304_ Y]
+hook spare_cfg_1_aoi A1 [net_at _082979_ Y]
 hook spare_cfg_1_aoi A2 $id_read
 hook spare_cfg_1_aoi B $selected
 hook spare_cfg_1_aoi Y $push_data_n

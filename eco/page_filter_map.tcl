@@ -35,20 +35,20 @@ foreach {group bit name} {spare_peer_1 16 page spare_peer_2 17 filter} {
 }
 
 # VERDICT
-# r4_rsrp takes measure & ~(rsrp_filter & (r3_page ^ rsrp_page)). The XOR of
-# the two QN outputs is the mismatch itself.
+# r4_rsrp takes measure & ~(filter & mismatch), built as one AO22 in the peer
+# group nearest the register: measure & (filter_n | ~mismatch). The XOR of the
+# two QN outputs is the mismatch itself, and the filter's QN is filter_n.
 set measure [cut_load {u_peer.r4_rsrp$_DFF_P_} D eco_verdict]
-hook spare_peer_0_xor A [net_at {u_peer.r3_page$_DFF_P_} QN]
-hook spare_peer_0_xor B [net_at spare_peer_1_ff QN]
-hook spare_peer_0_xor Y [set mismatch [new_net eco_page_mismatch]]
-hook spare_peer_0_inv0 A [net_at spare_peer_2_ff QN]
-hook spare_peer_0_inv0 Y [set filter [new_net eco_filter]]
-hook spare_peer_0_inv1 A $measure
-hook spare_peer_0_inv1 Y [set measure_n [new_net eco_measure_n]]
-hook spare_peer_0_aoi A1 $filter
-hook spare_peer_0_aoi A2 $mismatch
-hook spare_peer_0_aoi B $measure_n
-hook spare_peer_0_aoi Y [net_at {u_peer.r4_rsrp$_DFF_P_} D]
+hook spare_peer_1_xor A [net_at {u_peer.r3_page$_DFF_P_} QN]
+hook spare_peer_1_xor B [net_at spare_peer_1_ff QN]
+hook spare_peer_1_xor Y [set mismatch [new_net eco_page_mismatch]]
+hook spare_peer_1_inv1 A $mismatch
+hook spare_peer_1_inv1 Y [set match [new_net eco_page_match]]
+hook spare_peer_1_ao A1 $measure
+hook spare_peer_1_ao A2 [net_at spare_peer_2_ff QN]
+hook spare_peer_1_ao B1 $measure
+hook spare_peer_1_ao B2 $match
+hook spare_peer_1_ao Y [net_at {u_peer.r4_rsrp$_DFF_P_} D]
 
 # ID
 # Bit 0 of a READ_DATA response's data is set when the register number

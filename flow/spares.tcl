@@ -191,8 +191,15 @@ foreach {unit pattern count} $::env(SPARE_UNITS) {
     }
     set x [expr {$sum_x / [llength $slice]}]
     set y [expr {$sum_y / [llength $slice]}]
-    if {![place_group spare_${unit}_$n logic $x $y $reach]} {
-      error "spares: no room for group $n of $unit"
+    # A slice's centre can fall on a macro that the unit's registers surround,
+    # so the search widens to twice and four times the reach before it fails.
+    set group_reach $reach
+    while {![place_group spare_${unit}_$n logic $x $y $group_reach]} {
+      if {$group_reach >= 4 * $reach} {
+        error "spares: no room for group $n of $unit"
+      }
+      set group_reach [expr {2 * $group_reach}]
+      puts [format "spare group %-16s searched again within %.1f um" spare_${unit}_$n [to_microns $group_reach]]
     }
     incr placed(logic)
     puts [format "spare group %-16s at %7.2f %7.2f" spare_${unit}_$n [to_microns $x] [to_microns $y]]

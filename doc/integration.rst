@@ -183,7 +183,9 @@ Memory views
 The three memory types have Liberty views at the typical corner only (0.7 V, 25 C).
 Sign-off and the flow use that view at SS and FF alike, with a 10% derate on the memories' cell delays (late 1.10, early 0.90).
 So every figure at a memory pin is an estimate: setup and hold into the memories, their clock-to-output on read paths, the memory clock arrivals in the table above, and the memories' power (6 mW for each 256x64 and 2 mW for each smaller memory in the IR-drop run).
-No port of the block reaches a memory without a register between, so the timing models' arcs do not rest on the memory views, but the block's internal slack does, and the top's memory library must be checked against these margins once it has corner views.
+Every port but ``rst_n`` and ``test_mode`` reaches a memory through a register.
+Those two reach the chip and write enables of all 21 memories through the gate that forces them low, so their arcs in the timing models rest on the typical-only memory views and are estimates, as the block's internal slack is.
+The top's memory library must be checked against these margins once it has corner views.
 
 Fast grade
 ----------

@@ -142,7 +142,7 @@ Bins without ``in_sos`` are then ignored until the next ``in_sos``.
 * a cycle without a beat, or with a configuration beat, while a symbol is open;
 * a bin whose index is not the previous index plus one while a symbol is open;
 * ``in_sos`` with an index other than 0;
-* a bin without ``in_sos`` while no symbol is open (counted once for each run of such bins);
+* a bin without ``in_sos`` while no symbol is open (counted once; later such bins are ignored until the next ``in_sos``);
 * ``in_sos`` while a symbol is open (the open symbol is closed as broken; the new symbol starts normally).
 
 A beat that breaks several rules counts once.
@@ -170,7 +170,7 @@ A configuration beat carries an opcode, an address and 60 bits of data.
      - ``{in_a1[27:0], in_a0[31:0]}``, called ``data[59:0]`` below
 
 ``in_sos``, ``in_exp0`` and ``in_exp1`` are ignored on a configuration beat.
-Address bits that a command does not use are ignored.
+Address and data bits that a command does not use are ignored.
 
 .. list-table:: Commands
    :header-rows: 1
@@ -359,10 +359,10 @@ A register is read as bits [31:0] of the ``READ_DATA`` data, with unused bits 0.
      - captures broken by a protocol error
    * - 0x6
      - ``SATURATED_A0``
-     - bins of antenna 0 with I or Q saturated
+     - bins of antenna 0 with I or Q saturated, counted as they leave the lanes (live bins dropped later included)
    * - 0x7
      - ``SATURATED_A1``
-     - bins of antenna 1 with I or Q saturated
+     - bins of antenna 1 with I or Q saturated, counted as they leave the lanes (live bins dropped later included)
    * - 0x8
      - ``LIVE_LATE``
      - live bins transferred more than 16 cycles after arrival
@@ -378,9 +378,11 @@ A register is read as bits [31:0] of the ``READ_DATA`` data, with unused bits 0.
 
 A read returns the register as it stands when the ``READ`` beat reaches the command stage, one cycle after it is sampled.
 Counter updates caused by earlier beats that are still in the pipeline may come later.
+``SET_EXP`` writes the slot exponent two cycles after its command stage, so a ``READ`` of ``STATUS`` sampled one or two cycles after ``SET_EXP`` returns the old exponent and one sampled from the third cycle on returns the new one.
 
 The symbol counter counts every ``in_sos`` with index 0 since ``SLOT_START`` or reset, modulo 16, whether that symbol is captured, dropped, passed through or later broken.
-STATUS bits [10:9] and [11] keep the buffer and page of the last accepted drain.
+A symbol carries the counter's value from before its own ``in_sos``, so the first symbol after ``SLOT_START`` or reset is number 0.
+STATUS bits [10:9] and [11] keep the buffer and page of the last accepted drain, and reset clears them to 0.
 
 Output beats
 ------------
@@ -426,7 +428,8 @@ After ``EST_READY``, every symbol passes through the lanes with the live page.
 ``DRAIN`` sends the buffer's 1,272 bins through the lanes, with the page that the command names, exactly once each and in ascending index.
 Their beats carry the stored symbol number, and their exponents are the stored ones.
 The drain runs only in cycles when no beat arrives and no symbol is open, so live bins and configuration beats take precedence; the drain pauses and resumes on its own.
-When the last drained bin has been transferred, the buffer is empty and ``DRAIN_DONE`` is sent.
+When the last drained bin has been transferred, ``DRAIN_DONE`` is sent, and the buffer is empty and the drain ended for beats sampled from the second cycle after that transfer.
+A ``DRAIN`` sampled in the cycle right after it is refused with reason 3, and a symbol whose ``in_sos`` comes then is captured into another empty buffer or dropped.
 Each pause costs the drain NTAPS bins that must be sent again and NTAPS bins of context, so a run of q quiet cycles advances it by about q - 2 NTAPS bins.
 A controller that sends a beat every two or three cycles stops the drain's progress; configuration should come in bursts.
 
@@ -438,9 +441,10 @@ Reset
 
 ``rst_n`` low at a rising edge puts the block in reset at that edge.
 It must stay low for at least two cycles.
-While it is low, no beat is taken on the west edge, ``out_valid`` and ``out_live`` are low, and no macro is written.
+While it is low, no beat is taken on the west edge and no macro is written, and ``out_valid`` and ``out_live`` are low from the first edge with ``rst_n`` low.
 
 Reset clears the control state: estimates-ready (live page 0), every buffer to empty, any drain, the symbol counter, the open symbol, every queue and beat in flight, the pending events, every counter and ``LAST_STORE_SYMBOL``.
+A table write in flight is lost too: a ``WR_MAP`` or ``SET_EXP`` sampled in one of the two cycles before ``rst_n`` first goes low, a ``WR_PEER_LO`` or ``WR_PEER_HI`` in one of the three cycles before, and a ``WR_SINE`` in one of the six cycles before.
 A symbol cut by a reset is not a protocol error.
 It keeps the peer table, the sine table, the subchannel maps and the slot exponents, whose contents are undefined after power-up.
 A beat in the first cycle after the last cycle with ``rst_n`` low is taken normally.
@@ -516,7 +520,7 @@ The ECO revision adds a page filter for this case (see `Page filter (ECO revisio
      - [39:0] energy sum, [55:40] bin count
 
 ``RSRP_DATA`` waits in the response queue and counts as an unanswered command, like ``READ_DATA``.
-``RSRP_READ`` returns the accumulator as it stands when the command reaches the command stage, and clears it; bins that leave the lanes in the same cycle or later go into the next measurement.
+``RSRP_READ`` returns the accumulator as it stands when the command reaches the command stage, and clears it; bins that leave the lanes from two cycles before that cycle on go into the next measurement, so a live bin is in the read only if it arrived at least 14 cycles before the ``RSRP_READ`` was sampled.
 A bin reaches the accumulator 3 cycles after it leaves the lanes, so the controller leaves 20 cycles between a symbol's last bin and the read that must include it.
 Reset clears the accumulators and the symbol mask (no symbol is measured).
 ``ID`` reads 0x534C0002 in the final revision.

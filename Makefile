@@ -54,6 +54,9 @@ FUNC_SDC     = $(BUILD)/constraints/func.sdc
 # Synthesis at 833 ps takes a quarter of its cells in SLVT, mostly off the
 # late paths, so the routed block gives them back down to 20%.
 VT_RECOVER_PCT = 20
+# Its repairs leave the routed cells at the top of the base's utilization
+# band, so cells with slack to spare give area back down towards 51%.
+AREA_RECOVER_PCT = 51.0
 endif
 
 # The low-power version (the base with gated memory clocks) places with the

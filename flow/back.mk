@@ -129,7 +129,18 @@ VT_SLACK_FLOOR  ?= 10
 VT_THRESHOLDS   ?= 150 100 70 50 35
 VT_SETTINGS      = $(if $(VT_RECOVER_PCT), vt $(VT_RECOVER_PCT) $(VT_SLACK_FLOOR) $(VT_THRESHOLDS))
 
-$(PNR_DIR)/11_repair.odb: $(PNR_DIR)/11_route.odb $(call content_stamp,back-repair,flow/eco.tcl $(if $(VT_RECOVER_PCT),flow/vt_recover.tcl) $(BACK_SCRIPTS),$(ROUTED_HOLD_MARGIN)$(if $(ROUTED_HOLD_FINISH), $(ROUTED_HOLD_FINISH))$(VT_SETTINGS))
+# With AREA_RECOVER_PCT (percent of the core less macros), cells with setup
+# slack to spare then take the next smaller drive until the cell area is at
+# that share, keeping setup at AREA_SLACK_FLOOR ps and hold at AREA_HOLD_FLOOR
+# ps or the block's own worst, whichever is lower. The nets of the swapped
+# cells are routed again, and a finishing hold round follows.
+AREA_RECOVER_PCT ?=
+AREA_SLACK_FLOOR ?= 10
+AREA_HOLD_FLOOR  ?= 15
+AREA_THRESHOLDS  ?= 150 100 70 50
+AREA_SETTINGS     = $(if $(AREA_RECOVER_PCT), area $(AREA_RECOVER_PCT) $(AREA_SLACK_FLOOR) $(AREA_HOLD_FLOOR) $(AREA_THRESHOLDS))
+
+$(PNR_DIR)/11_repair.odb: $(PNR_DIR)/11_route.odb $(call content_stamp,back-repair,flow/eco.tcl $(if $(VT_RECOVER_PCT),flow/vt_recover.tcl) $(if $(AREA_RECOVER_PCT),flow/area_recover.tcl) $(BACK_SCRIPTS),$(ROUTED_HOLD_MARGIN)$(if $(ROUTED_HOLD_FINISH), $(ROUTED_HOLD_FINISH))$(VT_SETTINGS)$(AREA_SETTINGS))
 	$(call back_run,flow/eco.tcl,ECO_INPUT=$< ECO_OUTPUT=11_repair ECO_FILL=0 ECO_SPEF_SS= ECO_SPEF_FF= \
 	    SETUP_MARGIN=0 HOLD_MARGIN=$(ROUTED_HOLD_MARGIN),11_repair)
 	@grep -h 'cells added\|nets routed\|detailed route\|^  ss\|^  ff' $(PNR_DIR)/11_repair.log
@@ -141,6 +152,15 @@ $(PNR_DIR)/11_repair.odb: $(PNR_DIR)/11_route.odb $(call content_stamp,back-repa
 	$(if $(VT_RECOVER_PCT),@grep -h '^vt recovery' $(PNR_DIR)/11_vt_plan.log)
 	$(if $(VT_RECOVER_PCT),$(call back_run,flow/vt_recover.tcl,VT_STEP=apply VT_INPUT=$@ VT_OUTPUT=11_repair,11_vt_apply))
 	$(if $(VT_RECOVER_PCT),@grep -h '^vt recovery\|^  ss\|^  ff' $(PNR_DIR)/11_vt_apply.log)
+	$(if $(AREA_RECOVER_PCT),$(call back_run,flow/area_recover.tcl,AREA_STEP=plan AREA_INPUT=$@ AREA_OUTPUT=11_repair \
+	    AREA_RECOVER_PCT=$(AREA_RECOVER_PCT) AREA_SLACK_FLOOR=$(AREA_SLACK_FLOOR) AREA_HOLD_FLOOR=$(AREA_HOLD_FLOOR) \
+	    AREA_THRESHOLDS='$(AREA_THRESHOLDS)',11_area_plan))
+	$(if $(AREA_RECOVER_PCT),@grep -h '^area recovery' $(PNR_DIR)/11_area_plan.log)
+	$(if $(AREA_RECOVER_PCT),$(call back_run,flow/area_recover.tcl,AREA_STEP=apply AREA_INPUT=$@ AREA_OUTPUT=11_repair,11_area_apply))
+	$(if $(AREA_RECOVER_PCT),@grep -h '^area recovery\|detailed route:\|^  ss\|^  ff' $(PNR_DIR)/11_area_apply.log)
+	$(if $(AREA_RECOVER_PCT),$(call back_run,flow/eco.tcl,ECO_INPUT=$@ ECO_OUTPUT=11_repair ECO_FILL=0 ECO_SPEF_SS= ECO_SPEF_FF= \
+	    HOLD_FINISH_PS=$(ROUTED_HOLD_FINISH) HOLD_FINISH_BUFFER=$(HOLD_FINISH_BUFFER),11_area_finish))
+	$(if $(AREA_RECOVER_PCT),@grep -h 'hold finish\|cells added\|nets routed\|detailed route\|^  ss\|^  ff' $(PNR_DIR)/11_area_finish.log)
 
 ifeq ($(REVISION),final-eco)
 # The ECO revision's layout is the final revision's routed block with the map

@@ -259,7 +259,7 @@ doc/spares.png: scripts/spare_map.py
 	python3 scripts/spare_map.py $(BUILD)/final_eco/pnr/12_final.def --lef $(SPARE_MAP_LEFS) -o $@
 
 # FINAL REVISION
-# The frozen base RTL plus eco/rsrp.patch, in a copy, through the same flow
+# The base RTL plus eco/rsrp.patch, in a copy, through the same flow
 # and the same frozen outline and pins, into build/final.
 FINAL_DIR := $(BUILD)/final
 

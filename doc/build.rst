@@ -32,7 +32,7 @@ The revisions' own targets follow one pattern: ``final``, ``final-eco``, ``fast`
    * - Command
      - What it does
    * - ``make ci``
-     - what CI runs (``.ci/run``): model tests, the bench checks of sign-off with coverage and mutants, the final, ECO and low-power benches, the flow to detailed placement, equivalence of the placed netlist, the early sign-off run and the floorplan check, for the base and again for the fast grade (whose bench is the base's) and the low-power version; the low-power received-power revision's bench and an early sign-off of its synthesized netlist
+     - what CI runs (``.ci/run``): model tests, the bench checks of sign-off with coverage and mutants, the final, ECO and low-power benches, the drain stop case of the received-power revisions, the flow to detailed placement, equivalence of the placed netlist, the early sign-off run and the floorplan check, for the base and again for the fast grade (whose bench is the base's) and the low-power version; the low-power received-power revision's bench and an early sign-off of its synthesized netlist
    * - ``make place``
      - synthesis and the layout through detailed placement
    * - ``make gds``
@@ -49,6 +49,8 @@ The revisions' own targets follow one pattern: ``final``, ``final-eco``, ``fast`
      - the low-power version: the base's RTL with eco/lp.patch (gated memory clocks) in a copy, through the same flow to GDS (``lp-views``, ``lp-own-checks``, ``lp-enables`` for the gates' enable slack at placement and after the tree)
    * - ``make final-lp``
      - the low-power received-power revision: the base's RTL with eco/rsrp.patch, eco/lp.patch and eco/final_lp.patch in a copy, through the final's flow to GDS (``final-lp-views``, ``final-lp-own-checks``, ``final-lp-enables``)
+   * - ``make restop-sim``
+     - the drain stop case ``drain_restop`` on the final, ECO and low-power received-power RTL in the simulator, since their sign-off benches hold twelve runs already (``bench-case BENCH_TEST=NAME BENCH_CASES=FOLDER`` runs any one case)
    * - ``make scan-exit-sim``
      - the gate-level scan exit test (``scan-sim-bad``: the same with the wrong exit order, which must fail)
    * - ``make handoff``
@@ -74,7 +76,7 @@ The revisions' own targets follow one pattern: ``final``, ``final-eco``, ``fast`
 
 ``make signoff`` runs every step even when one fails and names the failed ones at the end.
 While the received-power revisions miss their utilization (signoff/pending), it names the floorplan steps ``final-floorplan``, ``eco-floorplan`` and ``final-lp-floorplan`` and exits nonzero.
-The six whole sign-offs run one at a time; ``make signoff`` with ``make handoff`` took 127 minutes from a clean clone in run ``release-9`` (runs/release.rst).
+The six whole sign-offs run one at a time; ``make signoff`` with ``make handoff`` took 130 minutes from a clean clone in run ``release-12`` (runs/release.rst).
 
 Repository layout
 -----------------

@@ -55,7 +55,7 @@ A testbench run is named by its ``+test`` value.
      - M
      - Drain preemption at a live ``in_sos``: the last drained bins would take live bins as neighbours, or be lost.
      - Bins carry their stream; the canceller never mixes streams; incomplete drained bins are dropped and re-read with NTAPS bins of context.
-     - ``store`` and ``workload``: preemption at several points of a drain, every drained bin sent once and equal to the model.
+     - ``store`` and ``workload``: preemption at several points of a drain, every drained bin sent once and equal to the model; ``drain_restop``: a second stop while the drain re-reads its first context, with three and with four quiet cycles before the first ``NOP``.
    * - R9
      - M
      - A slot without estimates leaves three full buffers, and the next slot's symbols are all dropped.
@@ -181,7 +181,7 @@ Severity is marked as above, and the covering runs are those of the whole sign-o
      - M
      - A budget of 57.1% leaves 46.9 um2 above the final's 7,871.8 um2. The 21 gates alone take 14.7 um2, and the same change cost the low-power version 53.9 um2 in fresh synthesis and repair besides 25.4 um2 of hold buffers, so a single measurement points to 57.3% to 57.4%, while runs of one function differ by 0.5 points.
      - The budget is derived from the low-power version's class table and priced class by class, at or under 57.5% routed. The figure and its cause go into the pending utilization row.
-     - ``make area-report`` for ``final-lp`` beside the final's: routed 57.0%, 7,909.97 um2 against 7,871.58 um2 (+38.4 um2, runs/power.rst). The pending row in signoff/pending.
+     - ``make area-report`` for ``final-lp`` beside the final's: routed 57.0%, 7,909.97 um2 against 7,871.58 um2 (+38.4 um2, runs/power.rst) in release 1.6, and 56.7%, 7,867.28 um2 against 7,853.30 um2, in release 1.7 (run release-12). The pending row in signoff/pending.
    * - H2
      - M
      - A placed floorplan check of ``final-lp`` in CI would hold it to 50.4% to 53.9%, and the final placed at 54.9%, so CI would fail on every commit.

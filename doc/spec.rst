@@ -480,7 +480,7 @@ The growth was 2.7 points before the base took the final revision's measures, wh
 
 The outline allows the final revision about 8% more logic, about 560 um2, which would route near 55%.
 Synthesized, the final revision adds 798 um2 (13.4% of the base's logic): 618.5 um2 in the received-power unit and 111.8 um2 in the command decode and the wider response queue (run area-1).
-Routed, it came to 56.5%, to 57.1% with its spare cells, and to 56.8% with the memories clocked at their target (release 1.3), because the received-power unit needs more than planned (signoff/pending).
+Routed, it came to 56.5%, to 57.1% with its spare cells, to 56.8% with the memories clocked at their target (release 1.3), and to 56.6% from the synthesis of release 1.7, because the received-power unit needs more than planned (signoff/pending).
 Pin positions are fixed in ``signoff/sloc.pins``, which the pin check compares with every layout.
 
 Spare cells

@@ -1,9 +1,9 @@
 Revision patches
 ================
 
-The final revision is the frozen base RTL with ``rsrp.patch`` applied, and the ECO revision is the final revision with ``page_filter.patch`` applied after it.
+The final revision is the base RTL with ``rsrp.patch`` applied, and the ECO revision is the final revision with ``page_filter.patch`` applied after it.
 It adds the per-peer received-power measurement (SL-RSRP) that the Interface document and the Specification describe in their sections "Received power (final revision)".
-The base RTL in ``rtl/`` is never edited, so the base can still be rebuilt as it was routed.
+Each revision applies its patches to a copy of the committed ``rtl/``, so a fix to ``rtl/`` reaches every revision.
 
 Changes
 -------

@@ -152,8 +152,8 @@ The map names each spare cell and what its pins join, and stops if a named regis
      - ``spare_peer_1``: ff, select (AOI22), ffinv, inv0, nand0
    * - ``rsrp_filter`` held register, from ``r3_a0[17]``
      - ``spare_peer_2``: ff, select, ffinv, inv0, nand0
-   * - verdict ``measure & ~(filter & (r3_page ^ page))`` into ``u_peer.r4_rsrp``
-     - ``spare_peer_0``: xor, inv0, inv1, aoi
+   * - verdict ``measure & (filter_n | ~(r3_page ^ page))`` into ``u_peer.r4_rsrp``
+     - ``spare_peer_1``: xor, inv1, ao (AO22)
    * - ``ID`` bit 0 set for a ``READ_DATA`` of register 0
      - ``spare_cfg_1``: nand0, nand1, nor0, inv0, aoi
 
@@ -166,6 +166,36 @@ Three tries were needed:
 * eco-3 is the ECO revision: 19 spare cells, 35 nets with new pins, no route violation, no end under the hold margin, setup +20.0 ps at SS and hold +15.6 ps at FF in the flow's timing, the same as the final revision.
 
 The hold rounds were seen to work on a trial with the margin raised to 17 ps: 17 ends got spare buffers in one round, the route stayed clean, and hold at FF went from +15.6 to +17.0 ps.
+
+Layout on the store fix (eco-4 to eco-6)
+----------------------------------------
+
+The store's drain fix changed one line of RTL, and the final revision's new synthesis renamed the anonymous gates that the map names.
+The final revision was laid out again from that synthesis, and the ECO stage was run on it from commit 0cfef0e on (build of run release-10):
+
+* eco-4 stopped at the map's first check, as it must: ``_091763_`` no longer exists. The response path was found again by its function, the common driver of the data bit 0 selects of the four response entries (``u_cfg.resp_data_q[*][0]``), now the AO221 ``_087991_``. The ``READ_DATA`` select into the entries' code bit 0 is now driven by an inverter, ``_082979_``, where it was an AND2. The map names both (commit 4e70c0a).
+* eco-5 rewired and routed cleanly, but setup at SS fell to -41.4 ps on the verdict, from the map lookup's ``u_peer.r3_rb[2]`` through ``spare_peer_0_inv1`` and ``spare_peer_0_aoi`` into ``u_peer.r4_rsrp``. The new layout put ``spare_peer_0`` 25 um west and 10 um south of ``r4_rsrp``, and the AOI21xp5 drove the 5.9 fF back with a slew of 149 ps. ``spare_peer_1``, 20 um south, is now the nearest peer group, as the Specification asks of the verdict gates.
+* eco-6 builds the verdict in ``spare_peer_1`` as ``measure & (filter_n | match)`` with one AO22, taking ``filter_n`` straight from the filter flip-flop's QN, so the verdict needs three spare cells instead of four and one gate less on the path (commit d9cb766). Setup at SS is +24.7 ps and hold at FF +15.6 ps in the flow's timing, with 18 spare cells in use and no route violation, and the routed netlist is equivalent to the ECO revision's RTL (EQUIVALENT, 18 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Map
+     - Setup, SS (flow)
+     - Result
+   * - eco-4
+     - release 1.6's
+     - none
+     - stopped: ``_091763_`` missing
+   * - eco-5
+     - new names, verdict in ``spare_peer_0``
+     - -41.4 ps
+     - rejected
+   * - eco-6
+     - verdict as one AO22 in ``spare_peer_1``
+     - +24.7 ps
+     - the ECO revision of release 1.7
 
 Sign-off
 --------

@@ -148,9 +148,66 @@ The three mutant survivors are the base's own (the clock gate's test enable held
 
 Our own checks on fast-1 all passed: pins against signoff/sloc.pins, Vt (20.0%), floorplan band (51.0%, band 48.0% to 51.5%) and M7 reservation, clock spread and insertion (limits 41 and 83 ps from 833 ps), scan enable, routed-netlist equivalence, the LEF abstract byte for byte equal to the base's, and the views in the top-level harness at 833 ps (every figure within 10 ps).
 
+Release 1.7: area recovery
+--------------------------
+
+The store fix changed one line of the RTL, and the fast grade's new synthesis (44,840 cells, 6,149.4 um2, 26.7% SLVT, worst -136.6 ps unbuffered) routed at 51.52% in the build of run release-10, over the 51.5% top of its band, with setup +8.5 ps and hold +15.6 ps at FF in the flow's timing.
+The layout now leaves only 10.7% SLVT before the Vt recovery, so that step swapped nothing.
+The release 1.6 RTL, built on the same machine, still gives release 1.6's base layout byte for byte, so the rise comes from the new synthesis and not from the tools.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Routed
+     - Setup, SS (flow)
+     - Result
+   * - fast-r10
+     - none
+     - 51.52%
+     - +8.5 ps
+     - over the band
+   * - fast-tries4
+     - synthesis with four tries (-73.7 ps unbuffered)
+     - 50.7%
+     - -49.1 ps
+     - rejected
+   * - fast-effort
+     - synthesis at high effort (-126.7 ps unbuffered)
+     - 50.6%
+     - -7.1 ps, ``out_ready`` into the live and response queues' clock gates
+     - rejected
+   * - fast-recover
+     - the router's power recovery on the routed block
+     - 51.52%
+     - +8.3 ps
+     - no cell changed
+   * - fast-area-1
+     - area recovery step (flow/area_recover.tcl)
+     - 51.1%
+     - +4.6 ps
+     - taken
+
+The area recovery step runs after the Vt recovery in the routed repair stage, on the fast grade only (``AREA_RECOVER_PCT = 51.0``).
+It swaps cells whose worst path has 150 ps or more to the next smaller drive of the same gate and Vt, in batches that are taken back and split into eighths, down to single cells, whenever setup would fall under 10 ps or the block's own worst, hold under 15 ps, or a slew or capacitance limit would break.
+The swapped cells' nets are then routed again and a finishing hold round follows.
+
+::
+
+    area recovery: cell area 7144.4 um2 (51.52%), goal 7072.8 um2 (51.0%), 2626 candidates, floors setup 8.5 ps hold 15.0 ps
+    area recovery: above 150 ps, 2227 swapped in all, cell area 7093.2 um2 (51.15%), setup WNS 8.5 ps, parts refused: setup 500 hold 99 slew 36
+    area recovery: 2235 cells swapped, 3806 nets routed again, cell area 7093.1 um2
+    detailed route: 0 violations
+    hold finish: 15 ends under 15.5 ps buffered
+
+The goal of 51.0% was not reached, because most cells with less slack sit on paths that a smaller drive would break.
+In run release-12 the fast grade signs off at 51.2% with setup +11.1 ps and hold +10.8 ps at FF (runs/release.rst, Release 1.7).
+Routing the 3,806 nets again cost 3.9 ps of setup (+8.5 to +4.6 ps) and took hold at FF to +10.2 ps before the finishing round brought it back to +15.5 ps.
+
 Not tried and not checked
 -------------------------
 
-- The setup margin is +16.4 ps, 2% of the period; the base has 4.7%. We did not trade area for more.
-- Hold at FF is +7.9 ps on ``rst_n`` into the memory enables. Flat timing at a top can read hold a few ps worse than the block alone, so the integration notes ask the top to keep the reset's minimum input delay of 0 ps.
+- In release 1.7 (run release-12) the setup margin is +11.1 ps, 1.3% of the period; the base has 4.0%. The area recovery took 3.9 ps of it, and we did not trade area back for more.
+- Hold at FF is +10.8 ps on the bin inputs into the ingress registers, and ``rst_n`` into the memory enables holds by +16.1 ps. Flat timing at a top can read hold a few ps worse than the block alone, so the integration notes ask the top to keep those inputs' minimum input delay of 0 ps.
 - The Vt recovery was not tried on the base or the final revision, whose layouts stay as released.

@@ -57,3 +57,9 @@ No stimulus at the ports shows any of them, for the reasons given above, and the
 
 In release-9 the final and ECO revisions' control draws kept ``u_taps.valid9`` stuck at 1 as a survivor (19 of 20), where release-8's sign-off had set the same mutant aside by rule and redrawn it (20 of 20).
 It is the base's known survivor, and the RTL of both revisions is unchanged.
+
+Release 1.7
+-----------
+
+Run release-12's draws, on the RTL with the store's drain fix and the new ``drain_restop`` case in the base's bench, kept the survivors of release 1.6 in kind and number: three in the base and the fast grade (the clock gate's test enable at 1, ``u_cfg.buf_state[0]`` stuck at 0, ``u_taps.valid9`` stuck at 1), two in the final and ECO revisions (``buf_state[0]`` and ``valid9``), five in the low-power version and four in ``final-lp`` (the base's kinds and the two of the gated memory clocks).
+No stimulus at the ports shows any of them, and the RTL was not changed for them.

@@ -578,6 +578,7 @@ That run measures on live and drained symbols, every symbol of four slots among 
 It gives 144.180 mW, under the 150 mW goal, with the unit at 0.866 mW against 0.330 mW idle.
 Its traffic is denser than the workload's, so the lanes take 2.8 mW more and the peer and sine tables' gates are open in 87.7% and 88.1% of the cycles, while the store memories are enabled in only 0.6% to 1.3%.
 It is the project's estimate, not a sign-off figure.
+On release 1.7's layout (run power-final-lp-rsrp-2, the same command on run release-12's build) it gives 144.036 mW, with the unit at 0.874 mW against 0.339 mW idle and the memories' Liberty power at 10.872 mW against 10.799 mW.
 
 Layout
 ~~~~~~

@@ -68,6 +68,9 @@ Spare insertion (sp1, sp2)
 The stage finds each unit's registers (``u_cfg.*``, ``u_peer.r4_*``, ``u_egress.*`` and in the final revision ``u_rsrp.*``), splits them into four slices from west to east, and places a logic group at the centre of each, within 6 um.
 Buffer groups go on a 20 um grid over the central band and along each pin channel.
 Groups are fixed and sit on free row spans, away from taps and macros, and detailed placement legalizes the logic around them.
+In release 1.7 the low-power version's first layout (build of run release-10) stopped at this stage with no room for ``spare_peer_0``: the centre of its slice, (23.8, 89.2) um, fell on the sine table, whose registers sit around it, and the nearest free row lay 7 um away.
+A group that finds no room now searches again within twice and four times the reach, and ``spare_peer_0`` of the low-power version was placed within 12 um (commit 9df9b09).
+Every other group of every revision still finds room within 6 um, so their layouts are unchanged by it.
 
 The first run (sp1) was signed off and failed one check on the base:
 

@@ -77,11 +77,11 @@ The models carry the block's 5% derate in their setup and hold values, but not i
 Spare cells
 -----------
 
-Both revisions carry fixed groups of LVT spare cells whose names start with ``spare`` (the Specification, section Spare cells).
+Every version carries fixed groups of LVT spare cells whose names start with ``spare`` (the Specification, section Spare cells).
 A logic group (``spare_cfg_*``, ``spare_peer_*``, ``spare_rsrp_*``, ``spare_egress_*``) holds a scan flip-flop with its AOI22 select and inverter and eleven gates, and a buffer group (``spare_band_*``, ``spare_north_channel_*``, ``spare_south_channel_*``) holds hold-capable buffers and three gates.
 Their inputs are tied to the group's tie cell (net ``<group>_low``) and their outputs are open, except the spare flip-flops, which sit in the scan chains with SE on ``scan_en`` and their clocks on the tree.
 ``sloc_spares.csv`` lists every spare cell of a revision with its place, and marks those in use.
-In the ECO revision 19 are in use: the two page filter registers and their selects (``spare_peer_1``, ``spare_peer_2``), the verdict gates (``spare_peer_0``) and the ID gates (``spare_cfg_1``).
+In the ECO revision 18 are in use: the two page filter registers and their selects (``spare_peer_1``, ``spare_peer_2``), the verdict gates (``spare_peer_1``) and the ID gates (``spare_cfg_1``).
 The top sees spare cells only as part of the block, and its own ECOs need none of them.
 
 Ports and budgets
@@ -129,30 +129,30 @@ The table gives the models' values at the smallest clock slew, and the latencies
      - Macros, measured (ps)
    * - base
      - SS
-     - 182.6, 248.3
-     - 256.5 to 277.2, mean 265.3
-     - 215.6 to 241.1
+     - 224.1, 288.0
+     - 296.2 to 319.6, mean 308.0
+     - 261.6 to 286.9
    * - base
      - FF
-     - 112.0, 152.7
-     - 148.9 to 167.8, mean 156.5
-     - 129.1 to 145.0
+     - 137.0, 172.9
+     - 175.7 to 189.3, mean 181.8
+     - 156.3 to 172.5
    * - final and ECO
      - SS
-     - 201.4, 275.7
-     - 278.4 to 308.4, mean 294.1
-     - 241.6 to 276.2
+     - 208.6, 268.2
+     - 286.5 to 307.5, mean 298.1
+     - 253.0 to 274.5
    * - final and ECO
      - FF
-     - 124.0, 168.8
-     - 161.6 to 185.7, mean 174.1
-     - 144.3 to 166.0
+     - 126.9, 164.9
+     - 164.3 to 184.0, mean 175.5
+     - 148.2 to 165.4
 
-The figures are those of release 1.3 (run release-5); the ECO revision's differ from the final's by 0.1 ps at most.
-The memories' clock arrivals spread over 25.5 ps (base) and 34.5 ps (final) at SS, within the 94 ps that the clock check allows, and are clocked ahead of the registers' mean, as the Specification says (section Clocking, scan and clock gating).
+The figures are those of release 1.7 (run release-12); the ECO revision's differ from the final's by 0.1 ps at most.
+The memories' clock arrivals spread over 25.3 ps (base) and 21.5 ps (final) at SS, within the 94 ps that the clock check allows, and are clocked ahead of the registers' mean, as the Specification says (section Clocking, scan and clock gating).
 
 The port budgets count from the mean register latency, so the top should balance the ``clk`` pin as a sink whose insertion delay is the model's latest value at the slew that the top delivers, and time its interface paths with the models rather than with an ideal clock.
-The final revision's tree is about 30 ps later at SS than the base's, so a top that takes one revision for the other must balance again. The ECO revision has the final's tree.
+The final revision's tree is about 10 ps earlier at SS than the base's, so a top that takes one revision for the other must balance again. The ECO revision has the final's tree.
 
 Rules for the top
 -----------------
@@ -175,7 +175,7 @@ The die is 176.958 um by 156.600 um for both revisions; ``signoff/sloc.pins`` li
 
 The block's own static drop, at SS with every memory active and the supply taken at the M9 pins, is 1.22% of the rail in every revision, against the Specification's 2% for the block.
 The top budgets its own drop to the M9 pins apart and adds the block's figure to it.
-At the workload of the testbench the block takes 190.5 mW (base), 191.2 mW (final revision) and 191.2 mW (ECO revision) at the sign-off's power corner.
+At the workload of the testbench the block takes 190.9 mW (base), 191.5 mW (final revision) and 191.5 mW (ECO revision) at the sign-off's power corner.
 
 Memory views
 ------------
@@ -207,25 +207,25 @@ What differs for the top:
      - ``build/handoff/base/``
      - ``build/handoff/fast/`` (the fast grade's own layout)
    * - Clock model at SS, earliest and latest
-     - 182.6, 248.3 ps
-     - 186.7, 247.2 ps
+     - 224.1, 288.0 ps
+     - 204.0, 261.3 ps
    * - Clock model at FF, earliest and latest
-     - 112.0, 152.7 ps
-     - 117.1, 153.6 ps
+     - 137.0, 172.9 ps
+     - 125.8, 160.6 ps
    * - Registers at SS, measured
-     - 256.5 to 277.2 ps, mean 265.3 ps
-     - 270.4 to 287.9 ps, mean 279.7 ps
+     - 296.2 to 319.6 ps, mean 308.0 ps
+     - 277.0 to 290.9 ps, mean 282.8 ps
    * - Power at the workload, sign-off's power corner
-     - 190.6 mW
-     - 217.1 mW
+     - 190.9 mW
+     - 216.5 mW
    * - Static drop per rail
      - 1.22%
      - 1.39%
 
 Port budgets stay in ps, so each port has 108 ps less of the cycle inside the block and the top keeps its side as for the base.
 Reset, scan exit, ``out_ready`` and every other rule for the top are the base's.
-The fast grade's worst hold path at FF is ``rst_n`` into a store memory's enable, at +7.9 ps inside the block, so the top must not give ``rst_n`` a negative minimum input delay.
-Its register tree is about 14 ps later at SS than the base's, so a top that swaps one grade for the other must balance again.
+The fast grade's worst hold paths at FF run from the bin inputs into the ingress registers, at +10.8 ps inside the block, and ``rst_n`` reaches the store memories' enables with +16.1 ps, so the top must not give ``in_*`` or ``rst_n`` a negative minimum input delay.
+Its register tree is about 25 ps earlier at SS than the base's, so a top that swaps one grade for the other must balance again.
 
 Low-power version
 -----------------
@@ -244,20 +244,20 @@ What differs for the top:
      - ``build/handoff/base/``
      - ``build/handoff/lp/`` (its own layout)
    * - Clock model at SS, earliest and latest
-     - 182.6, 248.3 ps
-     - 180.5, 250.8 ps
+     - 224.1, 288.0 ps
+     - 169.8, 254.0 ps
    * - Clock model at FF, earliest and latest
-     - 112.0, 152.7 ps
-     - 109.7, 151.9 ps
+     - 137.0, 172.9 ps
+     - 102.9, 152.0 ps
    * - Registers at SS, measured
-     - 256.5 to 277.2 ps, mean 265.3 ps
-     - 254.4 to 279.7 ps, mean 269.1 ps
+     - 296.2 to 319.6 ps, mean 308.0 ps
+     - 260.9 to 287.7 ps, mean 275.2 ps
    * - Power at the workload, sign-off's power corner
-     - 190.6 mW
-     - 139.6 mW
+     - 190.9 mW
+     - 138.4 mW
    * - The same with the memories' sheet figures scaled by their enabled share (estimate)
-     - 85.0 mW
-     - 33.9 mW
+     - 85.2 mW
+     - 32.8 mW
    * - Static drop per rail
      - 1.22%
      - 1.00%
@@ -275,7 +275,7 @@ Storing every symbol of a slot would add 0.15 mW, so the store's duty hardly mov
 These figures rest on the typical-only memory views and are estimates.
 
 The memories' clock pins are driven by clock gates inside the block, which a top never sees: the clock models and port budgets are formed as for the base.
-Its register tree is about 4 ps later at SS than the base's, so a top that swaps one version for the other must balance again.
+Its register tree is about 33 ps earlier at SS than the base's, so a top that swaps one version for the other must balance again.
 
 Low-power received-power revision
 ---------------------------------
@@ -283,7 +283,7 @@ Low-power received-power revision
 The low-power received-power revision (``final-lp``) is the ECO revision's function, received power with the page filter, with each memory's clock gated by its own access as in the low-power version.
 It is built from the RTL in a layout of its own, in the base's outline with the same pins and memory placement, and its views are in ``build/handoff/final_lp/``.
 Its ports, commands, registers and ``ID`` are the ECO revision's, so a top can take it in place of the ECO revision with no change at the ports.
-Its abstract equals the base's byte for byte rather than the final's.
+Its abstract equals the base's byte for byte, as every version's does.
 The clock models are its own, so a top that swaps it for the ECO revision reads the models of its folder and balances ``clk`` again with them.
 
 .. list-table::
@@ -296,18 +296,18 @@ The clock models are its own, so a top that swaps it for the ECO revision reads 
      - ``build/handoff/final/``
      - ``build/handoff/final_lp/`` (its own layout)
    * - Power at the workload, sign-off's power corner
-     - 191.7 mW (run power-final)
-     - 139.8 mW (run sloc-final-lp)
+     - 191.5 mW
+     - 139.7 mW
    * - The same with the received-power measurement on (estimate)
      -
-     - 144.2 mW (run power-final-lp-rsrp)
+     - 144.0 mW (run power-final-lp-rsrp-2)
    * - Static drop per rail
      - 1.22%
      - 1.00%
 
-The sign-off figure, 139.8 mW, adds every memory's sheet figure (114 mW in all) as if the memory were active in every cycle, as for the low-power version.
-The workload writes no ``RSRP_CFG``, so the received-power unit is idle in it (0.33 mW).
-With the measurement on, on the testbench's ``rsrp`` case over the routed netlist, the unit takes 0.87 mW and the block 144.2 mW, still under the 150 mW goal.
+The sign-off figure, 139.7 mW, adds every memory's sheet figure (114 mW in all) as if the memory were active in every cycle, as for the low-power version.
+The workload writes no ``RSRP_CFG``, so the received-power unit is idle in it (0.34 mW).
+With the measurement on, on the testbench's ``rsrp`` case over the routed netlist, the unit takes 0.87 mW and the block 144.0 mW, still under the 150 mW goal (run power-final-lp-rsrp-2, on the layout of release-12).
 That is the project's own estimate for a top whose controller measures received power, not a sign-off figure (runs/power.rst).
 
 The gain over the final revision comes from the memories' clock energy, as in the low-power version, and the reasoning of section Low-power version holds unchanged, because the memories and their gate enables are the same.
@@ -352,20 +352,22 @@ A figure that one side has and the other lacks fails the check, and so does a po
 Two properties of the models matter to the top:
 
 * The setup and hold values carry the block's 5% derates, but the clock-to-output arcs do not: they take the top's derates like any cell. A top with other derates reads the two kinds differently.
-* The model's setup time at an input takes up less of the input slew than the block's paths do. At 80 ps of slew, a table point, the base model's setup at ``in_a0[8]`` is 4.6 ps earlier than the block's, and at the harness's slews of up to 286 ps it is up to 6.5 ps earlier. The top should keep that much more setup margin at ``in_*`` and ``scan_in`` where its slews are large.
+* The model's setup time at an input takes up less of the input slew than the block's paths do. At the harness's slews of up to 257 ps the model's setup is up to 7.2 ps earlier than the block's. The top should keep that much more setup margin at ``in_*`` and ``scan_in`` where its slews are large.
 
 Tolerance
 ~~~~~~~~~
 
-We allow 10 ps between a model figure and the block's, made of what a model of this kind can't reproduce:
+We allow 10 ps between a model figure and the block's, for what a model of this kind can't reproduce:
 
-* Interpolation, 3 ps. The setup and hold tables hold eight slews from 0 to 318 ps, and are linear between them. From the tables' own curvature, the error of linear interpolation over an interval of width h (h squared times the second derivative, over 8) is at most 3.1 ps on the widest interval (160 to 318 ps) and 1.5 ps below 160 ps. The clock-to-output tables, read under 1.44 fF in the top, add less than 1 ps.
-* The setup response to input slew, 7 ps, from the largest shortfall seen in both revisions (6.5 ps).
+* Interpolation, up to 3.4 ps. The setup and hold tables hold eight slews from 0 to 320 ps, and are linear between them. From the tables' own curvature, the error of linear interpolation over an interval of width h (h squared times the second derivative, over 8) is at most 3.4 ps on the widest interval (160 to 320 ps) and 1.5 ps below 160 ps. The clock-to-output tables, read under 1.44 fF in the top, add less than 1 ps.
+* The setup response to input slew, up to 7.2 ps, the largest shortfall seen in the six versions.
 
-Hold and clock-to-output figures agree within 1 ps.
-The limit is well under the faults that the check is there to catch, such as a clock port driver counted into every arc (25 ps) or a fast view that carries the slow clock-to-output (480 ps at SS against 257 ps at FF for the base).
+The two come to 10.6 ps, over the allowance, but they do not meet at one pin: the 3.4 ps lies in a hold table of ``final-lp`` (``in_cfg``), and no figure of any version is more than 7.2 ps off.
 
-The model carries the block's clock latency as a single earliest and latest value (148 ps and 251 ps at SS with no clock slew), which the top's ideal clock balances against.
+Hold and clock-to-output figures agree within 1.3 ps.
+The limit is well under the faults that the check is there to catch, such as a clock port driver counted into every arc or a fast view that carries the slow clock-to-output (506 ps at SS against 279 ps at FF for the base).
+
+The model carries the block's clock latency as a single earliest and latest value (224 ps and 288 ps at SS with no clock slew), which the top's ideal clock balances against.
 The wrapper's own slacks rest on those values and are reported, not compared.
 
 Routing

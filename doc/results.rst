@@ -5,8 +5,8 @@ The block ``sloc`` is signed off in three revisions: the base, the final revisio
 The base also comes in a fast grade, closed at 1.2 GHz, and in a low-power version whose memory clocks are gated by their own accesses, and the ECO revision's function comes in a low-power version too (``final-lp``).
 All six share the base's outline, pins and memory placement.
 
-Every figure below comes from run ``release-9``, in which ``make signoff`` and ``make handoff`` ran from a clean clone of commit edd0c32 (runs/release.rst).
-The base, final, ECO, fast and low-power layouts of that run equal release-8's byte for byte, and so do their figures, except that the final and ECO revisions' mutation runs kept one more survivor (runs/mutants.rst).
+Every figure below comes from run ``release-12``, in which ``make signoff`` and ``make handoff`` ran from a clean clone of commit 4b1c3ff (runs/release.rst).
+That release carries the store's drain fix, so every layout was made again from the new synthesis.
 
 Targets and results
 -------------------
@@ -23,7 +23,7 @@ Targets and results
      - Fast grade
      - Low-power version
      - Low-power received-power revision
-   * - Whole sign-off (release-9)
+   * - Whole sign-off (release-12)
      - SIGNOFF PASS
      - SIGNOFF PASS
      - SIGNOFF PASS
@@ -33,20 +33,20 @@ Targets and results
      - SIGNOFF PASS
    * - Clock, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty
      - 941 ps; fast grade 833 ps
-     - setup slack +44.7 ps
-     - +47.5 ps
-     - +47.5 ps
-     - +16.4 ps at 833 ps
-     - +37.5 ps
-     - +31.2 ps
+     - setup slack +37.7 ps
+     - +44.8 ps
+     - +30.8 ps
+     - +11.1 ps at 833 ps
+     - +40.1 ps
+     - +47.4 ps
    * - Hold at SS, TT and FF, 8 ps uncertainty
      - 0 ps
-     - +12.4 ps
-     - +13.4 ps
-     - +13.3 ps
-     - +7.9 ps
-     - +15.3 ps
-     - +14.9 ps
+     - +13.8 ps
+     - +14.5 ps
+     - +14.5 ps
+     - +10.8 ps
+     - +14.5 ps
+     - +15.1 ps
    * - Live latency (bench figure ``live_latency_cycles``)
      - 16 cycles
      - 13
@@ -65,17 +65,17 @@ Targets and results
      - 1,284
    * - Standard cells (estimate)
      - about 50,000
-     - 46,264 placed (42,257 synthesized, NTAPS = 2)
-     - 52,207 placed (47,506 synthesized)
-     - 52,207 (the final's cells)
-     - 48,491 placed (44,416 synthesized)
-     - 47,166 placed (43,420 synthesized)
-     - 52,172 placed (46,959 synthesized)
+     - 47,320 placed (43,303 synthesized, NTAPS = 2)
+     - 51,752 placed (46,865 synthesized)
+     - 51,752 (the final's cells)
+     - 49,428 placed (44,840 synthesized)
+     - 46,622 placed (42,824 synthesized)
+     - 51,897 placed (46,981 synthesized)
    * - Spare cells
      - none
      - 61 groups, 523 cells, 36.1 um2
      - 65 groups, 583 cells, 41.5 um2
-     - 19 of the final's in use
+     - 18 of the final's in use
      - as the base
      - as the base
      - as the final
@@ -83,7 +83,7 @@ Targets and results
      - base layers, pins, pin order and outline frozen
      -
      -
-     - 0 cells added, removed, resized or moved; 38 nets rerouted
+     - 0 cells added, removed, resized or moved; 36 nets rerouted
      -
      -
      -
@@ -97,20 +97,20 @@ Targets and results
      - same
    * - Utilization, routed (cells over core less macros)
      - 51% base, fast and low-power, 55% final, ECO and final-lp
-     - 49.8%
-     - 56.8% (open)
-     - 56.8% (open)
-     - 51.0%
-     - 50.4%
-     - 57.0% (open)
+     - 50.5%
+     - 56.6% (open)
+     - 56.6% (open)
+     - 51.2%
+     - 49.9%
+     - 56.7% (open)
    * - SLVT share of cells
      - 25%
-     - 9.3%
-     - 11.7%
-     - 11.7%
-     - 20.0%
-     - 19.1%
-     - 8.8%
+     - 6.8%
+     - 8.6%
+     - 8.6%
+     - 10.7%
+     - 9.5%
+     - 11.3%
    * - Static IR drop per rail, SS, every macro active
      - 2%
      - 1.22%
@@ -121,12 +121,12 @@ Targets and results
      - 1.00%
    * - Power at the workload
      - none; both low-power versions 150 mW
-     - 190.6 mW
-     - 191.7 mW
-     - 191.7 mW
-     - 217.1 mW
-     - 139.6 mW (goal 150 mW)
-     - 139.8 mW (goal 150 mW)
+     - 190.9 mW
+     - 191.5 mW
+     - 191.5 mW
+     - 216.5 mW
+     - 138.4 mW (goal 150 mW)
+     - 139.7 mW (goal 150 mW)
    * - Signal and supply layers
      - M1-M7, M8-M9
      - M2-M7, M8-M9
@@ -169,17 +169,17 @@ Targets and results
      - proved
    * - Clock spread at SS, registers and memories (own check)
      - 5% and 10% of the period
-     - 20.7 ps and 25.5 ps
-     - 30.0 ps and 34.5 ps
-     - 30.0 ps and 34.5 ps
-     - 17.5 ps and 20.5 ps
-     - 25.3 ps and 19.4 ps
-     - 18.4 ps and 68.3 ps
+     - 23.4 ps and 25.3 ps
+     - 21.0 ps and 21.5 ps
+     - 21.0 ps and 21.5 ps
+     - 13.9 ps and 24.5 ps
+     - 26.8 ps and 32.5 ps
+     - 24.8 ps and 51.7 ps
    * - Testbench runs, coverage, mutants, gate-level runs
      - sign-off bars
      - pass (3 mutant survivors)
-     - pass (2 mutant survivors; release-8 set the second aside by rule)
-     - pass (2 mutant survivors; release-8 set the second aside by rule)
+     - pass (2 mutant survivors)
+     - pass (2 mutant survivors)
      - pass (the base's 3 survivors)
      - pass (the base's 3 survivors and 2 of the gated clocks)
      - pass (2 of the base's survivors and 2 of the gated clocks)
@@ -202,16 +202,16 @@ Targets and results
 
 Macro timing and power rest on typical-only SRAM views with a 10% derate, so every figure at a macro pin is an estimate.
 
-``final-lp`` is also measured with the received-power measurement on: 144.2 mW in run ``power-final-lp-rsrp`` (an estimate, on the layout of run ``final-lp-2``, which release-9 rebuilt byte for byte; runs/power.rst, section Low-power received-power revision).
+``final-lp`` is also measured with the received-power measurement on: 144.0 mW in run ``power-final-lp-rsrp-2`` (an estimate, on the layout of run ``release-12``; runs/power.rst, section Low-power received-power revision).
 
 Layout pictures
 ---------------
 
-* doc/layout.png: the routed base layout of run ``release-5``, the same in ``release-6``, ``release-8`` and ``release-9``. Antenna 0's store macros lie along the north edge and antenna 1's along the south edge, the peer and sine tables at the west end of the central band, and the two lanes between them.
-* doc/layout_fast.png: the fast grade's routed layout of run ``release-6``.
-* doc/layout_lp.png: the low-power version's routed layout of run ``release-8``.
-* doc/layout_final_lp.png: the low-power received-power revision's routed layout of run ``final-lp-2``, the same in ``release-9``.
-* doc/spares.png: the final revision's spare cells, with those that the ECO revision uses (Specification, section Spare cells).
+* doc/layout.png: the routed base layout of run ``release-12``. Antenna 0's store macros lie along the north edge and antenna 1's along the south edge, the peer and sine tables at the west end of the central band, and the two lanes between them.
+* doc/layout_fast.png: the fast grade's routed layout of run ``release-12``.
+* doc/layout_lp.png: the low-power version's routed layout of run ``release-12``.
+* doc/layout_final_lp.png: the low-power received-power revision's routed layout of run ``release-12``.
+* doc/spares.png: the final revision's spare cells of run ``release-12``, with those that the ECO revision uses (Specification, section Spare cells).
 
 Releases
 --------
@@ -253,8 +253,12 @@ Each release's figures come from the run in its third column, which built the la
      - 78b781a
      - run ``release-9``, a clean clone of edd0c32
      - the low-power received-power revision ``sloc-final-lp``: the ECO revision's function with gated memory clocks, 139.8 mW at the workload against the final's 191.7 mW (goal 150 mW), 144.2 mW with the measurement on (estimate), 57.0% routed; the memories kept ahead of the registers at FF as well; a shorter README with doc/results.rst; the five earlier layouts unchanged byte for byte
+   * - 1.7
+     - RELEASE_COMMIT
+     - run ``release-12``, a clean clone of 4b1c3ff
+     - the drain reader's resume point held at the first unsent bin (a second stop during the first context re-read had sent bin 0, or bins 0 and 1, twice), with the case ``drain_restop`` in the base, final and ECO case sets; every layout made again in the same outline and pins; the ECO map renamed for the new synthesis and the page filter's verdict built as one AO22 in ``spare_peer_1``; an area recovery step brings the fast grade back into its band (51.2%); every version signs off
 
-Release 1.6 hands three revisions, the fast grade and the two low-power versions to chip integration (``make handoff``, with each revision's spare-cell list; doc/integration.rst describes each file and the rules for the top).
+Release 1.7 hands three revisions, the fast grade and the two low-power versions to chip integration (``make handoff``, with each revision's spare-cell list; doc/integration.rst describes each file and the rules for the top).
 
 Status history
 --------------
@@ -280,15 +284,19 @@ Closed
 
 * Closed in release 1.6: the low-power received-power revision ``final-lp`` at 139.8 mW against the final's 191.7 mW (goal 150 mW), and at 144.2 mW with the received-power measurement on, our estimate (runs/power.rst). It carries the ECO revision's function with the page and filter registers behind the symbol mask's clock gate. Its tree also keeps the memories at least 10 ps ahead of the registers at FF, so its memory inputs take 22.0 um2 of hold buffers against the final's 32.4 um2. It routes at 57.0%, within its 57.5% budget, and is listed with the final revisions' utilization.
 
+* Closed in release 1.7: a drain that stopped again while it re-read its first context sent bin 0, or bins 0 and 1, a second time; its resume point is now never below the first unsent bin, and ``drain_restop`` fails on the old RTL and passes on every version (runs/release.rst). Every layout was made again in the same outline and pins: the ECO map names the new synthesis and builds the verdict in the peer group nearest its register (runs/eco.rst), a spare group that falls on a macro searches further (runs/spares.rst), and the fast grade gives area back after its routed repair to stay in its band (runs/fast.rst).
+
+* Closed in release 1.7: the low-power version's memory inputs, which took 40.9 um2 of hold buffers against the base's 15.5 um2 in release 1.6, take 24.9 um2 against the base's 27.3 um2 in the new layouts, and ``final-lp``'s 8.1 um2 against the final's 43.2 um2 (``make area-report`` on run ``release-12``).
+
 Open, weaknesses and not checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Open: the final revision routes at 56.8% against the planned 55%, the ECO revision with it, and ``final-lp`` at 57.0% (within its 57.5% budget), so ``make signoff`` names their three floorplan steps as failed and exits nonzero. Synthesis and scan alone take 53.0% of the outline, and the received-power unit needs about 5 points; the spares add 41.5 um2 (``signoff/pending``, runs/final_area.rst, runs/power.rst).
+* Open: the final revision routes at 56.6% against the planned 55%, the ECO revision with it, and ``final-lp`` at 56.7% (within its 57.5% budget), so ``make signoff`` names their three floorplan steps as failed and exits nonzero. Synthesis and scan alone take 53.0% of the outline, and the received-power unit needs about 5 points; the spares add 41.5 um2 (``signoff/pending``, runs/final_area.rst, runs/power.rst).
 
-* Open: mutants of the RTL that no stimulus at the ports can show survive: three in the base and the fast grade, two in the final and ECO revisions (release-8 set the second aside by rule; release-9's draw kept it), in the low-power version the base's three and two of its gated memory clocks, and in ``final-lp`` two of the base's and the same two of its gated memory clocks (runs/mutants.rst, runs/release.rst).
+* Open: mutants of the RTL that no stimulus at the ports can show survive: three in the base and the fast grade, two in the final and ECO revisions, in the low-power version the base's three and two of its gated memory clocks, and in ``final-lp`` two of the base's and the same two of its gated memory clocks (runs/mutants.rst, runs/release.rst).
 
-* Weakness: the exit testbench has run only in the team's simulator (runs/scan_exit.rst).
+* Weakness: the exit testbench has run only in the team's simulator (runs/scan_exit.rst), and so has ``drain_restop`` on the final, ECO and ``final-lp`` RTL, whose sign-off benches hold the limit of twelve runs already.
 
-* Weakness: the low-power version's memory inputs take 40.9 um2 of hold buffers against the base's 15.5 um2, because the tree balances the gates at SS and the memories were less far ahead at FF at the tree stage; its layout stays as released. ``final-lp``, whose tree keeps the memories at least 10 ps ahead at FF too, takes 22.0 um2 against the final's 32.4 um2 (runs/power.rst).
+* Weakness: the views' tolerance in the top-level harness is 10 ps, and the two effects it allows for now reach 3.4 ps (interpolation) and 7.2 ps (setup response to slew); every figure is within 7.2 ps, but the sum no longer fits the allowance (doc/integration.rst, section Tolerance).
 
-* Not checked: DRC beyond the 58 of 288 windows that the deck samples; exact captured values in scan (there is no ATPG); the top-level harness has no power grid and an ideal clock, and its shapes were checked against the abstract only; the ECO map's gate names hold for the final revision's present synthesis only. The low-power versions' power in the shift mode is not judged, and their memory power rests on typical-only views (runs/release.rst).
+* Not checked: DRC beyond the 58 of 288 windows that the deck samples; exact captured values in scan (there is no ATPG); the top-level harness has no power grid and an ideal clock, and its shapes were checked against the abstract only; the ECO map's gate names hold for the final revision's present synthesis only, and release 1.6's layouts with the earlier map build at commit 78b781a. The low-power versions' power in the shift mode is not judged, and their memory power rests on typical-only views (runs/release.rst).

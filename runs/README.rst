@@ -14,6 +14,7 @@ Release 1.3 was built from commit a270908 (release-5): SIGNOFF PASS for the thre
 Release 1.4 was built from commit 5441cab (release-6): SIGNOFF PASS for the three revisions and the fast grade; every own check passed, the ECO revision's equivalence and the scan exit tests among them, but the final revisions' utilization (56.8%).
 Release 1.5 was built from commit 0bf8608 (release-8): SIGNOFF PASS for the three revisions, the fast grade and the low-power version (139.6 mW against its goal of 150 mW); every own check passed, the nine-load scan exit tests and the wrong exit order on every revision among them, but the final revisions' utilization (56.8%).
 Release 1.6 was built from commit edd0c32 (release-9): SIGNOFF PASS for the three revisions, the fast grade and both low-power versions (``final-lp`` at 139.8 mW against its goal of 150 mW); every own check passed but the received-power revisions' utilization (56.8%, and 57.0% for ``final-lp``).
+Release 1.7 was built from commit 4b1c3ff (release-12) with the store's drain fix: SIGNOFF PASS for the three revisions, the fast grade and both low-power versions; every own check passed, the drain stop case on the received-power RTL among them, but the received-power revisions' utilization (56.6%, and 56.7% for ``final-lp``).
 
 .. _mutants: mutants.rst
 
@@ -961,6 +962,72 @@ Release 1.6 was built from commit edd0c32 (release-9): SIGNOFF PASS for the thre
      - 46,264, 52,207, 52,207, 48,491, 47,166, 52,172
      - 49.8%, 56.8%, 56.8%, 51.0%, 50.4%, 57.0%
      - `release`_
+   * - restop-pre
+     - 069ad99
+     - bench only: drain_restop on the RTL before the fix; the base's sign-off bench and the simulator on the final, ECO, lp and final-lp RTL fail it (bin 0, then bins 0 and 1, sent twice); the fixed RTL passes on every version
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `release`_
+   * - release-10
+     - 0cfef0e to 9df9b09
+     - first layouts of the fixed RTL: base, final and final-lp routed; ECO stopped on the map's renamed gates (eco-4), then -41.4 ps (eco-5), then +24.7 ps (eco-6); lp's spare stage found no room (fixed by the wider search); fast 51.52%
+     - +30.8, +38.2, +24.7, +8.3, +31.6, +43.5 (flow)
+     - 0
+     - +15.8, +15.6, +15.6, +15.6, +15.5, +15.5 (flow)
+     - 0
+     - 0
+     - 47,259, 51,683, -, 49,352, 46,540, 51,807
+     - 50.5%, 56.6%, 56.6%, 51.5%, 49.9%, 56.7%
+     - `eco`_, `spares`_, `fast`_
+   * - fast-tries4, fast-effort, fast-recover
+     - 9df9b09
+     - the fast grade's utilization: synthesis with four tries, at high effort, and the router's power recovery on the routed block
+     - -49.1, -7.1, +8.3 (flow)
+     - -144.2, -8.8, 0
+     - -
+     - 0
+     - 0
+     - 48,198, 47,278, 49,413
+     - 50.7%, 50.6%, 51.5%
+     - `fast`_
+   * - fast-area-1
+     - 4b1c3ff
+     - the fast grade with the area recovery step: 2,235 cells to a smaller drive, 3,806 nets routed again
+     - +4.6 (flow)
+     - 0
+     - +15.5 (flow)
+     - 0
+     - 0
+     - 49,367
+     - 51.1%
+     - `fast`_
+   * - release-12
+     - 4b1c3ff
+     - release 1.7 from a clean clone: make signoff SIGNOFF_FLAGS=--record and make handoff (130 minutes); SIGNOFF PASS for all six; failed own steps final-floorplan, eco-floorplan, final-lp-floorplan
+     - +37.7, +44.8, +30.8, +11.1, +40.1, +47.4
+     - 0
+     - +13.8, +14.5, +14.5, +10.8, +14.5, +15.1
+     - 0
+     - 0
+     - 47,320, 51,752, 51,752, 49,428, 46,622, 51,897
+     - 50.5%, 56.6%, 56.6%, 51.2%, 49.9%, 56.7%
+     - `release`_
+   * - power-final-lp-rsrp-2
+     - 4b1c3ff
+     - the power check alone on release-12's final-lp with the rsrp run as the workload: 144.0 mW, the unit 0.87 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `power`_
 
 .. _ntaps: ntaps.rst
 .. _power: power.rst

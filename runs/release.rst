@@ -1,6 +1,188 @@
 Releases
 ========
 
+Release 1.7
+-----------
+
+Release 1.7 carries the store's drain fix.
+A drain that stopped after its first bins and stopped again after one bin of the context re-read that starts at bin 0 resumed at bin 0, so bin 0, or bins 0 and 1, were sent twice (two ``NOP`` beats four and six or five and seven cycles after the ``DRAIN``).
+The resume point is now never below ``emit_from``, the first bin not yet sent (commit 0cfef0e).
+
+Drain stop case
+~~~~~~~~~~~~~~~
+
+The new case ``drain_restop`` (tests/gen_cases.py) captures a symbol, drains it with three quiet cycles before the first ``NOP`` and again with four, and expects 2,544 drained bins, each index once.
+It is in the base, final and ECO case sets, and the existing cases regenerate byte for byte.
+On the RTL before the fix (run restop-pre, a worktree of commit 069ad99 with the new case), the base's sign-off bench failed it with bin 0 sent twice in the first drain and bins 0 and 1 in the second, and the simulator's run of the locked bench failed it on the final, ECO, low-power and ``final-lp`` RTL the same way:
+
+::
+
+    ERROR cycle 1849: unexpected bin sym 0 idx 0 peer 0f a0 ed10f59a a1 e3a4f6bf; next live none; next drained sym 0 idx 1 ...
+    ERROR cycle 4526: unexpected bin sym 0 idx 0 peer 0f a0 09ea006b a1 2d1ce019; next live none; next drained sym 0 idx 2 ...
+    ERROR cycle 4527: unexpected bin sym 0 idx 1 peer 0f a0 0017fe5c a1 21e7dd46; next live none; next drained sym 0 idx 2 ...
+    BENCH FAIL
+
+On the fixed RTL it passes on every version.
+The base's and the low-power version's sign-off benches run it as their twelfth run.
+The received-power revisions' benches already hold the sign-off's limit of twelve runs, so ``make restop-sim`` runs it there with the locked bench in the simulator, in CI and in ``make signoff``.
+
+Run release-12
+~~~~~~~~~~~~~~
+
+Run release-12 built every version from a clean clone of commit 4b1c3ff beside the project's other folders, with ``build/`` linked to an empty folder, and ran ``make signoff SIGNOFF_FLAGS=--record`` and ``make handoff`` (130 minutes together).
+``--record`` wrote the six versions' figures to ``runs/signoff.csv``.
+The commit of release 1.6 built on the same machine gives release 1.6's base layout byte for byte (``eb0b810e``, ``ccb6d65d``), so every change below comes from the fix and the new synthesis.
+
+Three flow changes were needed on the way, each from a first build of the new RTL (run release-10):
+
+* The final revision's new synthesis renamed the two anonymous gates that the ECO map names, and the verdict's spare cells were 35 um from their register in the new layout, -41.4 ps at SS. The map now names the new gates and builds the verdict in the nearest peer group as one AO22 (runs/eco.rst, eco-4 to eco-6).
+* The low-power version's spare stage found no room for one group, whose point fell on the sine table; a group now searches within twice and four times the reach (runs/spares.rst).
+* The fast grade routed at 51.52%, over its band. An area recovery step after the routed repair gives back 51 um2 (runs/fast.rst, section Release 1.7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - DEF SHA-256
+     - GDS SHA-256
+   * - base
+     - ``a1079170``
+     - ``79b81510``
+   * - final
+     - ``273dbf1b``
+     - ``117ced64``
+   * - final-eco
+     - ``2202edd4``
+     - ``e64f8a00``
+   * - fast
+     - ``09a314ae``
+     - ``f95ea4f9``
+   * - lp
+     - ``004e4859``
+     - ``406cef89``
+   * - final-lp
+     - ``44f700e0``
+     - ``d83e141b``
+
+The base, final and ECO layouts equal those of run release-10, built before the spare and area steps changed, byte for byte.
+
+Verdicts
+~~~~~~~~
+
+::
+
+    SIGNOFF PASS sloc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sloc-final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sloc-final-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sloc-fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sloc-lp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sloc-final-lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    make signoff: failed steps: final-floorplan eco-floorplan final-lp-floorplan
+
+Every other step passed: each version's layout, pins, Vt, clock, scan enable, four-state reset, routed-netlist equivalence (the ECO revision's with the spare flip-flops named), scan shift and scan exit tests, ``drain_restop`` on the received-power RTL, the abstracts (all six equal byte for byte), and the six versions' views in the top-level harness.
+The fast grade's floorplan step passes at 51.2%.
+The three failed steps are the received-power revisions' utilization, 56.6% (final and ECO) and 56.7% (``final-lp``) against 55% (signoff/pending).
+With the wrong exit order every version failed as it must, with 612 (base), 567 (final and ECO), 687 (fast), 725 (low-power) and 582 (``final-lp``) wrong bins.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Final
+     - ECO
+     - Fast
+     - Low-power
+     - ``final-lp``
+   * - Setup at SS (ps)
+     - +37.7
+     - +44.8
+     - +30.8
+     - +11.1
+     - +40.1
+     - +47.4
+   * - Hold, worst corner (ps)
+     - +13.8
+     - +14.5
+     - +14.5
+     - +10.8
+     - +14.5
+     - +15.1
+   * - Cell area (um2), utilization
+     - 7,003.3, 50.5%
+     - 7,853.5, 56.6%
+     - 7,853.5, 56.6%
+     - 7,094.2, 51.2%
+     - 6,927.1, 49.9%
+     - 7,868.4, 56.7%
+   * - SLVT
+     - 6.8%
+     - 8.6%
+     - 8.6%
+     - 10.7%
+     - 9.5%
+     - 11.3%
+   * - Power at the workload (mW)
+     - 190.9
+     - 191.5
+     - 191.5
+     - 216.5
+     - 138.4
+     - 139.7
+   * - IR drop
+     - 1.22%
+     - 1.22%
+     - 1.22%
+     - 1.39%
+     - 1.00%
+     - 1.00%
+   * - Lines, branches covered
+     - 99.7%, 99.6%
+     - 99.6%, 99.2%
+     - 99.6%, 99.2%
+     - 99.7%, 99.6%
+     - 99.7%, 99.6%
+     - 99.6%, 99.2%
+   * - Mutants caught (all, control)
+     - 28 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+     - 26 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+   * - Hold buffers at memory inputs (um2)
+     - 27.3
+     - 43.2
+     - 43.2
+     - 20.3
+     - 24.9
+     - 8.1
+
+The survivors are of the kinds that release 1.6 kept (runs/mutants.rst).
+The ECO revision's metal-only change added, removed, resized and moved no cell and rerouted 36 nets.
+With the received-power measurement on, ``final-lp`` takes 144.0 mW (run power-final-lp-rsrp-2, the power check alone on release-12's routed netlist with the ``rsrp`` run as the workload), the unit 0.87 mW against 0.34 mW idle, an estimate.
+
+Worst paths
+~~~~~~~~~~~
+
+From ``make worst-paths`` on the run's timing reports:
+
+* Base: setup from the peer lookup ``u_peer.p5_entry[86]`` into lane 1's ``product8_ii`` (+37.7 ps), hold inside the store's holding register (+13.8 ps).
+* Final: setup from ``u_taps.tap_m1_8[10]`` into lane 0's ``product8_ii`` (+44.8 ps), hold from ``u_store.wr_data0[13]`` into a store memory (+14.5 ps).
+* ECO: setup from ``u_ingress.r1_idx[3]`` into ``u_ingress.r2_rb[6]`` (+30.8 ps), one of the nets that the ID gates now load; hold as the final.
+* Fast: setup from ``u_peer.p5_entry[78]`` into lane 1's ``product8_rr`` (+11.1 ps), hold from ``in_a0[29]`` into ``u_ingress.r1_a0[29]`` (+10.8 ps); ``rst_n`` into the store memories' enables holds by +16.1 ps.
+* Low-power: setup from ``rst_n`` into a store memory (+40.1 ps), hold from ``in_a0[16]`` (+14.5 ps).
+* ``final-lp``: setup from ``rst_n`` into a store memory (+47.4 ps), hold inside the canceller's tap registers (+15.1 ps).
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+As in release 1.6: DRC beyond the deck's sampled windows, ATPG, a top-level harness with a power grid and a real clock, the low-power versions' shift-mode power, and memory power beyond the typical-only views.
+``drain_restop`` runs on the received-power RTL in the team's simulator only.
+
 Release 1.6
 -----------
 

@@ -3,51 +3,51 @@
 `sloc` sits after the FFT of a two-antenna NR-V2X sidelink receiver (40 MHz carrier, 30 kHz spacing, 1,272 bins).
 For each transmitting vehicle it cancels the leakage that the peer's frequency error spreads into neighbouring bins, removes the peer's timing offset and aligns every symbol's block exponent to the slot's; symbols that arrive before the slot's peer estimates wait in an 18-macro store.
 
-It is one flat hard macro in ASAP7 at 1.0625 GHz with 21 SRAM macros and about 46,000 placed standard cells.
+It is one flat hard macro in ASAP7 at 1.0625 GHz with 21 SRAM macros and about 47,000 placed standard cells.
 The final revision adds a per-peer received-power measurement (SL-RSRP) in the same outline and pins, and the ECO revision adds its page filter in metal only on the final's spare cells.
 A fast grade at 1.2 GHz, a low-power version of the base and one of the ECO revision's function (`final-lp`) share the base's outline, pins and memory placement.
 
 ![Routed layout](doc/layout.png)
 
-The routed base layout of run `release-5`, the same in `release-9`: the store macros along the north and south edges, the peer and sine tables at the west end of the central band, the two lanes between them.
+The routed base layout of run `release-12`: the store macros along the north and south edges, the peer and sine tables at the west end of the central band, the two lanes between them.
 
 ## Targets and results
 
-Every figure comes from run `release-9`: `make signoff` and `make handoff` from a clean clone of commit edd0c32 (runs/release.rst); later commits build the same layouts.
+Every figure comes from run `release-12`: `make signoff` and `make handoff` from a clean clone of commit 4b1c3ff (runs/release.rst), the release that carries the store's drain fix; later commits build the same layouts.
 doc/results.rst has every target for every version, the other layout pictures and the status history.
 
 | Target (specification) | Limit | Base | Final (SL-RSRP) | ECO (page filter) |
 |---|---|---|---|---|
 | Whole sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| Clock 941 ps, SS, 5% OCV, 28 ps uncertainty | setup slack 0 | +44.7 ps | +47.5 ps | +47.5 ps |
-| Hold at SS, TT and FF, 8 ps uncertainty | 0 ps | +12.4 ps | +13.4 ps | +13.3 ps |
+| Clock 941 ps, SS, 5% OCV, 28 ps uncertainty | setup slack 0 | +37.7 ps | +44.8 ps | +30.8 ps |
+| Hold at SS, TT and FF, 8 ps uncertainty | 0 ps | +13.8 ps | +14.5 ps | +14.5 ps |
 | Live latency (`live_latency_cycles`) | 16 cycles | 13 | 13 | 13 |
 | Symbol throughput (`symbol_cycles`) | 1,300 cycles | 1,284 | 1,284 | 1,284 |
-| Standard cells (estimate) | about 50,000 | 46,264 placed (NTAPS = 2) | 52,207 placed | 52,207 |
-| Utilization, routed | 51% base, 55% final | 49.8% | 56.8% (open) | 56.8% (open) |
-| SLVT share | 25% | 9.3% | 11.7% | 11.7% |
+| Standard cells (estimate) | about 50,000 | 47,320 placed (NTAPS = 2) | 51,752 placed | 51,752 |
+| Utilization, routed | 51% base, 55% final | 50.5% | 56.6% (open) | 56.6% (open) |
+| SLVT share | 25% | 6.8% | 8.6% | 8.6% |
 | Static IR drop per rail | 2% | 1.22% | 1.22% | 1.22% |
-| Power at the workload | none | 190.6 mW | 191.7 mW | 191.7 mW |
+| Power at the workload | none | 190.9 mW | 191.5 mW | 191.5 mW |
 | Outline, pins, abstract | frozen at the base | 176.958 x 156.600 um | identical | identical; abstract equal to the final's |
 | Routed netlist equivalent to the RTL | proved | proved | proved | proved |
-| Clock spread, registers and memories | 47 ps and 94 ps | 20.7 and 25.5 ps | 30.0 and 34.5 ps | 30.0 and 34.5 ps |
+| Clock spread, registers and memories | 47 ps and 94 ps | 23.4 and 25.3 ps | 21.0 and 21.5 ps | 21.0 and 21.5 ps |
 | Bench, coverage, mutants, gate-level runs | sign-off bars | pass (3 survivors) | pass (2 survivors) | pass (2 survivors) |
 
 Memory timing and power rest on typical-only SRAM views with a 10% derate, so figures at a memory pin are estimates.
 The other versions hold the base's limits, except the fast grade's clock (833 ps) and the low-power versions' power goal (150 mW); `final-lp` has the ECO revision's ports and cases.
 
-| Version (run `release-9`) | Sign-off | Clock | Setup | Hold | Utilization | SLVT | Power |
+| Version (run `release-12`) | Sign-off | Clock | Setup | Hold | Utilization | SLVT | Power |
 |---|---|---|---|---|---|---|---|
-| Fast grade `sloc-fast` | SIGNOFF PASS | 833 ps | +16.4 ps | +7.9 ps | 51.0% | 20.0% | 217.1 mW |
-| Low-power `sloc-lp` | SIGNOFF PASS | 941 ps | +37.5 ps | +15.3 ps | 50.4% | 19.1% | 139.6 mW |
-| Low-power received-power `sloc-final-lp` | SIGNOFF PASS | 941 ps | +31.2 ps | +14.9 ps | 57.0% (open) | 8.8% | 139.8 mW; 144.2 mW measuring (estimate, run `power-final-lp-rsrp`) |
+| Fast grade `sloc-fast` | SIGNOFF PASS | 833 ps | +11.1 ps | +10.8 ps | 51.2% | 10.7% | 216.5 mW |
+| Low-power `sloc-lp` | SIGNOFF PASS | 941 ps | +40.1 ps | +14.5 ps | 49.9% | 9.5% | 138.4 mW |
+| Low-power received-power `sloc-final-lp` | SIGNOFF PASS | 941 ps | +47.4 ps | +15.1 ps | 56.7% (open) | 11.3% | 139.7 mW; 144.0 mW measuring (estimate, run `power-final-lp-rsrp-2`) |
 
 ## Status
 
 - Closed: all six versions sign off, and every own check passes on each routed layout except the received-power revisions' utilization (doc/results.rst, section Status history).
-- Open: the final and ECO revisions route at 56.8% and `final-lp` at 57.0% against 55%, so `make signoff` names their floorplan steps as failed and exits nonzero (signoff/pending, runs/final_area.rst, runs/power.rst).
+- Open: the final and ECO revisions route at 56.6% and `final-lp` at 56.7% against 55%, so `make signoff` names their floorplan steps as failed and exits nonzero (signoff/pending, runs/final_area.rst, runs/power.rst).
 - Open: mutants that no port stimulus can show survive: 3 in the base and fast grade, 2 in the final and ECO, 5 in `sloc-lp`, 4 in `final-lp` (runs/mutants.rst).
-- Weakness: the scan exit testbench has run in one simulator only (runs/scan_exit.rst); `sloc-lp` keeps 40.9 um2 of memory-input hold buffers (runs/power.rst).
+- Weakness: the scan exit testbench, and the drain stop case on the received-power RTL, have run in one simulator only (runs/scan_exit.rst, runs/release.rst); the views' 10 ps tolerance in the top-level harness no longer covers the sum of its two allowances (3.4 and 7.2 ps), though every figure is within 7.2 ps (doc/integration.rst).
 - Not checked: DRC beyond the deck's sampled windows, ATPG, a top-level harness with a power grid and a real clock, the low-power versions' shift-mode power, memory views beyond typical (runs/release.rst).
 
 ## Releases
@@ -61,8 +61,10 @@ The other versions hold the base's limits, except the fast grade's clock (833 ps
 | 1.4 | e6af78c | `release-6` | fast grade at 1.2 GHz; ECO equivalence proved |
 | 1.5 | 005f068 | `release-8` | low-power version at 139.6 mW |
 | 1.6 | 78b781a | `release-9` | low-power received-power revision at 139.8 mW |
+| 1.7 | RELEASE_COMMIT | `release-12` | drain resume fix; every layout made again |
 
-doc/results.rst, section Releases, says what each changed; doc/integration.rst describes the hand-off files and the rules for the top.
+doc/results.rst, section Releases, says what each changed, and doc/integration.rst describes the hand-off files and the rules for the top.
+A release's layouts build at its commit, so release 1.6's, with the ECO map of the earlier synthesis, build at 78b781a.
 
 ## Use
 

@@ -254,7 +254,7 @@ Each release's figures come from the run in its third column, which built the la
      - run ``release-9``, a clean clone of edd0c32
      - the low-power received-power revision ``sloc-final-lp``: the ECO revision's function with gated memory clocks, 139.8 mW at the workload against the final's 191.7 mW (goal 150 mW), 144.2 mW with the measurement on (estimate), 57.0% routed; the memories kept ahead of the registers at FF as well; a shorter README with doc/results.rst; the five earlier layouts unchanged byte for byte
    * - 1.7
-     - RELEASE_COMMIT
+     - 4b90306
      - run ``release-12``, a clean clone of 4b1c3ff
      - the drain reader's resume point held at the first unsent bin (a second stop during the first context re-read had sent bin 0, or bins 0 and 1, twice), with the case ``drain_restop`` in the base, final and ECO case sets; every layout made again in the same outline and pins; the ECO map renamed for the new synthesis and the page filter's verdict built as one AO22 in ``spare_peer_1``; an area recovery step brings the fast grade back into its band (51.2%); every version signs off
 

@@ -61,7 +61,7 @@ The other versions hold the base's limits, except the fast grade's clock (833 ps
 | 1.4 | e6af78c | `release-6` | fast grade at 1.2 GHz; ECO equivalence proved |
 | 1.5 | 005f068 | `release-8` | low-power version at 139.6 mW |
 | 1.6 | 78b781a | `release-9` | low-power received-power revision at 139.8 mW |
-| 1.7 | RELEASE_COMMIT | `release-12` | drain resume fix; every layout made again |
+| 1.7 | 4b90306 | `release-12` | drain resume fix; every layout made again |
 
 doc/results.rst, section Releases, says what each changed, and doc/integration.rst describes the hand-off files and the rules for the top.
 A release's layouts build at its commit, so release 1.6's, with the ECO map of the earlier synthesis, build at 78b781a.

@@ -183,6 +183,8 @@ What was not checked
 As in release 1.6: DRC beyond the deck's sampled windows, ATPG, a top-level harness with a power grid and a real clock, the low-power versions' shift-mode power, and memory power beyond the typical-only views.
 ``drain_restop`` runs on the received-power RTL in the team's simulator only.
 
+CI passed from a clean clone of commit 0674438, the release's README commit, with an empty HOME (20 steps, the drain stop case among them, 11 min 22 s).
+
 Release 1.6
 -----------
 

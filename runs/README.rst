@@ -996,7 +996,7 @@ Release 1.7 was built from commit 4b1c3ff (release-12) with the store's drain fi
      - 50.7%, 50.6%, 51.5%
      - `fast`_
    * - fast-area-1
-     - 4b1c3ff
+     - 9df9b09 with the step that 4b1c3ff commits
      - the fast grade with the area recovery step: 2,235 cells to a smaller drive, 3,806 nets routed again
      - +4.6 (flow)
      - 0
